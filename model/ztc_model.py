@@ -386,18 +386,21 @@ class Tile:
         return self.code | self.count << 4 | width << 8
 
 
-def plane_fit(z, log=None):
+def plane_fit(z, log=None, check=True):
+    def add(a, b):
+        return checked_add(a, b, log) if check else fp32_add(a, b)
+
     z00 = z[0][0]
-    dx = checked_add(z[0][1], negate(z00), log)
-    dy = checked_add(z[1][0], negate(z00), log)
+    dx = add(z[0][1], negate(z00))
+    dy = add(z[1][0], negate(z00))
     row_starts = [z00]
     for r in range(1, 8):
-        row_starts.append(checked_add(row_starts[-1], dy, log))
+        row_starts.append(add(row_starts[-1], dy))
     predictions = []
     for r in range(8):
         row = [row_starts[r]]
         for c in range(1, 8):
-            row.append(checked_add(row[-1], dx, log))
+            row.append(add(row[-1], dx))
         predictions.append(row)
     return dx, dy, row_starts, predictions
 
