@@ -1,0 +1,653 @@
+=========================
+Etampes-ZTC specification
+=========================
+
+Etampes-ZTC compresses 8x8 tiles of FP32 depth on their way from the ROP to the
+L2 slice. For each tile we fit a plane to the first sample and its two
+neighbours, regenerate the tile with the rasterizer's own FP32 adds and send the
+integer residuals at the smallest width that holds them. A tile that does not
+fit goes out raw. The block takes one tile every 8 cycles at 1.0 GHz, which is
+32 GB/s of depth.
+
+We harden the block flat, as one ASAP7 macro named ``ztc`` with a single
+sign-off level. A partition boundary would cut the two paths that decide the
+design (the three-cycle lane recurrence and the freeze net), and at about 50,000
+cells a flat run takes minutes.
+
+
+Units
+=====
+
+====================  ====================================================  ========================
+unit                  job                                                   storage
+====================  ====================================================  ========================
+input                 ROP link, row framing, NaN, infinity and denormal     one tile of staging
+                      flags, rows to the lanes and the raw banks
+fitter                dx and dy, then the chain of row starts               three tiles in the chain
+lane (eight)          steps its row start by dx, maps each prediction to    shift store, three
+                      an ordered integer, subtracts it from the sample,     threads
+                      keeps the row's widest residual
+coder                 width class, raw decision, code and sector count
+packer                header and residuals into sectors, or the raw rows    bit accumulator
+sector FIFO           64 sectors on four two-port macros, with a            descriptor FIFO
+                      descriptor FIFO of address and count
+formatter             L2 link, credit counter, freeze compare
+metadata              4-bit codes of 4,096 tiles, clear and flush           one 256x64 macro
+ring node             register ring, register file, crossings to the core
+====================  ====================================================  ========================
+
+The number of lanes is the block's size parameter (``LANES``). The requirements
+accept 4 to 8, and the tile interval is 64/LANES cycles, so only eight lanes
+meet the throughput target. The schedule below is written for eight lanes, and
+the RTL is built and verified with ``LANES = 8`` only.
+
+
+Compression
+===========
+
+We write z[r][c] for the sample in row r and column c of a tile. Row r is the
+``rop_data`` word that arrived with ``rop_row`` equal to r, and column c sits
+in bits 32c+31:32c of it.
+
+FP32 add
+--------
+
+The fitter and the lanes use one adder module for every add. A subtraction is
+an add with the sign of the second operand inverted. The adder has three
+pipeline stages, so a result issued in cycle t can be an operand again in cycle
+t+3. Its results follow these rules, in this order:
+
+* A denormal operand (exponent 0, fraction not 0) is read as a zero of the same
+  sign. A tile with a denormal sample goes out raw, so this costs no accuracy.
+* A NaN operand, or the sum of two infinities of opposite sign, gives the
+  default NaN 0x7FC00000.
+* An infinity plus a finite value, or two infinities of one sign, gives that
+  infinity.
+* Otherwise the exact sum S of the two values is formed. S equal to 0 gives +0,
+  except that (-0) + (-0) gives -0.
+* A nonzero S smaller than 2^-126 in magnitude gives a zero with the sign of S
+  (flush to zero). Such a sum of normal operands is always exact, so no
+  rounding happens before the flush.
+* Any other S is rounded to 24 significant bits, to nearest with ties to even.
+  A rounded magnitude of 2^128 or more gives an infinity with the sign of S.
+
+Plane fit and prediction
+------------------------
+
+The gradients come from the first sample and its two neighbours:
+
+* dx = z[0][1] - z[0][0] and dy = z[1][0] - z[0][0].
+* Row starts rs[0] = z[0][0] and rs[r] = rs[r-1] + dy for r = 1 to 7, added in
+  that order.
+* Predictions p[r][0] = rs[r] and p[r][c] = p[r][c-1] + dx for c = 1 to 7, added
+  in that order.
+
+Note that p[0][0] equals z[0][0], so the first residual is always 0. An
+overflow in the chains is legal. For example, z[0][0] = -2.5e38 and z[0][1] =
+2.5e38 give dx = +infinity, and the tile then goes out raw as WIDE.
+
+Residuals and widths
+--------------------
+
+Each sample and each prediction is mapped to a 32-bit unsigned integer that
+keeps the order of the FP32 values. With the sign bit set, u(z) is the bitwise
+inverse of all 32 bits of z. With the sign bit clear, u(z) is z with bit 31
+set. The residual e[r][c] = u(z[r][c]) - u(p[r][c]) is a signed integer between
+-(2^32 - 1) and 2^32 - 1.
+
+A residual of 0 has width 0. Any other residual takes the smallest width w of
+2, 4, 8, 12 and 16 for which it lies between -2^(w-1) and 2^(w-1) - 1, and a
+residual beyond 16 bits is WIDE. The tile's width W is the largest width of its
+64 residuals, and WIDE is larger than any width.
+
+A tile goes out raw when any of these holds:
+
+* one of its 64 samples is a NaN, an infinity or a denormal (zeros of either
+  sign are ordinary samples),
+* W is WIDE,
+* CONTROL.FORCE_RAW was set when the tile launched.
+
+Codes and sector counts
+-----------------------
+
+A compressed tile of width w carries 128 + 64w bits, so it needs
+ceil((128 + 64w)/256) sectors of 256 bits.
+
+=====  ===========  ===================  ===========  =======
+code   tile         residual range       stream bits  sectors
+=====  ===========  ===================  ===========  =======
+0      cleared      (no tile written)
+1      width 0      0                    128          1
+2      width 2      -2 to 1              256          1
+3      width 4      -8 to 7              384          2
+4      width 8      -128 to 127          640          3
+5      width 12     -2048 to 2047        896          4
+6      width 16     -32768 to 32767      1152         5
+7      raw          (any)                2048         8
+=====  ===========  ===================  ===========  =======
+
+Codes 8 to 15 are not used.
+
+Sector layouts
+--------------
+
+A compressed tile is a bit stream S, numbered from its least significant bit:
+
+* S[31:0] is z[0][0] (the anchor), S[63:32] is dx and S[95:64] is dy, all as
+  FP32 bits.
+* S[99:96] is the code and S[127:100] is zero.
+* Residual i = 8r + c (row-major, i = 0 to 63) is the w-bit two's complement
+  field S[128 + wi + w - 1 : 128 + wi]. A width-0 tile has no residual bits.
+* Every bit from 128 + 64w to the end of the last sector is zero.
+
+Sector k of the tile is S[256k+255 : 256k]. A raw tile's sector r is row r
+exactly as it arrived on ``rop_data``.
+
+Addresses
+---------
+
+Addresses count 32-byte sectors and wrap at 2^35.
+
+* Sector k of tile t (the ``rop_tile`` value) goes to SURFACE_BASE + 8t + k.
+  SURFACE_BASE and FORCE_RAW are taken when the tile launches.
+* Metadata sector i goes to META_BASE + i. META_BASE is taken when the flush
+  starts.
+
+
+Schedule
+========
+
+The pipeline runs on a slot of 8 cycles. A 3-bit slot phase counter runs
+freely, and a slot count (of which the low four bits are used) advances at each
+phase 0. Both hold in frozen cycles. All times in this section are active
+(unfrozen) cycles counted from the launch cycle L, which is a phase-0 cycle. The
+freeze stops the whole pipeline, so the schedule is the same in active cycles
+whatever the credit does.
+
+Staging and launch
+------------------
+
+Rows come into a one-tile staging buffer (8 rows of 256 bits), with or without
+gaps. A tile launches at the first phase-0 cycle after its eighth row is in
+the staging, and at most one tile launches per slot. In the launch slot, row r
+leaves the staging at phase r, both to lane r and to the raw bank given by the
+parity of the slot count.
+
+The next tile's row r can be taken from phase r of the launch slot on, because
+it cannot arrive earlier. In tile traffic ``rop_ready`` therefore drops only
+while a complete tile waits for its slot boundary, so a gap in the rows costs at
+most seven cycles and never stops an older tile. With rows offered in every cycle the block
+takes a tile every 8 cycles and loses none.
+
+Fixed offsets
+-------------
+
+======================================================  ============================
+event                                                   active cycle
+======================================================  ============================
+launch (slot phase 0)                                   L
+row r leaves the staging to lane r and the raw bank     L + r
+dx issued (z[0][1], z[0][0]), one fitter adder          L
+dy issued (z[1][0], z[0][0]), same adder                L + 1
+rs[r] issued, r = 1 to 7, second fitter adder           L + 3r + 1
+rs[r] ready                                             L + 3r + 4
+p[r][c] issued, c = 1 to 7, adder of lane r             L + 1 + 3r + 3c
+p[r][c] ready                                           L + 4 + 3r + 3c
+lane r writes its residual row to residual bank r & 1   L + 27 + 3r
+tile summary to the coder                               L + 52
+metadata read, merge and write                          L + 53, L + 54, L + 55
+packer reads row r                                      L + 56 + r
+packer writes sectors and, with the last, a descriptor  L + 59 to L + 66
+sector k launched into the output flops                 L + 68 + k
+======================================================  ============================
+
+The y chain and each lane run three tiles interleaved. Their issue cycles for
+the tiles launched at L, L + 8 and L + 16 fall on the three residues modulo 3
+(1, 0 and 2), and a tile's last issue (L + 22 + 3r in lane r) comes before the
+first issue of the tile launched three slots later. The lane loop closes
+through the adder and its thread select, and the adder's stage 3 carries the
+select and nothing else.
+
+The tile summary holds the slot count, the tile index, SURFACE_BASE and
+FORCE_RAW as taken at launch, the input flags, the eight row classes, the
+anchor, dx and dy. Because a tile's formatter transfer starts only after its
+descriptor is written, and the previous tile has finished by then, every tile's
+sectors leave at the fixed offsets of the last row of the table.
+
+Lane shift store
+----------------
+
+Samples wait in the lanes. Lane r needs z[r][c] in cycle L + 4 + 3r + 3c, which
+lies in slot floor((4 + 3r + 3c)/8) after the launch. Each lane keeps a shift
+store clocked once per slot. Stage 0 is loaded at phase r, as the row leaves the
+staging, and stage s is loaded from stage s - 1 at the s-th slot boundary after
+launch. Column c is tapped at stage floor((4 + 3r + 3c)/8) and is kept only up
+to that stage, so it costs 32 flops per stage from 0 to its tap.
+
+====  ============================  =====
+lane  tap stage of columns 0 to 7   flops
+====  ============================  =====
+0     0 0 1 1 2 2 2 3               608
+1     0 1 1 2 2 2 3 3               704
+2     1 1 2 2 2 3 3 3               800
+3     1 2 2 2 3 3 3 4               896
+4     2 2 2 3 3 3 4 4               992
+5     2 2 3 3 3 4 4 5               1,088
+6     2 3 3 3 4 4 5 5               1,184
+7     3 3 3 4 4 5 5 5               1,280
+all                                 7,552
+====  ============================  =====
+
+The raw banks cannot serve these reads. An all-raw stream would need 8 writes,
+8 lane reads and 8 packer reads per slot, 24 accesses against the 16 that two
+single-port banks give.
+
+Memories and access budget
+--------------------------
+
+==================  =================  ===========================================
+instance            macro              use
+==================  =================  ===========================================
+raw bank 0, 1       fakeram7_64x256    raw rows, bank by launch slot parity,
+                                       address {slot[3:1], r}
+residual bank 0, 1  fakeram7_64x256    even rows in bank 0, odd rows in bank 1,
+                                       address {slot[3:0], r[2:1]}
+metadata            fakeram_256x64     16 codes per word
+sector FIFO 0 to 3  fakeregfile_64x64  bits 64i+63:64i of each sector
+==================  =================  ===========================================
+
+A residual row holds the eight residuals of the row as 16-bit two's complement
+values in bits 16c+15:16c, and bits 255:128 are zero. A residual beyond 16 bits
+makes the tile raw, so its clamped value is never packed.
+
+Every single-port macro serves one access per cycle, which gives 8 per slot.
+
+==================  ====================================  ===========================
+memory              accesses per slot                     how they avoid each other
+==================  ====================================  ===========================
+raw bank b          8 writes, or up to 8 packer reads     written in slots of parity
+                                                          b, read 7 slots after
+                                                          launch (opposite parity)
+residual bank 0     4 writes on odd cycles, 4 reads on    writes at L + 27, 33, 39,
+                    even cycles                           45, reads at L + 56, 58,
+                                                          60, 62
+residual bank 1     4 writes on even cycles, 4 reads on   writes at L + 30, 36, 42,
+                    odd cycles                            48, reads at L + 57, 59,
+                                                          61, 63
+metadata            1 read and 1 write per tile           one tile per slot, and
+                                                          commands run only when the
+                                                          pipeline is empty
+sector FIFO macro   up to 8 writes and 8 reads            separate ports
+==================  ====================================  ===========================
+
+Each residual bank is therefore used on all 8 cycles of a slot at full rate,
+and each raw bank on 8. A raw row written in slot s is read in slot s + 7 and
+overwritten in slot s + 16, and a residual row is overwritten 16 slots after its
+write, so neither is overwritten before it is read. The wrappers check that a
+single-port macro never sees a read and a write in one cycle.
+
+Sector FIFO and descriptors
+---------------------------
+
+The packer writes at most one sector per active cycle into the FIFO and writes
+the tile's descriptor (35-bit address, 4-bit count) with its last sector, at
+L + 66. The formatter starts a tile only when its descriptor is queued, and it
+has then finished the previous tile, whose last read was at most at L + 66. So
+the FIFO holds at most the 8 sectors of one tile and the descriptor FIFO at most
+one entry in tile traffic. A flush writes one metadata sector (with a
+descriptor of count 1) every 4 cycles, which the formatter takes at once.
+
+=====================  ======  ==========  ======
+queue                  depth   worst fill  margin
+=====================  ======  ==========  ======
+sector FIFO (sectors)  64      8           56
+descriptor FIFO        4       1           3
+=====================  ======  ==========  ======
+
+The 64 entries are the depth of the macros, not a need of the schedule.
+Overflow and underflow of both queues are checked by assertions.
+
+
+Credit and freeze
+=================
+
+The formatter keeps a 5-bit credit counter that is 16 after reset. At every
+edge it takes count - sent + credit_q, where sent is 1 when a sector is launched
+into the output flops in that cycle and credit_q is ``l2_credit`` as registered
+at the previous edge. ``l2_credit`` is sampled at every edge, frozen or not. A
+sector launched in cycle t is on ``l2_valid`` in cycle t + 1. At the ports this
+gives, for every cycle t after reset,
+
+    count(t) = 16 - V(t) + C(t - 2)
+
+where V(t) is the number of cycles up to and including t with ``l2_valid`` high
+and C(t - 2) the number of cycles up to and including t - 2 with ``l2_credit``
+high. A cycle is frozen exactly when count(t) = 0. The testbench can compute
+this from the ports alone. A sector is sent only with count above 0, so the L2
+never sees a beat without a credit. The counter cannot pass 16 because the L2
+returns no more credits than sectors it has received.
+
+In a frozen cycle the whole pipeline holds: input staging, fitter, lanes,
+coder, packer, FIFO ports and every SRAM chip enable. The flops at the link
+edges stay outside the freeze. ``rop_ready`` is loaded from the same next-state
+compare (count_next = 0) as the freeze, so it is low in every frozen cycle.
+``l2_valid`` is set only by a send in an unfrozen cycle, and the last sector
+before a freeze is therefore seen in the first frozen cycle.
+
+The compare feeds 16 registered copies of the freeze, one per region, each
+loaded from (count_next = 0) and so equal to (count = 0). A copy drives the
+enables of its region's clock gates and SRAM ports, some hundreds of pins
+instead of the 16,000 flops, and only the compare-to-copy path crosses the die.
+
+====  =====================
+copy  region
+====  =====================
+0     input
+1     fitter
+2..9  lanes 0 to 7
+10    raw banks
+11    residual banks
+12    coder and metadata
+13    packer
+14    sector FIFO
+15    formatter read side
+====  =====================
+
+Every SRAM returns data in the cycle after its read. When that cycle is frozen,
+the wrapper captures the data into a hold register and serves it after the
+freeze, because the macro output is undefined after a cycle without a read.
+This holds for the two-port FIFO macros too.
+
+
+Metadata, flush and clear
+=========================
+
+Word j of the metadata SRAM holds the codes of tiles 16j to 16j+15, with tile
+16j+m in bits 4m+3:4m. Each launched tile reads word tile[11:4] at L + 53,
+replaces nibble tile[3:0] with its code at L + 54 and writes the word back at
+L + 55. The update finishes inside the slot, and one tile launches per slot at
+most, so updates of one word never overlap.
+
+The SRAM is not reset. Its contents after power-up are unknown, and a core
+reset leaves them as they were. Software issues a clear after power-up and
+after a core reset before it relies on the metadata.
+
+Metadata sector i holds words 4i to 4i+3, with word 4i+q in bits 64q+63:64q. It
+therefore holds tiles 64i to 64i+63, with tile 64i+n in bits 4n+3:4n.
+
+Commands arrive from the ring as flush and clear levels that the core holds
+until it acknowledges. A command runs in these steps:
+
+1. Tile intake stops at once (``rop_ready`` goes low). A tile that is complete
+   in the staging still launches. A partly received tile stays in the staging
+   and is completed after the command, so the drain does not wait for it.
+2. After four active cycles, so that a last row accepted in the cycle the
+   command arrived shows as a complete tile, the core waits until no tile is
+   waiting, none is between launch and its last FIFO write, the FIFO and the
+   descriptor FIFO are empty and the output flops hold no sector.
+3. A flush reads the 256 metadata words, one per active cycle, and writes one
+   sector to the FIFO for every four words. The 64 sectors go through the FIFO
+   and the L2 link under the credit rules, and the core waits until the last
+   has left the output flops.
+4. A clear writes 0 to the 256 words, one per active cycle, without L2 traffic.
+   With both commands set, the flush runs first.
+5. The core acknowledges, and intake resumes.
+
+The drain takes at most 86 active cycles after the command reaches the core,
+because a waiting tile launches within 8 and its output flops are empty 77
+cycles after its launch. A
+flush then takes about 265 active cycles and a clear 257, so a command is
+acknowledged within 640 active core cycles of reaching the core.
+
+
+Configuration and status
+========================
+
+The ring node keeps the register file in the ring_clk domain. The registers and
+their fields are listed in the interface, Registers. A write to CONTROL,
+SURFACE_LO, SURFACE_HI, META_LO or META_HI updates the ring-side register at
+once and then crosses to the core, which keeps its own copy and applies it at
+a tile boundary (see Addresses). A write to COMMAND crosses as a request that
+the core acknowledges, and COMMAND reads back the pending bits until then.
+
+The core sends status back as snapshots (CORE_READY, FRAMING and IDLE, TILES,
+RAW_TILES, SECTORS), round-robin and without pause, so a snapshot is at most 64
+ring cycles old. TILES and RAW_TILES count launches and SECTORS counts beats on
+``l2_valid``, metadata sectors included, all 32-bit and wrapping. IDLE means
+that no tile is waiting or in the pipeline, the FIFO and the output flops are
+empty and no command is running. Rows of a partly received tile do not clear
+IDLE.
+
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through
+a two-flop reset synchronizer in their own clock. Flops past the synchronizers
+use synchronous reset, because the ASAP7 scan flops have none, so each clock
+must run while its reset is low. The clock gates are enabled during reset for
+the same reason. ``rop_ready`` and ``l2_valid`` also clear asynchronously as
+the core reset asserts.
+
+No port accepts a transfer while the logic behind it is in reset. ``rop_ready``
+is low during a core reset, ``l2_credit`` is ignored during a core reset,
+``ring_in`` is ignored and ``ring_out_valid`` is low during a ring reset.
+
+Core reset alone
+----------------
+
+* Every tile in flight is dropped, a partly received one included, and so is
+  every sector in the FIFO and the output flops.
+* The credit counter returns to 16.
+* TILES, RAW_TILES, SECTORS and STATUS.FRAMING clear. The metadata SRAM keeps
+  its contents.
+* After release the input takes a tile only from a row 0 (its expected row is 0).
+* The core then fetches its configuration (CONTROL, SURFACE_LO, SURFACE_HI,
+  META_LO, META_HI) from the ring side and raises ``rop_ready`` only once it
+  holds all five.
+* The L2 slice resets its end of the link with the core (the integration notes,
+  L2 link).
+
+Ring reset alone
+----------------
+
+* The ring node resets, register file and ring output included.
+* The core keeps its configuration and its work.
+* After release the ring side fetches the configuration back from the core.
+  Reads of the configuration registers return the core's values no later than
+  64 ring cycles after release. A configuration register written after release
+  keeps the written value, and a returning copy does not overwrite it.
+
+Both resets give the defaults everywhere, and the configuration is then 0.
+
+Handshakes across a one-sided reset
+-----------------------------------
+
+Each side sees the other side's reset as a synchronized level. While the other
+side is in reset and for two cycles after, a receiver takes the incoming
+handshake state as its own without acting on it, and a sender drops its pending
+request and reports it in STATUS.DROPPED. After any release the configuration
+moves toward the side that lacks it. A core that holds no configuration asks
+for it again each time the ring side leaves reset, and a ring side leaving reset
+fetches the core's copy only while the core holds one. A transfer of the
+configuration itself is not reported as dropped.
+
+
+Crossings
+=========
+
+The two clocks are asynchronous. All crossings use the two-flop synchronizer
+wrapper, and only toggles cross through synchronizers.
+
+* Ring to core: one channel of {index[7:0], value[31:0]} behind a toggle
+  request and acknowledge. It carries configuration writes, the configuration
+  push after a core reset, and commands (index 0x06).
+* Core to ring: one channel of the same form. It carries the status snapshots,
+  command acknowledges and the configuration push after a ring reset.
+
+The data word of a channel stays stable from its request to its acknowledge, so
+it needs no synchronizer. Every crossing path and asynchronous input is bounded
+by a maximum delay of 1.0 ns (the limit ``max_delay_ns``) with hold checks
+removed.
+
+A transfer takes a few ring cycles, so the ring side cannot send one per ring
+write. It keeps a pending flag per configuration register and for COMMAND, and
+the channel carries the register's current value. Several writes to one register
+before it crosses therefore reach the core as the last value written.
+
+
+Clocking
+========
+
+=========  =================  ==================  =============  ==========
+clock      period, func       period, shift       uncertainty    pin
+                                                  (hold, setup)
+=========  =================  ==================  =============  ==========
+core_clk   1.0 ns             10 ns               10 ps, 30 ps   north edge
+ring_clk   10 ns              10 ns               10 ps, 300 ps  north edge
+=========  =================  ==================  =============  ==========
+
+There are two modes. ``func`` is the mission mode. ``shift`` runs both clocks at
+100 MHz with ``scan_en`` high. Setup closes at SS (0.63 V, 100 C) with 5% OCV,
+and hold closes at SS and FF.
+
+================================  =========  ===================================
+ports                             mode       budget
+================================  =========  ===================================
+rop_valid, rop_row, rop_tile,     func       input delay 450 ps
+rop_data
+rop_ready                         func       output delay 500 ps
+l2_valid, l2_addr, l2_count,      func       output delay 500 ps
+l2_data
+l2_credit                         func       input delay 500 ps
+ring_in_*, ring_out_*             func       4.0 ns of the 10 ns period
+scan_*                            both       40% of the period
+every port                        shift      40% of the period
+core_rst_n, ring_rst_n            both       maximum delay 1.0 ns
+================================  =========  ===================================
+
+Every port is assumed to be driven by a BUFx2_ASAP7_75t_L and to drive 8 fF.
+Every input goes straight into a flop, except the resets, which go to the reset
+synchronizers, and ``scan_en`` and ``scan_in``. Every output comes straight from
+a flop.
+
+Clock gates
+-----------
+
+Each stage and region gets its own clock gate, an ICGx1_ASAP7_75t_L behind a
+wrapper, enabled by (not freeze) or (in reset) and with SE tied to ``scan_en``.
+The link-edge flops and the credit counter run on the ungated clock.
+
+Scan
+----
+
+The block has full scan. SDFHx* flops are swapped in after the floorplan and
+stitched by location after the first global placement, into 16 chains on
+core_clk (about 1,000 flops each) and one chain on ring_clk (chain 16).
+``scan_out`` is tied low in the RTL until the chains are stitched. The reset
+synchronizers stay off the chains, and no chain ends on the first flop of a
+synchronizer.
+
+
+Floorplan
+=========
+
+Sizes
+-----
+
+=========================  ======  ============  ===========  =================
+macro                      count   size (um)     area (um2)   with 3 um halo
+=========================  ======  ============  ===========  =================
+fakeram7_64x256            4       33.25 x 46.8  6,224        8,290
+fakeram_256x64             1       16.72 x 42.0  702          1,091
+fakeregfile_64x64          4       8.36 x 28.0   936          1,953
+all                        9                     7,863        11,333
+=========================  ======  ============  ===========  =================
+
+The sizes are those of the macros' LEF abstracts. We estimate about 16,000
+flops, of which the lane shift stores take 7,552 and the staging 2,048, and
+50,000 to 55,000 cells. With scan flops that is 9,500 to 10,000 um2 of cell area.
+At 54% utilization of the area left after the macros and their halos, the core
+comes to 28,900 to 29,900 um2, about 219 x 137 um at 1.6:1. The outline is
+fixed at RTL freeze from the cell area of the scan-swapped netlist, and until
+the trial synthesis the cell count is an estimate.
+
+Placement
+---------
+
+The floorplan follows the data flow from the south-west (input) to the
+south-east (formatter).
+
+* West column: raw banks 1 and 0 stacked, mirrored so that their pins face east
+  toward the input stage.
+* East column: residual banks 1 and 0 stacked, pins facing west toward the
+  packer. Each column is 105.6 um tall with halos, out of 137 um.
+* South-east interior, clear of the pin band: the four FIFO macros side by
+  side, with a channel on each pin edge, between the packer and the formatter.
+* North centre: the metadata SRAM beside the ring node.
+* Centre and north: the eight lanes in two rows of four, fed by the row bus and
+  the fitter's broadcast from the south-west.
+* South-west: input and fitter. East: coder and packer. South-east: formatter.
+
+The raw read bus crosses the die from west to east once and gets a register
+halfway, which the packer's schedule includes. The broadcast of dx and the row
+starts changes once per thread and can be pipelined. The freeze cannot be, so
+its copies sit in their regions.
+
+Hold buffers at the macros
+--------------------------
+
+The macro inputs need hold buffers at FF, about five a pin. We count the
+inputs other than clocks. The FIFO macros' write masks are tied high and need
+none. At HB1xp67 size (0.058 um2) and 54% density this gives these bands in
+front of each pin edge, outside the halo:
+
+=================  ==============  =======  =========  ===========
+macro              inputs a macro  buffers  edge (um)  band (um)
+=================  ==============  =======  =========  ===========
+fakeram7_64x256    264             1,320    46.8       3.0
+fakeram_256x64     74              370      42.0       1.0
+fakeregfile_64x64  78              390      28.0       1.5
+=================  ==============  =======  =========  ===========
+
+The nine macros have 1,442 such inputs, about 7,200 buffers and 420 um2.
+
+Pins
+----
+
+The south edge carries 570 pins. ``rop_*`` (273 pins) take the west half and
+``l2_*`` with ``l2_credit`` (297 pins) the east half, in the L2 slice's bus
+order. On 219 um that is one pin every 0.38 um, or 8 tracks of M5 (0.048 um
+pitch) and 6 tracks of M7 (0.064 um pitch), so the two layers carry them with
+room. The densest half, the L2 half, has one pin every 0.37 um. The north edge
+carries the clocks, the resets, the ring ports and the scan ports (137 pins).
+
+Layers and power
+----------------
+
+Signals route on M1 to M7. The power grid uses M1 rails with straps up to M9,
+and M8 and M9 carry power only. Static IR drop stays within 3% per rail. For
+that analysis each single-port macro counts 2.5 mW and each two-port macro 1.0
+mW (16.5 mW for the nine). The sign-off adds these figures to the macros' own
+Liberty power, so its drop is the stricter one. Every drop figure says which of
+the two counts it uses. Cells are LVT, with SLVT on at most 35% of them.
+
+The SRAM Liberty views in the kit are typical only (0.7 V, 25 C). Every SRAM
+timing and power figure at SS or FF rests on them and is an estimate.
+
+
+Throughput figures
+==================
+
+The sustained run (``+test=workload``) starves credits on at least 20% of
+cycles and prints two figures over its full-rate section. The section runs from
+the acceptance of the first tile's row 0 up to, but not including, the cycle
+in which the last tile's row 0 is accepted. In it, K is the number of row-0
+acceptances (the last one included), N the number of cycles and F the number
+of frozen cycles.
+
+* ``FIGURE tile_interval_cycles`` = (N - F)/(K - 1). It must be at most 8.0.
+* ``FIGURE credit_starved_pct`` = 100 F/N. It must be at least 20.0.
+
+Every sector of the run must match the model bit for bit, and none may be lost
+or duplicated.
