@@ -1,0 +1,20 @@
+// Reset synchronizer: asserts at once, releases two clock edges after the input rises.
+module ztc_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic meta;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta      <= 1'b0;
+      rst_n_out <= 1'b0;
+    end else begin
+      meta      <= 1'b1;
+      rst_n_out <= meta;
+    end
+  end
+
+endmodule
