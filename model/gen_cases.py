@@ -51,11 +51,23 @@ def compress(rows):
 
 def depth_plane(rng, kind=None):
     """Anchor and the two neighbours of a plane of depth, as FP32 bits."""
-    kind = kind or rng.choices(["unit", "reversed", "linear", "negative", "extreme"],
-                               [55, 15, 15, 10, 5])[0]
+    kind = kind or rng.choices(["unit", "binade", "steep", "reversed", "linear", "negative", "extreme"],
+                               [28, 20, 15, 12, 12, 8, 5])[0]
     if kind == "unit":
         anchor = rng.uniform(0.02, 0.9995)
         slope = 10 ** rng.uniform(-7, -2.5)
+    elif kind == "binade":
+        # a tile that climbs across a power of two, where the lane adds start to round
+        power = 2.0 ** rng.randint(-12, 3)
+        slope = power * 10 ** rng.uniform(-6, -2.5)
+        anchor = power - slope * rng.uniform(0.5, 6.5)
+        x_slope, y_slope = slope * rng.uniform(0.2, 1), slope * rng.uniform(-0.2, 1)
+        if rng.getrandbits(1):
+            anchor, x_slope, y_slope = -anchor, -x_slope, -y_slope
+        return bits(anchor), bits(anchor + x_slope), bits(anchor + y_slope)
+    elif kind == "steep":
+        anchor = rng.uniform(0.01, 0.5)
+        slope = anchor * rng.uniform(0.05, 1.0)
     elif kind == "reversed":
         anchor = 10 ** rng.uniform(-6, -1)
         slope = anchor * 10 ** rng.uniform(-5, -1.5)
@@ -438,8 +450,8 @@ def fp32_pairs(rng):
     for _ in range(200):
         sign = rng.getrandbits(1)
         pairs.append((normal(sign, 254, rng.getrandbits(23)), normal(sign, rng.randint(248, 254), rng.getrandbits(23))))
-    pairs += [(model.FLT_MAX, normal(0, 103, 0)), (model.FLT_MAX, normal(0, 103, 1)),
-              (model.FLT_MAX, normal(0, 102, 0x7FFFFF)), (model.FLT_MAX | model.SIGN, normal(1, 103, 0)),
+    pairs += [(model.FLT_MAX, normal(0, 230, 0)), (model.FLT_MAX, normal(0, 230, 1)),
+              (model.FLT_MAX, normal(0, 229, 0x7FFFFF)), (model.FLT_MAX | model.SIGN, normal(1, 230, 0)),
               (model.FLT_MAX, model.FLT_MAX), (0x7F7FFFF8, 0x73800000)]
 
     # flush to zero
