@@ -1,0 +1,261 @@
+=====================
+Etampes-ZTC interface
+=====================
+
+The block has three links and a scan port. The ROP link brings tiles in as
+rows of 256 bits on a valid/ready handshake. The L2 link sends 32-byte sectors
+on credits, with no ready. The register ring carries configuration and status
+in the ring_clk domain. Every input goes straight into a flop at the edge,
+except the resets, ``scan_en`` and ``scan_in``, and every output comes straight
+from a flop.
+
+What the block computes and where it sends it is given in the specification,
+Compression. This document gives what is seen at the ports and registers.
+
+
+Ports
+=====
+
+==============  ===  =====  ========  =============================================
+port            dir  width  clock     meaning
+==============  ===  =====  ========  =============================================
+core_clk        in   1                1.0 GHz in func, 100 MHz in shift
+ring_clk        in   1                100 MHz, asynchronous to core_clk
+core_rst_n      in   1      async     core reset, low for at least 4 core_clk
+                                      cycles
+ring_rst_n      in   1      async     ring reset, low for at least 4 ring_clk
+                                      cycles
+rop_valid       in   1      core_clk  a row is offered
+rop_row         in   3      core_clk  row index 0 to 7 within the tile
+rop_tile        in   12     core_clk  tile index within the surface, held for the
+                                      eight rows
+rop_data        in   256    core_clk  sample c of the row in bits 32c+31:32c, as
+                                      FP32 bits
+rop_ready       out  1      core_clk  the block takes the offered row
+l2_valid        out  1      core_clk  a sector (beat) is on the link
+l2_addr         out  35     core_clk  sector address in 32-byte units
+l2_count        out  4      core_clk  sector count of the transfer the beat
+                                      belongs to
+l2_data         out  256    core_clk  the sector
+l2_credit       in   1      core_clk  one credit returned per cycle high
+ring_in_valid   in   1      ring_clk  a message arrives
+ring_in_data    in   48     ring_clk  the message
+ring_out_valid  out  1      ring_clk  a message leaves
+ring_out_data   out  48     ring_clk  the message
+scan_en         in   1      both      scan shift enable, 0 in func
+scan_in         in   17     both      chains 0 to 15 on core_clk, chain 16 on
+                                      ring_clk
+scan_out        out  17     both      chain outputs, low until the chains are
+                                      stitched
+==============  ===  =====  ========  =============================================
+
+
+ROP link
+========
+
+A row transfers at a rising core_clk edge at which ``rop_valid`` and
+``rop_ready`` are both high. The ROP sends the rows of a tile in order 0 to 7
+and holds ``rop_tile`` for all eight. Gaps between rows are allowed.
+
+The input frames tiles with an expected-row counter that starts at 0, also after
+a core reset:
+
+* An accepted row whose ``rop_row`` equals the expected row is stored, and the
+  counter advances. Its wrap from 7 to 0 completes the tile.
+* An accepted row 0 while the counter is not 0 discards the partial tile and
+  starts a new tile with this row.
+* Any other accepted row is discarded.
+
+Discarded rows set the sticky STATUS.FRAMING bit.
+
+``rop_ready`` is low in each of these cases:
+
+* in every frozen cycle (the specification, Credit and freeze),
+* while a complete tile waits in the staging for its slot boundary,
+* while a flush or clear is pending or running,
+* during a core reset, and after its release until the core holds its
+  configuration (STATUS.CORE_READY).
+
+With rows offered in every cycle and credit available, the block takes one tile
+every 8 cycles and loses no cycle.
+
+
+L2 link
+=======
+
+A sector is sent in a cycle in which ``l2_valid`` is high, and ``l2_addr``,
+``l2_count`` and ``l2_data`` of that cycle belong to it. The L2 has no ready and
+takes every beat. It returns one credit for each cycle in which it holds
+``l2_credit`` high, and never more credits than beats it has received. The
+block starts with 16 credits. Which cycles are frozen follows from the ports
+alone, by the formula in the specification, Credit and freeze.
+
+``l2_count`` is the tile's sector count (1 to 8) on each beat of a tile, and 1 on
+each metadata sector. Addresses and sector contents are given in the
+specification, Sector layouts and Addresses.
+
+The beats follow these order rules:
+
+* Tiles go out in the order in which their last rows were accepted. Tiles never
+  interleave.
+* A tile's sectors go out in order k = 0 to n-1, back to back, and only frozen
+  cycles may separate them. At the ports, for two consecutive beats of one tile
+  in cycles a and b, every cycle from a to b - 2 is frozen.
+* The 64 metadata sectors of a flush go out in order i = 0 to 63, after every
+  sector of the tiles accepted before the flush. Gaps between them are allowed.
+
+
+Register ring
+=============
+
+Messages on ``ring_in_data`` and ``ring_out_data`` have this form:
+
+=======  ==========  =========================================================
+bits     field       values
+=======  ==========  =========================================================
+47:46    kind        0 write request, 1 read request, 2 write response,
+                     3 read response
+45:40    hop         nodes still to pass before the target
+39:32    index       register index
+31:0     data        write data, or the register's value in a response
+=======  ==========  =========================================================
+
+The node takes one message per ring cycle and passes each on with a fixed
+latency. A message on ``ring_in`` in ring cycle t leaves on ``ring_out`` in
+cycle t + 2, and a cycle without ``ring_in_valid`` gives a cycle without
+``ring_out_valid``.
+
+* A request with hop 0 is for this node. The node executes it and sends in its
+  place a response (kind + 2) with hop 0, the same index and the register's
+  value after the access. For a write, that is the value read back after the
+  write.
+* A request with any other hop is passed on with hop reduced by 1.
+* A response is passed on unchanged.
+
+A response takes the place of its request, so forwarding and responses never
+compete for the output.
+
+
+Registers
+=========
+
+======  ==========  ==========  ==========  ===================================================
+index   name        access      reset       fields
+======  ==========  ==========  ==========  ===================================================
+0x00    ID          R           0x5A7C0100  block identifier
+0x01    CONTROL     RW          0           bit 0 FORCE_RAW, other bits read 0
+0x02    SURFACE_LO  RW          0           surface base, bits 31:0 (sector address)
+0x03    SURFACE_HI  RW          0           bits 2:0 are surface base bits 34:32, other bits
+                                            read 0
+0x04    META_LO     RW          0           metadata base, bits 31:0
+0x05    META_HI     RW          0           bits 2:0 are metadata base bits 34:32, other bits
+                                            read 0
+0x06    COMMAND     RW          0           write bit 0 flush, bit 1 clear, read bits 1:0
+                                            pending
+0x07    STATUS      R, bit 1    0           bit 0 CORE_READY, bit 1 DROPPED, bit 2 FRAMING,
+                    W1C                     bit 3 IDLE
+0x08    TILES       R           0           tiles launched since core reset
+0x09    RAW_TILES   R           0           raw tiles launched since core reset
+0x0A    SECTORS     R           0           sectors sent since core reset, tile and metadata
+others              R           0           read 0, writes ignored
+======  ==========  ==========  ==========  ===================================================
+
+STATUS holds these bits:
+
+* CORE_READY is 1 when the core is out of reset and holds its configuration.
+* DROPPED is sticky in the ring side and is cleared by writing 1 to it. It is
+  set by a command written while one is pending and by a request dropped across
+  a reset (the specification, Resets).
+* FRAMING is sticky in the core and cleared by a core reset.
+* IDLE is 1 when no tile is waiting or in the pipeline, the FIFO and the output
+  flops are empty and no command is running.
+
+Writes to read-only registers and to read-only bits are ignored. TILES,
+RAW_TILES and SECTORS are 32-bit and wrap. CORE_READY, FRAMING, IDLE, TILES,
+RAW_TILES and SECTORS are snapshots from the core, at most 64 ring cycles old.
+
+A COMMAND write with bit 0 or bit 1 set issues a command. Its pending bits read
+back until the core acknowledges, so software waits for COMMAND to read 0 and
+not for IDLE, whose snapshot can predate the command. A COMMAND write with
+neither bit set issues nothing.
+
+
+Scan
+====
+
+In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Chains 0 to
+15 shift on core_clk and chain 16 on ring_clk, from ``scan_in[i]`` to
+``scan_out[i]``. In ``func`` mode ``scan_en`` is 0.
+
+
+Where requests meet
+===================
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+two tiles update one metadata word          Both codes land, in launch order.
+a later tile has the index of an earlier    Its sectors go to the same addresses after the
+one                                         earlier tile's, and its code replaces the earlier
+                                            code.
+a flush or clear meets tiles in flight      The drain rule of the specification, Metadata,
+                                            flush and clear. A flush holds the code of every
+                                            tile whose last row was accepted before the
+                                            command reached the core, and a partly received
+                                            tile completes after the command.
+a command is written while one is pending   The write is ignored, its response shows the
+                                            pending bits, and DROPPED is set.
+flush and clear in one write                The flush runs, then the clear.
+a configuration write meets the core's use  The core applies SURFACE_BASE and FORCE_RAW at the
+of it                                       next launch and META_BASE at the next flush start.
+                                            A tile that launches between the two writes of a
+                                            base sees one half old and one half new, so
+                                            software changes bases only while the block is
+                                            idle and no rows are offered.
+several writes to one register before it    The core gets the last value written.
+crosses
+a read follows a write to one register      The read returns the written value at once, before
+                                            the core has applied it.
+a STATUS write of 1 to DROPPED meets a new  The new drop wins, and DROPPED stays set.
+drop in the same ring cycle
+a snapshot register is read around an       The order is free. The value read is at most 64
+event in the core                           ring cycles old.
+a sector is sent in the cycle a credit is   Both count, as the formula of the specification,
+returned                                    Credit and freeze states.
+a credit arrives in a frozen cycle          It counts. ``l2_credit`` is sampled at every edge.
+==========================================  ==================================================
+
+
+Resets on the links
+===================
+
+A core reset in mid-transfer has these outcomes at the ports:
+
+* ROP link. ``rop_ready`` drops as ``core_rst_n`` asserts, so a row offered in
+  that cycle is not taken. After release ``rop_ready`` stays low until
+  CORE_READY, so a row offered in the first cycle after release is not taken
+  either. If the ROP then goes on with the rest of an interrupted tile, those
+  rows are discarded and set FRAMING. The next row 0 starts a tile. The
+  interrupted tile is lost.
+* L2 link. ``l2_valid`` drops as ``core_rst_n`` asserts, so only beats before
+  that edge are delivered. Sectors still in the block are lost. Credits during
+  the reset are ignored, and the block starts again with 16. The L2 slice must
+  reset its end of the link with the core.
+* Ring. CORE_READY reads 0 until the core holds its configuration again, and
+  TILES, RAW_TILES, SECTORS and FRAMING read 0 once their snapshots refresh. A
+  command pending in the core is dropped, its pending bits clear and DROPPED is
+  set. Configuration written during the core reset reaches the core when it
+  fetches its configuration after release.
+
+A ring reset in mid-transfer has these outcomes:
+
+* Ring. Messages inside the node are lost, ``ring_in`` is ignored and
+  ``ring_out_valid`` is low. The ring master sends nothing from the assertion of
+  ``ring_rst_n`` until three ring cycles after its release (the quiet window), and
+  a message sent inside the window may be lost. Counting the ring cycle in which
+  ``ring_rst_n`` rises as the first, the master is quiet in the first three and
+  can send from the fourth. The configuration registers read back the
+  core's values within 64 ring cycles of release. COMMAND reads 0, and the
+  acknowledge of a command that the core was running is dropped.
+* ROP and L2 links. Nothing changes. The core keeps its configuration and its
+  work, and tiles flow on.
