@@ -10,7 +10,6 @@ NEG_INF = 0xFF800000
 DEFAULT_NAN = 0x7FC00000
 FLT_MAX = 0x7F7FFFFF
 MIN_NORMAL = Fraction(1, 2**126)
-OVERFLOW = Fraction(2**128)
 
 
 class SplitError(AssertionError):
