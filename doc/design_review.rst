@@ -1,0 +1,195 @@
+=========================
+Etampes-ZTC design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases through
+it. Each finding below gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it. R1 to
+R12 come from that review. R13 to R17 were found in the same way while the
+specification was written, and were fixed in it.
+
+Bench runs are named by their ``+test=`` argument, and model tests by their
+names in the model's test file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The count is 1, a sector is sent in cycle 100 and the freeze copies set
+       for 101. With the link-edge flops frozen, ``rop_ready`` stays high and
+       the ROP hands over rows the input never takes, the L2 takes the held
+       sector again in every frozen cycle, and a credit pulsed in 100 or 101 is
+       counted twice or missed.
+     - serious
+     - The link-edge flops stay outside the freeze. ``rop_ready`` is loaded from
+       the freeze's own next-state compare, ``l2_valid`` only from a send in an
+       unfrozen cycle, and ``l2_credit`` is sampled at every edge.
+     - ``+test=last_credit`` (credit pulsed in the frozen cycle and the one
+       before, ROP mid-tile), ``+test=workload``
+   * - R2
+     - Rows 0 to 3 of a tile come in cycles 80 to 83 and rows 4 to 7 in 88 to
+       91. The rows split over two raw banks, the packer reads stale rows or
+       collides with the input, and the next tile's rows overwrite the staged
+       ones before launch.
+     - serious
+     - One-tile staging, launch at the first slot boundary after the last row,
+       rows leave at phase r of the launch slot to lane r and the raw bank of
+       the launch parity, raw reads 7 slots after launch.
+     - ``+test=bubbles`` (a one-cycle gap at each row position of raw and
+       compressed tiles at full rate, wrapper assertions on)
+   * - R3
+     - Lane r writes its residual row 3r cycles after lane 0, so with banks by
+       tile parity one bank met up to 13 accesses in a slot of 8 cycles.
+     - serious
+     - Even rows in residual bank 0 and odd rows in bank 1. Writes fall on one
+       cycle parity and the packer's reads on the other (the specification,
+       Memories and access budget).
+     - ``+test=wide16`` in RTL and gate-level simulation, with the single-port
+       assertions on
+   * - R4
+     - All-raw tiles fill the link at 8 sectors a slot. A flush adds 64
+       sectors while the packer keeps writing, and the FIFO overflows, or the
+       flush waits forever for an idle link.
+     - serious
+     - A flush or clear stops intake, waits for an empty pipeline and FIFO,
+       then runs.
+     - ``+test=flush_nan`` (flush in a full-credit NaN stream, FIFO overflow
+       assertion, bound on the time to the acknowledge)
+   * - R5
+     - After three configuration writes the ring-side toggle is 1. A ring reset
+       alone drops it to 0, the core sees a change and takes the defaults, and
+       tiles go to surface base 0. After a flush, a core reset alone clears the
+       core's toggle and a second flush runs after release.
+     - serious
+     - Each side sees the other's reset as a synchronized level and takes the
+       handshake state without acting. Pending requests are dropped and
+       reported, writes cross as index and value, and the side leaving reset
+       fetches the configuration.
+     - ``+test=core_reset``, ``+test=ring_reset`` (each reset alone in
+       mid-traffic after an odd number of writes, flushes and clears)
+   * - R6
+     - ``core_rst_n`` falls between rows 3 and 4. A synchronously reset
+       ``rop_ready`` takes row 4 during the reset, and after release rows 5 to 7
+       are framed with the next tile's rows, so every later tile is off by
+       three rows.
+     - serious
+     - ``rop_ready`` and ``l2_valid`` clear asynchronously with the reset. The
+       link carries ``rop_row``, and the input starts a tile only at row 0.
+     - ``+test=core_reset`` (reset between rows with the ROP driver running,
+       a row offered in the first cycle after release)
+   * - R7
+     - The last credit goes in cycle 100 with a FIFO read. The data arrives in
+       frozen cycle 101, nothing holds it, and the macro output is undefined
+       after a cycle without a read.
+     - serious
+     - Every SRAM wrapper, the two-port ones included, holds read data across a
+       freeze.
+     - ``+test=last_credit`` with two or more sectors queued, in four-state
+       simulation with macro models that drive X after a cycle without a read
+   * - R8
+     - Element c of lane r waits about 3r + 3c cycles, so the row stores, hold
+       registers and adders take the block past 16,000 flops and 9,500 um2,
+       not the 8,300 um2 first estimated. The SRAM inputs also need hold
+       buffers at FF.
+     - minor
+     - Estimate restated (core about 30,000 um2), hold-buffer bands in front of
+       each macro pin edge (the specification, Floorplan).
+     - trial synthesis run record, placement check on utilization
+   * - R9
+     - z[0][0] = -2.5e38 and z[0][1] = 2.5e38 give dx = +infinity. The split's
+       error term is then -infinity, s + e is a NaN, and the model stops on a
+       legal tile.
+     - minor
+     - The split is checked only where the sum is finite and not flushed.
+       Other sums are checked against exact rational rounding.
+     - ``test_tile_with_dx_overflow_goes_raw_without_stopping``,
+       ``test_flush_to_zero_tile``,
+       ``test_split_check_rejects_wrong_overflow_and_flush``,
+       ``+test=corners``
+   * - R10
+     - A ring write in the first ring cycle after ``ring_rst_n`` rises reaches
+       a node still held by its reset synchronizer and is lost, and so are
+       messages for nodes further down during the reset.
+     - minor
+     - The ring master keeps a quiet window from reset assertion to three ring
+       cycles after release (the interface, Resets on the links).
+     - ``+test=ring_reset``, first access at the end of the window
+   * - R11
+     - With the cells limit at 100,000, a netlist of up to 150,000 cells
+       passes the size check.
+     - not changed
+     - The limit is a ceiling at twice the estimate, because synthesis settings
+       alone move the count by half. Every synthesis reports the placed count
+       against the 50,000 estimate, and the lane count is set from it.
+     - trial synthesis run record
+   * - R12
+     - The sign-off adds the requirement's 2.5 mW and 1.0 mW per macro to the
+       macros' Liberty power, so its drop counts more macro power than the
+       requirement asks.
+     - not changed
+     - The check is the stricter one. A committed script may give the sign-off
+       a run-time copy of the macro Liberty without internal power, so that it
+       counts exactly the requirement's figures. Each drop figure says which
+       count it uses, where the figure is given.
+     - IR drop run record
+   * - R13
+     - Rows 0 to 3 of a tile are in and a flush reaches the core. Intake stops,
+       and a drain that waits for an empty input waits for rows 4 to 7, which
+       the low ``rop_ready`` keeps out. The block hangs.
+     - serious
+     - The drain waits for launched tiles and a complete waiting tile only. A
+       partly received tile stays in the staging and completes after the
+       command. The drain starts four active cycles after the command, so that
+       a last row accepted in the command's cycle counts as complete.
+     - ``+test=flush_nan`` with commands landing inside tiles,
+       ``+test=metadata``
+   * - R14
+     - The metadata SRAM is not reset. After power-up, tiles 0 to 3 and a flush
+       give a sector 0 with four known codes and 60 unknown ones, X in
+       four-state simulation. After a core reset in the middle of a clear, part
+       of the words keep old codes.
+     - minor
+     - No hardware change. Clearing at every core reset would take 256 cycles
+       and lose codes that a core reset must keep. Software clears after
+       power-up and after a core reset before relying on the metadata, and the
+       bench and the model do the same.
+     - ``+test=metadata``, four-state reset simulation
+   * - R15
+     - At power-up ``core_rst_n`` is released before ``ring_rst_n``. The core
+       asks the ring side for its configuration while the ring side is in
+       reset, the request is dropped, and ``rop_ready`` never rises. Released
+       the other way round, the ring side's fetch meets a core without a
+       configuration and DROPPED is set at every power-up.
+     - serious
+     - The configuration moves toward the side that lacks it. A core without
+       one asks again each time the ring side leaves reset. The ring side
+       fetches the core's copy only while the core holds one. Transfers of the
+       configuration are not reported in DROPPED.
+     - ``+test=core_reset``, ``+test=ring_reset`` with both resets overlapping
+       and released in either order
+   * - R16
+     - The master writes SURFACE_LO in the fourth ring cycle after a ring
+       reset, just after the quiet window. The core's returning copy of the old
+       value arrives later and overwrites the register, while the write reaches
+       the core. The core uses the new base and the register reads the old one.
+     - minor
+     - A configuration register written since the release keeps the written
+       value, and the returning copy skips it.
+     - ``+test=ring_reset``, write at the end of the window, then read back
+       and tiles checked
+   * - R17
+     - The master writes SURFACE_LO, SURFACE_HI, META_LO, META_HI and CONTROL in
+       five consecutive ring cycles. A transfer on the single crossing channel
+       takes several ring cycles, so with one holding register the middle
+       writes are lost and tiles go to the wrong base.
+     - serious
+     - The ring side keeps a pending flag per configuration register and for
+       COMMAND, and the channel carries the register's current value. The core
+       gets the last value written to each register.
+     - ``+test=registers`` with back-to-back writes, then tiles checked
