@@ -640,11 +640,13 @@ Throughput figures
 ==================
 
 The sustained run (``+test=workload``) starves credits on at least 20% of
-cycles and prints two figures over its full-rate section. The section runs from
-the acceptance of the first tile's row 0 up to, but not including, the cycle
-in which the last tile's row 0 is accepted. In it, K is the number of row-0
-acceptances (the last one included), N the number of cycles and F the number
-of frozen cycles.
+cycles and prints two figures over its full-rate section, in which the ROP
+offers a row in every cycle. The window runs from the cycle in which the
+second tile's row 0 is accepted up to, but not including, the cycle in which
+the last tile's row 0 is accepted. It leaves out the first tile, which can wait
+up to seven cycles for the first slot boundary. K is the number of row-0
+acceptances from the second tile's to the last tile's, both included, N the
+number of cycles in the window and F the number of frozen cycles in it.
 
 * ``FIGURE tile_interval_cycles`` = (N - F)/(K - 1). It must be at most 8.0.
 * ``FIGURE credit_starved_pct`` = 100 F/N. It must be at least 20.0.
