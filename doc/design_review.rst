@@ -5,7 +5,7 @@ Etampes-ZTC design review
 The plan was reviewed before any design work by working concrete cases through
 it. Each finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. R1 to
-R12 come from that review. R13 to R17 were found in the same way while the
+R12 come from that review. R13 to R18 were found in the same way while the
 specification was written, and were fixed in it.
 
 Bench runs are named by their ``+test=`` argument, and model tests by their
@@ -193,3 +193,12 @@ names in the model's test file.
        COMMAND, and the channel carries the register's current value. The core
        gets the last value written to each register.
      - ``+test=registers`` with back-to-back writes, then tiles checked
+   * - R18
+     - The master writes META_LO and then COMMAND with the flush bit, with the
+       pipeline empty. If the crossing sends a pending command ahead of pending
+       configuration, the flush reaches the core first, starts four active
+       cycles later and sends the metadata to the old base.
+     - serious
+     - Configuration written before a command crosses to the core before the
+       command.
+     - ``+test=metadata`` with a base written just before the flush

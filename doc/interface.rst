@@ -214,6 +214,9 @@ of it                                       next launch and META_BASE at the nex
                                             idle and no rows are offered.
 several writes to one register before it    The core gets the last value written.
 crosses
+a command follows configuration writes      Configuration written before the command reaches
+                                            the core before it, so a flush uses the META_BASE
+                                            written ahead of it.
 a read follows a write to one register      The read returns the written value at once, before
                                             the core has applied it.
 a STATUS write of 1 to DROPPED meets a new  The new drop wins, and DROPPED stays set.
@@ -255,7 +258,7 @@ A ring reset in mid-transfer has these outcomes:
   a message sent inside the window may be lost. Counting the ring cycle in which
   ``ring_rst_n`` rises as the first, the master is quiet in the first three and
   can send from the fourth. The configuration registers read back the
-  core's values within 64 ring cycles of release. COMMAND reads 0, and the
-  acknowledge of a command that the core was running is dropped.
+  core's values within 64 ring cycles of release. COMMAND reads 0 after the
+  reset, and a command that the core was running completes.
 * ROP and L2 links. Nothing changes. The core keeps its configuration and its
   work, and tiles flow on.

@@ -493,7 +493,9 @@ removed.
 A transfer takes a few ring cycles, so the ring side cannot send one per ring
 write. It keeps a pending flag per configuration register and for COMMAND, and
 the channel carries the register's current value. Several writes to one register
-before it crosses therefore reach the core as the last value written.
+before it crosses therefore reach the core as the last value written. Pending
+configuration crosses ahead of a pending command, so that a command acts with
+the configuration written before it.
 
 
 Clocking
