@@ -55,7 +55,8 @@ ROP link
 
 A row transfers at a rising core_clk edge at which ``rop_valid`` and
 ``rop_ready`` are both high. The ROP sends the rows of a tile in order 0 to 7
-and holds ``rop_tile`` for all eight. Gaps between rows are allowed.
+and holds ``rop_tile`` for all eight. The block takes the tile index with the
+row that completes the tile (row 7). Gaps between rows are allowed.
 
 The input frames tiles with an expected-row counter that starts at 0, also after
 a core reset:
@@ -66,7 +67,8 @@ a core reset:
   starts a new tile with this row.
 * Any other accepted row is discarded.
 
-Discarded rows set the sticky STATUS.FRAMING bit.
+Discarded rows set the sticky STATUS.FRAMING bit, and so does a row 0 that
+discards a partial tile.
 
 ``rop_ready`` is low in each of these cases:
 
