@@ -71,12 +71,18 @@ Pins
 ====
 
 The south edge carries the two links, with the ROP pins (``rop_*``) in its west
-half and the L2 pins (``l2_*`` and ``l2_credit``) in its east half. The L2 pins
-follow the L2 slice's bus order. The committed pin-order table
-(``flow/pin_order.csv``), written from that owner's bus order, lists the south
-edge pins in order from west to east, and the flow places the pins from it. The
-north edge carries the clocks, the resets, the ring ports and the scan ports.
-The pins are on the vertical layers M5 and M7.
+half and the L2 pins (``l2_*`` and ``l2_credit``) in its east half, in the L2
+slice's bus order. The north edge carries the clocks, the resets, the ring ports
+and the scan ports.
+
+The pin order is the committed pin-order table (``flow/pin_order.csv``), which
+the flow's generator script writes from the L2 owner's bus order and the flow's
+pin placement reads. It gives every one of the 707 pins with its edge, its
+position from west to east on that edge and its layer. Neighbouring pins
+alternate between the vertical layers M5 and M7. On the north edge the clocks
+and resets sit in the middle beside the ring node, with the scan ports of chains
+0 to 7 at the west end and those of chains 8 to 16 at the east end. A change of
+the L2 bus order is made in the generator, which then writes the table again.
 
 The chip's wiring to the pins must meet the port budgets in the specification,
 Clocking. The block's timing assumes that a BUFx2_ASAP7_75t_L drives each input
