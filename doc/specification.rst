@@ -635,7 +635,9 @@ Liberty power, so its drop is the stricter one. Every drop figure says which of
 the two counts it uses. Cells are LVT, with SLVT on at most 35% of them.
 
 The SRAM Liberty views in the kit are typical only (0.7 V, 25 C). Every SRAM
-timing and power figure at SS or FF rests on them and is an estimate.
+timing and power figure at SS or FF rests on them and is an estimate. For that
+reason the constraints derate the macros' delays by 10%, twice the 5% OCV of the
+cells.
 
 
 Throughput figures
