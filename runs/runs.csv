@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+units-1/fp32_add,4a8b017,synthesis (unit),0,0,,,,127.3,957,"met at 1000 ps by the layout estimate; a speed build leaves 399 ps"
+units-1/lane,4a8b017,synthesis (unit),1,0,,,,542.7,3373,"lane loop through the adder and thread select; a speed build leaves 294 ps; RTL from the working tree"
+units-1/fitter,4a8b017,synthesis (unit),1,0,,,,399.8,2845,"a speed build leaves 286 ps; RTL from the working tree"
+units-1/input,4a8b017,synthesis (unit),13,0,,,,1370.4,9235,"one-tile staging; RTL from the working tree"
+units-1/coder,4a8b017,synthesis (unit),12,0,,,,97.7,685,
+units-1/packer,4a8b017,synthesis (unit),12,0,,,,790.0,5475,
+units-1/sector_fifo,4a8b017,synthesis (unit),51,0,,,,1196.7,2015,"area includes four two-port macros"
+units-1/formatter,4a8b017,synthesis (unit),9,0,,,,186.1,1270,
+units-1/metadata,4a8b017,synthesis (unit),4,0,,,,933.6,1713,"area includes the metadata macro"
