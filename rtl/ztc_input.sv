@@ -151,7 +151,8 @@ module ztc_input (
 
     assign sending     = staged && ((sent != 3'd0) || (phase == 3'd7));
     assign launch_next = staged && (sent == 3'd0) && (phase == 3'd7);
-    assign input_waiting = staged && (sent == 3'd0);
+    // A row in the edge flop may be the one that completes a tile, so it counts as waiting too.
+    assign input_waiting = (staged && (sent == 3'd0)) || edge_valid;
 
     always_comb begin
         staged_next = staged;

@@ -29,14 +29,42 @@ run_bench() {
     echo "$top $*: PASS"
 }
 
+# expect_fail TOP FOLDER [PLUSARGS..]: the bench must reject a corrupted vector file
+expect_fail() {
+    top=$1
+    folder=$2
+    shift 2
+    log="$folder/$top.expect_fail.log"
+    "$folder/$top/V$top" "$@" > "$log" 2>&1 || true
+    if grep -q "BENCH FAIL" "$log"; then
+        echo "$top $*: fails as expected"
+    else
+        tail -20 "$log"
+        echo "$top $*: passed a corrupted vector file"
+        exit 1
+    fi
+}
+
+# corrupt SOURCE TARGET WORD: flips the low bit of data word WORD (comment lines not counted)
+corrupt() {
+    awk -v word="$3" '/^\/\// { print; next }
+        { if (n == word) { last = substr($0, length($0), 1); $0 = substr($0, 1, length($0) - 1) ((last == "0") ? "1" : "0") }
+          n++; print }' "$1" > "$2"
+}
+
 # FP32 ADDER, INPUT, FITTER AND LANES
 FRONT="rtl/ztc_fp32_add.sv rtl/ztc_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_L.sv rtl/ztc_lane.sv rtl/ztc_fitter.sv
        rtl/ztc_input.sv rtl/ztc_evaluator.sv"
 build_bench ztc_fp32_add_tb build/rtl_a tb/unit/ztc_fp32_add_tb.sv rtl/ztc_fp32_add.sv
 run_bench ztc_fp32_add_tb build/rtl_a
+corrupt tests/cases/fp32_add.hex build/rtl_a/fp32_add_corrupt.hex 100
+expect_fail ztc_fp32_add_tb build/rtl_a +vectors=build/rtl_a/fp32_add_corrupt.hex
 build_bench ztc_evaluator_tb build/rtl_a tb/unit/ztc_evaluator_tb.sv $FRONT
 run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/corners.hex
 run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/workload.hex
 run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/workload.hex +gaps=30 +stalls=25 +framing=1
+run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/workload.hex +gaps=20 +stalls=20 +stops=10 +resets=1
 run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/wide16.hex +stalls=10
 run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/nan.hex +gaps=5 +stalls=5
+corrupt tests/cases/workload.hex build/rtl_a/workload_corrupt.hex 78
+expect_fail ztc_evaluator_tb build/rtl_a +cases=build/rtl_a/workload_corrupt.hex

@@ -131,6 +131,8 @@ module ztc_evaluator_tb;
     int           gap_pct;
     int           stall_pct;
     int           framing;
+    int           stop_pct;
+    int           resets;
     int           errors;
     string        path;
 
@@ -149,6 +151,8 @@ module ztc_evaluator_tb;
         if (!$value$plusargs("gaps=%d", gap_pct)) gap_pct = 0;
         if (!$value$plusargs("stalls=%d", stall_pct)) stall_pct = 0;
         if (!$value$plusargs("framing=%d", framing)) framing = 0;
+        if (!$value$plusargs("stops=%d", stop_pct)) stop_pct = 0;
+        if (!$value$plusargs("resets=%d", resets)) resets = 0;
     end
 
     function automatic logic [255:0] row_of(int tile, int r);
@@ -230,6 +234,8 @@ module ztc_evaluator_tb;
     longint first_launch;
     longint last_launch;
     int     launches;
+    int     dropped;
+    int     launched_dropped;
     logic   config_force_raw;
     logic [34:0] config_base;
     logic   expected_force_raw [16];
@@ -379,12 +385,36 @@ module ztc_evaluator_tb;
         rop_data  = {8{32'hDEAD_BEEF}};
     endtask
 
+    // A core reset in the middle of a tile drops every tile in flight; rop_ready must fall with the reset.
+    task automatic core_reset();
+        repeat ($urandom_range(3)) @(posedge clk);
+        #0.3;
+        dropped += sent_tiles.size() + launches - summaries - launched_dropped;
+        launched_dropped = launches - summaries;
+        sent_tiles.delete();
+        rst_n      = 1'b0;
+        configured = 1'b0;
+        #0.05;
+        if (rop_ready !== 1'b0) begin
+            $display("BENCH FAIL rop_ready still high in reset");
+            errors++;
+        end
+        repeat (4) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        #0.1;
+        configured = 1'b1;
+    endtask
+
     initial begin
         errors          = 0;
         residual_writes = 0;
         summaries       = 0;
         framing_pulses  = 0;
         launches        = 0;
+        dropped         = 0;
+        launched_dropped = 0;
         rst_n           = 1'b0;
         stall_next      = 1'b0;
         intake_stop     = 1'b0;
@@ -410,13 +440,17 @@ module ztc_evaluator_tb;
                 send_row(3'd1, 12'hFFF, {8{32'h7F80_0001}});
             end
             for (int r = 0; r < 8; r++) begin
-                if (r == 7) sent_tiles.push_back(t);
+                if (resets != 0 && (t % 50) == 25 && r == 4) begin
+                    core_reset();
+                    dropped++;
+                end
+                if (r == 7 && !(resets != 0 && (t % 50) == 25)) sent_tiles.push_back(t);
                 send_row(3'(r), 12'(t), row_of(t, r));
             end
         end
         repeat (200) @(posedge clk);
 
-        if (summaries != tiles || residual_writes != 8 * tiles) begin
+        if (summaries + dropped != tiles || (resets == 0 && residual_writes != 8 * tiles)) begin
             $display("BENCH FAIL %0d summaries and %0d residual rows for %0d tiles", summaries, residual_writes,
                      tiles);
             errors++;
@@ -426,10 +460,11 @@ module ztc_evaluator_tb;
             errors++;
         end
         $display("FIGURE tiles %0d", tiles);
-        if (launches > 1) begin
+        $display("FIGURE tiles_dropped_by_reset %0d", dropped);
+        if (launches > 1 && resets == 0) begin
             $display("FIGURE tile_interval_active_cycles %0.2f", real'(last_launch - first_launch) / (launches - 1));
         end
-        if (gap_pct == 0 && stall_pct == 0 && framing == 0 && launches > 1
+        if (gap_pct == 0 && stall_pct == 0 && framing == 0 && stop_pct == 0 && resets == 0 && launches > 1
                 && last_launch - first_launch != 8 * (launches - 1)) begin
             $display("BENCH FAIL full-rate rows did not give one tile per 8 cycles");
             errors++;
@@ -447,7 +482,8 @@ module ztc_evaluator_tb;
     always @(posedge clk) begin
         #0.2;
         if (rst_n) begin
-            stall_next <= ($urandom_range(99) < stall_pct);
+            stall_next  <= ($urandom_range(99) < stall_pct);
+            intake_stop <= ($urandom_range(99) < stop_pct);
             if ($urandom_range(6) == 0) begin
                 force_raw    <= $urandom_range(1);
                 surface_base <= {$urandom_range(7), $urandom()};
