@@ -151,7 +151,6 @@ module ztc_evaluator #(
     logic              entry_special [Entries];
     logic [31:0]       entry_dx [Entries];
     logic [31:0]       entry_dy [Entries];
-    logic [7:0][2:0]   entry_class [Entries];
 
     assign advance = (phase == 3'd0);
 
@@ -193,19 +192,24 @@ module ztc_evaluator #(
         end
     end
 
+    logic [7:0][2:0]   last_class;
+
     for (genvar r = 0; r < 8; r++) begin : g_class
         localparam int First = class_entry(r);
+        logic [2:0] entry_class [First:Entries-1];
 
         always_ff @(posedge pipe_clk) begin
             if (class_valid[r]) begin
-                entry_class[First][r] <= class_value[r];
+                entry_class[First] <= class_value[r];
             end
             for (int k = First + 1; k < Entries; k++) begin
                 if (advance) begin
-                    entry_class[k][r] <= entry_class[k - 1][r];
+                    entry_class[k] <= entry_class[k - 1];
                 end
             end
         end
+
+        assign last_class[r] = entry_class[Entries - 1];
     end
 
     // The summary is read from the last entry, in phase 4, which is L + 52.
@@ -222,7 +226,7 @@ module ztc_evaluator #(
     assign summary_surface_base = entry_base[Entries - 1];
     assign summary_force_raw    = entry_force_raw[Entries - 1];
     assign summary_input_raw    = entry_special[Entries - 1];
-    assign summary_row_class    = entry_class[Entries - 1];
+    assign summary_row_class    = last_class;
     assign summary_anchor       = entry_anchor[Entries - 1];
     assign summary_dx           = entry_dx[Entries - 1];
     assign summary_dy           = entry_dy[Entries - 1];
