@@ -107,7 +107,7 @@ module ztc_evaluator #(
     end
 
     // RESIDUAL BANK PORTS
-    // Even rows share bank 0 and odd rows bank 1; no two lanes of one bank write in the same cycle.
+    // Even rows share bank 0 and odd rows bank 1. No two lanes of one bank write in the same cycle.
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin

@@ -11,7 +11,7 @@ module ztc_fp32_add (
 
     localparam logic [31:0] DefaultNan = 32'h7FC0_0000;
 
-    // STAGE 1: UNPACK, ORDER, ALIGN
+    // STAGE 1 UNPACK, ORDER AND ALIGN
 
     logic        sign_a;
     logic        sign_b;
@@ -118,7 +118,7 @@ module ztc_fp32_add (
         s1_inf_sign  <= inf_sign_in;
     end
 
-    // STAGE 2: ADD AND COUNT LEADING ZEROS
+    // STAGE 2 ADD AND COUNT LEADING ZEROS
 
     logic [27:0] wide_x;
     logic [27:0] wide_y;
@@ -159,7 +159,7 @@ module ztc_fp32_add (
         s2_inf_sign   <= s1_inf_sign;
     end
 
-    // STAGE 3: NORMALIZE, ROUND, PACK
+    // STAGE 3 NORMALIZE, ROUND AND PACK
 
     logic [27:0] normal;
     logic [23:0] mant;

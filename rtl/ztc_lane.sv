@@ -147,7 +147,7 @@ module ztc_lane #(
     assign residual_wide      = (residual[32:15] != {18{residual[32]}});
     assign residual_clamped   = residual_wide ? {residual[32], {15{!residual[32]}}} : residual[15:0];
 
-    // The last 22 residuals are kept; at the write the eight of one tile sit three cycles apart.
+    // The last 22 residuals are kept. At the write, the eight of one tile sit three cycles apart.
     logic [16:0] history [22];
 
     always_ff @(posedge pipe_clk) begin
