@@ -68,3 +68,23 @@ run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/wide16.hex +stalls=10
 run_bench ztc_evaluator_tb build/rtl_a +cases=tests/cases/nan.hex +gaps=5 +stalls=5
 corrupt tests/cases/workload.hex build/rtl_a/workload_corrupt.hex 78
 expect_fail ztc_evaluator_tb build/rtl_a +cases=build/rtl_a/workload_corrupt.hex
+
+# CODER, PACKER, SECTOR FIFO, FORMATTER AND METADATA
+GATE="rtl/ztc_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_L.sv"
+LINK="rtl/ztc_freeze.sv rtl/ztc_sector_fifo.sv rtl/ztc_formatter.sv rtl/ztc_sram_2p_64x64.sv
+      tb/macros/fakeregfile_64x64.sv $GATE"
+build_bench ztc_packer_tb build/rtl_b tb/unit/ztc_packer_tb.sv rtl/ztc_coder.sv rtl/ztc_packer.sv $GATE
+run_bench ztc_packer_tb build/rtl_b +cases=tests/cases/workload.hex
+run_bench ztc_packer_tb build/rtl_b +cases=tests/cases/corners.hex +seed=2
+run_bench ztc_packer_tb build/rtl_b +cases=tests/cases/wide16.hex +freeze_pct=0
+run_bench ztc_packer_tb build/rtl_b +cases=tests/cases/nan.hex +freeze_pct=70 +seed=3
+corrupt tests/cases/workload.hex build/rtl_b/workload_corrupt.hex 0
+expect_fail ztc_packer_tb build/rtl_b +cases=build/rtl_b/workload_corrupt.hex
+build_bench ztc_formatter_tb build/rtl_b tb/unit/ztc_formatter_tb.sv $LINK
+run_bench ztc_formatter_tb build/rtl_b
+run_bench ztc_formatter_tb build/rtl_b +seed=2
+run_bench ztc_formatter_tb build/rtl_b +seed=3
+build_bench ztc_metadata_tb build/rtl_b tb/unit/ztc_metadata_tb.sv rtl/ztc_metadata.sv rtl/ztc_sram_sp_256x64.sv \
+    tb/macros/fakeram_256x64.sv $LINK
+run_bench ztc_metadata_tb build/rtl_b
+run_bench ztc_metadata_tb build/rtl_b +seed=2

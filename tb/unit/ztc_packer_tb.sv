@@ -125,6 +125,7 @@ module ztc_packer_tb;
   typedef struct {
     int           record;
     logic         raw;
+    logic [3:0]   code;
     logic [3:0]   count;
     logic [34:0]  addr;
     longint       done_cycle;
@@ -239,6 +240,7 @@ module ztc_packer_tb;
 
     e.record     = t;
     e.raw        = raw || force_raw;
+    e.code       = e.raw ? 4'd7 : header[3:0];
     e.count      = e.raw ? 4'd8 : header[7:4];
     e.done_cycle = active_cycle + 1 + 14;
     expected.push_back(e);
@@ -264,10 +266,17 @@ module ztc_packer_tb;
           end
         end
 
-        // Track the coded address of the tile being coded
+        // Code and sector count of the tile being coded; its address for the descriptor check
         if (coded_valid) begin
           foreach (expected[i]) begin
-            if (expected[i].done_cycle == active_cycle + 13) expected[i].addr = coded_addr;
+            if (expected[i].done_cycle == active_cycle + 13) begin
+              expected[i].addr = coded_addr;
+              if (coded_code != expected[i].code || coded_sectors != expected[i].count) begin
+                $display("BENCH FAIL record %0d: code %0d, %0d sectors, want %0d, %0d", expected[i].record,
+                         coded_code, coded_sectors, expected[i].code, expected[i].count);
+                errors++;
+              end
+            end
           end
         end
 
