@@ -88,3 +88,22 @@ build_bench ztc_metadata_tb build/rtl_b tb/unit/ztc_metadata_tb.sv rtl/ztc_metad
     tb/macros/fakeram_256x64.sv $LINK
 run_bench ztc_metadata_tb build/rtl_b
 run_bench ztc_metadata_tb build/rtl_b +seed=2
+
+# RING NODE, CROSSINGS AND CORE REGISTERS
+RING="rtl/ztc_sync.sv rtl/ztc_reset_sync.sv rtl/ztc_reset_watch.sv rtl/ztc_cdc_channel.sv rtl/ztc_ring_regs.sv
+      rtl/ztc_ring_node.sv rtl/ztc_core_regs.sv rtl/ztc_control.sv"
+build_bench ztc_ring_tb build/rtl_c tb/unit/ztc_ring_tb.sv $RING
+run_bench ztc_ring_tb build/rtl_c
+run_bench ztc_ring_tb build/rtl_c +ring_half_ns=3.7
+# A request toggle cleared by its own side's reset, with receivers that act at
+# once, must fail the ring reset test.
+mkdir -p build/rtl_c/toggle_reset
+sed -e 's/if (tx_peer_in_reset) begin/if (1'"'"'b1) begin/' -e 's/ \&\& !rx_blind;/;/' rtl/ztc_cdc_channel.sv \
+    > build/rtl_c/toggle_reset/ztc_cdc_channel.sv
+if cmp -s rtl/ztc_cdc_channel.sv build/rtl_c/toggle_reset/ztc_cdc_channel.sv; then
+    echo "ztc_ring_tb: the faulty channel was not made"
+    exit 1
+fi
+build_bench ztc_ring_tb build/rtl_c/toggle_reset tb/unit/ztc_ring_tb.sv \
+    $(echo $RING | sed 's|rtl/ztc_cdc_channel.sv|build/rtl_c/toggle_reset/ztc_cdc_channel.sv|')
+expect_fail ztc_ring_tb build/rtl_c/toggle_reset
