@@ -572,7 +572,9 @@ flops, of which the lane shift stores take 7,552 and the staging 2,048, and
 At 54% utilization of the area left after the macros and their halos, the core
 comes to 28,900 to 29,900 um2, about 219 x 137 um at 1.6:1. The outline is
 fixed at RTL freeze from the cell area of the scan-swapped netlist, and until
-the trial synthesis the cell count is an estimate.
+then the cell count is an estimate. The unit synthesis run (units-1) counted
+16,069 registers and 50,222 cells in the units without the ring node, the
+crossings and the core's registers, in line with the estimate.
 
 Placement
 ---------
