@@ -176,8 +176,8 @@ parity of the slot count.
 The next tile's row r can be taken from phase r of the launch slot on, because
 it cannot arrive earlier. In tile traffic ``rop_ready`` therefore drops only
 while a complete tile waits for its slot boundary, so a gap in the rows costs at
-most seven cycles and never stops an older tile. With rows offered in every cycle the block
-takes a tile every 8 cycles and loses none.
+most seven cycles and never stops an older tile. With rows offered in every
+cycle the block takes a tile every 8 cycles and loses none.
 
 Fixed offsets
 -------------
