@@ -46,13 +46,36 @@ Worst paths
 - Input: the expected-row counter into ``rop_ready``.
 - Packer: the row select into the bit accumulator (``pack_row`` to ``acc[88]``).
 
+Units joined
+------------
+
+We also joined the units as the plan connects them, under a top written for this
+trial alone, and synthesized the whole block with the committed functional
+constraints. It gave 61,959 cells, nine of them macros, with 20,185 registers
+and 17,253 um2, of which 9,579 um2 are standard cells and 7,675 um2 macros.
+SLVT was 3.6% of the cells, and the layout estimate met 1000 ps with 3 ps to
+spare. Keeping the units' borders for the count changed neither the cells nor
+the slack against a flat build.
+
+The count is 24% over the planned 50,000, while the cell area is on the plan's
+estimate. The difference is small cells:
+
+- 18,085 INVx1, because every ASAP7 flip-flop that can later take a scan twin
+  has only an inverted output, and registers keep the polarity of the RTL.
+- 11,430 AO32x1, the hold multiplexers of registers with a load enable.
+
+The lanes came to 3,200 to 4,000 cells each (about 29,000 together), the input
+unit to 8,500, the packer to 5,600, and the fitter with the evaluator's own
+logic to 5,900. We keep LANES at 8, since the area is as planned and the extra
+cells are inverters of 0.044 um2.
+
 Conclusions
 -----------
 
 - Every unit closes at 1000 ps at SS, and no RTL change was asked for.
 - The units add up to about 50,200 cells without the ring node, crossings and
-  core registers, so the block will come close to the planned 50,000 and
-  LANES stays 8.
+  core registers, and about 62,000 once joined, with the cell area on the
+  plan's estimate. LANES stays 8.
 - SLVT stays far under the 35% limit in every unit.
 
 Not checked here: paths between units, the ring clock, crossings and hold.
