@@ -21,10 +21,10 @@ port            dir  width  clock     meaning
 ==============  ===  =====  ========  =============================================
 core_clk        in   1                1.0 GHz in func, 100 MHz in shift
 ring_clk        in   1                100 MHz, asynchronous to core_clk
-core_rst_n      in   1      async     core reset, low for at least 4 core_clk
-                                      cycles
-ring_rst_n      in   1      async     ring reset, low for at least 4 ring_clk
-                                      cycles
+core_rst_n      in   1      async     core reset, active low (pulse width in the
+                                      integration notes, Clocks and resets)
+ring_rst_n      in   1      async     ring reset, active low (pulse width as for
+                                      core_rst_n)
 rop_valid       in   1      core_clk  a row is offered
 rop_row         in   3      core_clk  row index 0 to 7 within the tile
 rop_tile        in   12     core_clk  tile index within the surface, held for the
