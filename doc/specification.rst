@@ -283,8 +283,9 @@ sector FIFO macro   up to 8 writes and 8 reads            separate ports
 Each residual bank is therefore used on all 8 cycles of a slot at full rate,
 and each raw bank on 8. A raw row written in slot s is read in slot s + 7 and
 overwritten in slot s + 16, and a residual row is overwritten 16 slots after its
-write, so neither is overwritten before it is read. The wrappers check that a
-single-port macro never sees a read and a write in one cycle.
+write, so neither is overwritten before it is read. Assertions where the input
+and lane side of a bank meets the packer side check that a single-port macro
+never sees a read and a write in one cycle.
 
 Sector FIFO and descriptors
 ---------------------------
@@ -572,9 +573,15 @@ flops, of which the lane shift stores take 7,552 and the staging 2,048, and
 At 54% utilization of the area left after the macros and their halos, the core
 comes to 28,900 to 29,900 um2, about 219 x 137 um at 1.6:1. The outline is
 fixed at RTL freeze from the cell area of the scan-swapped netlist, and until
-then the cell count is an estimate. The unit synthesis run (units-1) counted
-16,069 registers and 50,222 cells in the units without the ring node, the
-crossings and the core's registers, in line with the estimate.
+then the cell count is an estimate.
+
+The unit synthesis run (units-1) joined the units in one synthesis and gave
+61,959 cells, 20,185 registers and 9,579 um2 of standard cells before the scan
+swap. The cell area is on the estimate, while the cell count is above it
+because of output inverters and hold multiplexers. A scan flop (SDFHx1, 0.365
+um2) is 0.073 um2 larger than the flop it replaces (DFFHQNx1), so the swap may
+add about 1,500 um2. At 54% that would make the core about 31,800 um2, or about
+225 x 141 um, which the outline at RTL freeze must confirm or correct.
 
 Placement
 ---------
