@@ -71,7 +71,7 @@ module ztc_formatter (
 
   always_ff @(posedge gated_clk) begin
     if (rd_en) begin
-      read_addr     <= next_addr + 35'd1;
+      read_addr     <= tile_start ? desc_addr + 35'd1 : read_addr + 35'd1;
       read_count    <= next_count;
       pending_addr  <= next_addr;
       pending_count <= next_count;
