@@ -70,7 +70,7 @@ endef
 eqcheck-synth: $(SYNTH_DIR)/ztc.v $(EQ_DIR)/ref/ref.v
 	$(call equivalence,synth,$(SYNTH_DIR)/ztc.v,0)
 
-FLOW_FINAL_NETLIST ?= $(BUILD)/flow/ztc_final.v
+FLOW_FINAL_NETLIST ?= $(BUILD)/flow/ztc_placed.v
 
 eqcheck-flow: $(EQ_DIR)/ref/ref.v
 	test -f $(FLOW_FINAL_NETLIST)
