@@ -36,7 +36,7 @@ $(SYNTH_DIR)/ztc.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 	@awk '$$1 ~ /_ASAP7_75t_[A-Z]+$$/ { total++; if ($$1 ~ /_SL$$/) slvt++ } \
 	  END { printf "standard cells %d, SLVT %d (%.1f%%)\n", total, slvt, 100 * slvt / total }' $@ | tee $(SYNTH_DIR)/vt_mix.txt
 
-$(SYNTH_DIR)/ztc.sdc: constraints/func.sdc
+$(SYNTH_DIR)/ztc.sdc: constraints/ztc.sdc
 	@mkdir -p $(SYNTH_DIR)
 	cp $< $@
 
