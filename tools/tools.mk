@@ -44,7 +44,7 @@ $(SYNTH_DIR)/ztc.sdc: constraints/ztc.sdc
 # The checker refuses paths through a link, so it works in the build folder's real path,
 # with its inputs one folder below. Scan outputs are taken off both sides, since the
 # stitched chains drive them in the layout's netlist only.
-EQ_DIR := $(abspath $(realpath $(BUILD)))/eq
+EQ_DIR := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/eq
 comma := ,
 EQ_LIBS := $(subst ' ','$(comma) ',$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
