@@ -43,7 +43,7 @@ endef
 
 check-reset-x:
 	$(call reset_xcheck,$(RESET_NETLIST),$(CHECK_DIR)/reset)
-	@grep -E -v 'no time unit|readmem' $(CHECK_DIR)/reset/sim.log | head -24
+	@grep -E -v 'readmem' $(CHECK_DIR)/reset/sim.log | head -24
 	@test "$$(cat $(CHECK_DIR)/reset/exit)" = 0 && grep -q '^reset X check: PASS' $(CHECK_DIR)/reset/sim.log
 
 # The same run on a copy whose core reset synchronizer has lost its reset must
@@ -64,3 +64,94 @@ check-reset-x-selftest:
 	else \
 	  echo "reset X selftest: FAIL (the check passed or ended without its verdict)"; exit 1; \
 	fi
+
+# SCAN
+# The chains are stitched after global placement, so the placed DEF is the
+# first view that holds them. laypnr writes its netlist, scan_chains.py traces
+# every chain from scan_out back to scan_in and writes each one's length and
+# inversion parity, and the shift bench runs a random pattern through all 17.
+PYTHON      ?= python3
+OPENROAD_EXE ?= laypnr
+ASAP7_LEF   ?= $(FLOW_HOME)/platforms/asap7/lef
+SCAN_LEFS    = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_64x64,$(ASAP7_LEF)/$(macro).lef)
+SCAN_DEF    ?= $(BUILD)/flow/ztc_placed.def
+SCAN_REPORT ?= $(BUILD)/flow/reports/asap7/ztc/base/scan_chains.txt
+SCAN_FROM_DEF := $(CHECK_DIR)/scan_netlist/ztc.v
+SCAN_NETLIST ?= $(SCAN_FROM_DEF)
+SCAN_SEED   ?= 1
+SCAN_VERDICT := ^scan (chain trace|shift check): (PASS|FAIL)
+
+.PHONY: scan-netlist check-scan check-scan-selftest check-reset-x-placed
+
+# A netlist given on the command line is taken as it is.
+scan-netlist:
+	@if test "$(SCAN_NETLIST)" = "$(SCAN_FROM_DEF)"; then \
+	  test -f $(SCAN_DEF) || { echo "scan shift check: FAIL (no placed DEF $(SCAN_DEF))"; exit 1; }; \
+	  mkdir -p $(dir $(SCAN_FROM_DEF)); \
+	  echo "writing $(SCAN_FROM_DEF) from $(SCAN_DEF)"; \
+	  SCAN_LEFS="$(SCAN_LEFS)" SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_FROM_DEF) \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(CHECK_THREADS) \
+	    checks/scan_netlist.tcl > $(dir $(SCAN_FROM_DEF))write.log 2>&1 \
+	    || { tail -5 $(dir $(SCAN_FROM_DEF))write.log; echo "scan shift check: FAIL (no netlist from $(SCAN_DEF))"; exit 1; }; \
+	fi
+
+# $(1) netlist, $(2) run folder, $(3) stitch report or empty
+define scan_check
+	$(call check_inputs,scan shift check,$(1),$(2))
+	$(PYTHON) checks/scan_chains.py $(2)/ztc.v --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(if $(3),--report $(3)) --out $(2)/chains.hex > $(2)/trace.log 2>&1; echo $$? > $(2)/trace_exit
+	if test "$$(cat $(2)/trace_exit)" = 0; then \
+	  $(CHECK_SIM) --top scan_shift_tb $(2)/ztc.v checks/scan_shift_tb.sv +chains=$(2)/chains.hex +seed=$(SCAN_SEED) \
+	    > $(2)/sim.log 2>&1; echo $$? > $(2)/exit; \
+	else \
+	  echo "scan shift check: FAIL (not run, the chain trace failed)" > $(2)/sim.log; echo 1 > $(2)/exit; \
+	fi
+	@grep -E -q '^scan chain trace: (PASS|FAIL)' $(2)/trace.log \
+	  || echo "scan chain trace: FAIL (no verdict, exit $$(cat $(2)/trace_exit), see $(2)/trace.log)" >> $(2)/trace.log
+	@grep -E -q '^scan shift check: (PASS|FAIL)' $(2)/sim.log \
+	  || echo "scan shift check: FAIL (no verdict, exit $$(cat $(2)/exit), see $(2)/sim.log)" >> $(2)/sim.log
+endef
+
+# The stitch's chain list is compared when the netlist comes from the flow's DEF.
+check-scan: scan-netlist
+	@test "$(SCAN_NETLIST)" != "$(SCAN_FROM_DEF)" || test -f $(SCAN_REPORT) \
+	  || { echo "scan chain trace: FAIL (no stitch list $(SCAN_REPORT))"; exit 1; }
+	$(call scan_check,$(SCAN_NETLIST),$(CHECK_DIR)/scan,$(if $(filter $(SCAN_FROM_DEF),$(SCAN_NETLIST)),$(SCAN_REPORT)))
+	@cat $(CHECK_DIR)/scan/trace.log
+	@grep -E -v 'readmem' $(CHECK_DIR)/scan/sim.log | head -40
+	@test "$$(cat $(CHECK_DIR)/scan/trace_exit)" = 0 && test "$$(cat $(CHECK_DIR)/scan/exit)" = 0 \
+	  && grep -q '^scan shift check: PASS' $(CHECK_DIR)/scan/sim.log
+
+# Two broken copies must each fail: one flop's scan input tied low, which the
+# trace must find, and one clock gate's test enable tied low, which only the
+# shift can show.
+check-scan-selftest: scan-netlist
+	@test -f $(SCAN_NETLIST) || { echo "scan selftest: FAIL (no netlist $(SCAN_NETLIST))"; exit 1; }
+	perl -pe 'if (/^\s*\.SI\(/ && ++$$count == 1000) { s/\.SI\([^)]*\)/.SI(1\x27b0)/ }' \
+	  $(SCAN_NETLIST) > $(CHECK_DIR)/scan_cut.v
+	perl -0pe 's/(ICGx\d\w*_ASAP7_75t_\w+\s+\S+\s*\([^;]*?\.SE\()[^)]*\)/$${1}1\x27b0)/' \
+	  $(SCAN_NETLIST) > $(CHECK_DIR)/scan_gate.v
+	@for fault in cut gate; do \
+	  test $$(diff $(SCAN_NETLIST) $(CHECK_DIR)/scan_$$fault.v | grep -c "^>.*1'b0") -eq 1 \
+	    || { echo "scan selftest: FAIL (the $$fault fault was not made)"; exit 1; }; \
+	done
+	$(call scan_check,$(CHECK_DIR)/scan_cut.v,$(CHECK_DIR)/scan_cut,)
+	$(call scan_check,$(CHECK_DIR)/scan_gate.v,$(CHECK_DIR)/scan_gate,)
+	@grep -h -E '$(SCAN_VERDICT)' $(CHECK_DIR)/scan_cut/trace.log $(CHECK_DIR)/scan_cut/sim.log \
+	  $(CHECK_DIR)/scan_gate/trace.log $(CHECK_DIR)/scan_gate/sim.log
+	@if grep -q '^scan chain trace: FAIL ([0-9]* errors)' $(CHECK_DIR)/scan_cut/trace.log \
+	    && grep -q '^scan chain trace: PASS' $(CHECK_DIR)/scan_gate/trace.log \
+	    && test "$$(cat $(CHECK_DIR)/scan_gate/exit)" != 0 \
+	    && grep -q '^scan shift check: FAIL ([0-9]* errors)' $(CHECK_DIR)/scan_gate/sim.log; then \
+	  echo "scan selftest: PASS (a cut scan input fails the trace, a gated clock in shift fails the shift)"; \
+	else \
+	  echo "scan selftest: FAIL (a broken copy passed or ended without its verdict)"; exit 1; \
+	fi
+
+# The reset check on the placed netlist, whose scan flops must hold still with scan_en low
+check-reset-x-placed: scan-netlist
+	$(call reset_xcheck,$(SCAN_NETLIST),$(CHECK_DIR)/reset_placed)
+	@grep -E -v 'readmem' $(CHECK_DIR)/reset_placed/sim.log | head -24
+	@test "$$(cat $(CHECK_DIR)/reset_placed/exit)" = 0 && grep -q '^reset X check: PASS' $(CHECK_DIR)/reset_placed/sim.log
