@@ -6,7 +6,7 @@ module reset_xcheck_tb;
   localparam real CORE_HALF = 0.5;
   localparam real RING_HALF = 5.0;
   localparam real RING_OFFSET = 0.3;            // keeps ring edges away from core edges
-  localparam int RESET_RING_CYCLES = 6;         // both resets low, 60 core cycles
+  localparam int RESET_RING_CYCLES = 6;         // ring edges in reset, about 55 core cycles
   localparam int QUIET_RING_CYCLES = 4;
   localparam int RESPONSE_RING_CYCLES = 8;
   localparam int READY_CORE_CYCLES = 2000;
@@ -153,11 +153,10 @@ module reset_xcheck_tb;
 
     // Both resets from time 0, so every flop starts unknown
     repeat (2) @(posedge ring_clk);
-    @(negedge core_clk);
-    core_held = 1'b1;
     @(negedge ring_clk);
+    core_held = 1'b1;
     ring_held = 1'b1;
-    repeat (RESET_RING_CYCLES - 3) @(posedge ring_clk);
+    repeat (RESET_RING_CYCLES - 2) @(posedge ring_clk);
 
     // Release on falling edges, the core first
     @(negedge core_clk);
