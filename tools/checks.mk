@@ -102,7 +102,8 @@ define scan_check
 	$(call check_inputs,scan shift check,$(1),$(2))
 	$(PYTHON) checks/scan_chains.py $(2)/ztc.v --models $(CELL_MODELS) $(MACRO_MODELS) \
 	  $(if $(3),--report $(3)) --out $(2)/chains.hex > $(2)/trace.log 2>&1; echo $$? > $(2)/trace_exit
-	if test "$$(cat $(2)/trace_exit)" = 0; then \
+	@echo "shift simulation in $(2)"
+	@if test "$$(cat $(2)/trace_exit)" = 0; then \
 	  $(CHECK_SIM) --top scan_shift_tb $(2)/ztc.v checks/scan_shift_tb.sv +chains=$(2)/chains.hex +seed=$(SCAN_SEED) \
 	    > $(2)/sim.log 2>&1; echo $$? > $(2)/exit; \
 	else \
