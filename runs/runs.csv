@@ -9,3 +9,4 @@ units-1/sector_fifo,4a8b017,synthesis (unit),51,0,,,,1196.7,2015,"area includes 
 units-1/formatter,4a8b017,synthesis (unit),9,0,,,,186.1,1270,
 units-1/metadata,4a8b017,synthesis (unit),4,0,,,,933.6,1713,"area includes the metadata macro"
 units-1/joined,2d36532,synthesis (trial top),3,0,,,,17253.5,61959,"units joined under a trial top; 9 macros included; 18085 INVx1 behind inverted-output flip-flops"
+synth-1,0bebb4c,synthesis,1,0,,,,17275.7,62195,"layout estimate at SS; -49 ps with fan-out wires before buffering; SLVT 4.7%; equivalent to the RTL"
