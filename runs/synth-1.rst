@@ -64,16 +64,16 @@ wires by fan-out alone, before any buffering, reads -49 ps. OpenSTA on the
 netlist without wires reads +132 ps for core_clk. Every path near the limit
 lies inside the lanes, which is where the plan puts the block's hardest timing:
 
-=================================================================== ===============
-path                                                                slack (estimate)
-=================================================================== ===============
-lane 4 adder: stage 2 ``s2_lead_zeros[4]`` to result ``sum[22]``    +1 ps
-lane 0 adder: stage 2 ``s2_lead_zeros[2]`` to result ``sum[22]``    +3 ps
+================================================================== ================
+path                                                               slack (estimate)
+================================================================== ================
+lane 4 adder: stage 2 ``s2_lead_zeros[4]`` to result ``sum[22]``   +1 ps
+lane 0 adder: stage 2 ``s2_lead_zeros[2]`` to result ``sum[22]``   +3 ps
 lane 3: column ``loop_column[1]`` to residual ``history[0]``       +4 ps
-lane 7 adder: stage 1 ``s1_subtract`` to stage 2 ``s2_lead_zeros``  +4 ps
-``l2_valid`` flop to its port                                        +9 ps
-``rop_ready`` flop to its port                                       +24 ps
-=================================================================== ===============
+lane 7 adder: stage 1 ``s1_subtract`` to stage 2 ``s2_lead_zeros`` +4 ps
+``l2_valid`` flop to its port                                      +9 ps
+``rop_ready`` flop to its port                                     +24 ps
+================================================================== ================
 
 The third line runs from the column count through the select of the actual
 sample and the residual subtract. Without wires the worst endpoints are the
