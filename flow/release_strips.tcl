@@ -1,0 +1,9 @@
+# Buffer strips end with global placement; taps and endcaps stand in them
+set released 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+puts "released $released buffer strips"
