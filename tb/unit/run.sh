@@ -107,3 +107,21 @@ fi
 build_bench ztc_ring_tb build/rtl_c/toggle_reset tb/unit/ztc_ring_tb.sv \
     $(echo $RING | sed 's|rtl/ztc_cdc_channel.sv|build/rtl_c/toggle_reset/ztc_cdc_channel.sv|')
 expect_fail ztc_ring_tb build/rtl_c/toggle_reset
+
+# SRAM WRAPPERS
+SRAM="rtl/ztc_sram_sp_256x64.sv rtl/ztc_sram_2p_64x64.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv
+      tb/macros/fakeregfile_64x64.sv"
+build_bench ztc_sram_tb build/rtl_c tb/unit/ztc_sram_tb.sv rtl/ztc_sram_sp_64x256.sv $SRAM
+run_bench ztc_sram_tb build/rtl_c
+run_bench ztc_sram_tb build/rtl_c +seed=5 +freeze_pct=80
+# A wrapper that serves the macro's output after a freeze, without the hold
+# register, must fail.
+mkdir -p build/rtl_c/no_hold
+sed 's/assign rdata = hold_valid ? hold_data : rd_out;/assign rdata = rd_out;/' rtl/ztc_sram_sp_64x256.sv \
+    > build/rtl_c/no_hold/ztc_sram_sp_64x256.sv
+if cmp -s rtl/ztc_sram_sp_64x256.sv build/rtl_c/no_hold/ztc_sram_sp_64x256.sv; then
+    echo "ztc_sram_tb: the faulty wrapper was not made"
+    exit 1
+fi
+build_bench ztc_sram_tb build/rtl_c/no_hold tb/unit/ztc_sram_tb.sv build/rtl_c/no_hold/ztc_sram_sp_64x256.sv $SRAM
+expect_fail ztc_sram_tb build/rtl_c/no_hold
