@@ -1,0 +1,1821 @@
+`timescale 1ns / 1ps
+
+module ztc_tb;
+
+  // TIMING
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_OFFSET = 0.3;            // keeps ring edges away from core edges
+  localparam int INITIAL_CORE_RESET = 64;       // core cycles
+  localparam int INITIAL_RING_RESET = 6;        // ring cycles
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int SETTLE_RING_CYCLES = 64;       // a configuration write has reached the core
+  localparam int SNAPSHOT_RING_CYCLES = 72;     // snapshots are at most 64 ring cycles old
+  localparam int FETCH_RING_CYCLES = 64;        // configuration fetched back after a ring reset
+  localparam int FLUSH_BOUND_RING_CYCLES = 100; // flush under full credit, write to acknowledge
+  localparam int COMMAND_BOUND_RING_CYCLES = 2000;
+  localparam int DRAIN_BOUND_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 400000;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_SURFACE_LO = 8'h02;
+  localparam logic [7:0] REG_SURFACE_HI = 8'h03;
+  localparam logic [7:0] REG_META_LO = 8'h04;
+  localparam logic [7:0] REG_META_HI = 8'h05;
+  localparam logic [7:0] REG_COMMAND = 8'h06;
+  localparam logic [7:0] REG_STATUS = 8'h07;
+  localparam logic [7:0] REG_TILES = 8'h08;
+  localparam logic [7:0] REG_RAW_TILES = 8'h09;
+  localparam logic [7:0] REG_SECTORS = 8'h0A;
+  localparam logic [31:0] ID_VALUE = 32'h5A7C_0100;
+
+  localparam logic [31:0] STATUS_CORE_READY = 32'h1;
+  localparam logic [31:0] STATUS_DROPPED = 32'h2;
+  localparam logic [31:0] STATUS_FRAMING = 32'h4;
+  localparam logic [31:0] STATUS_IDLE = 32'h8;
+
+  localparam logic [1:0] WRITE_REQUEST = 2'd0;
+  localparam logic [1:0] READ_REQUEST = 2'd1;
+  localparam logic [1:0] WRITE_RESPONSE = 2'd2;
+  localparam logic [1:0] READ_RESPONSE = 2'd3;
+
+  localparam logic [1:0] COMMAND_FLUSH = 2'b01;
+  localparam logic [1:0] COMMAND_CLEAR = 2'b10;
+
+  // L2 credit policies
+  localparam int L2_AUTO = 0;
+  localparam int L2_HOLD = 1;
+  localparam int L2_EDGES = 2;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic rop_valid = 1'b0;
+  logic [2:0] rop_row = '0;
+  logic [11:0] rop_tile = '0;
+  logic [255:0] rop_data = '0;
+  wire rop_ready;
+  wire l2_valid;
+  wire [34:0] l2_addr;
+  wire [3:0] l2_count;
+  wire [255:0] l2_data;
+  logic l2_credit = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
+
+  ztc dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .rop_valid(rop_valid),
+    .rop_row(rop_row),
+    .rop_tile(rop_tile),
+    .rop_data(rop_data),
+    .rop_ready(rop_ready),
+    .l2_valid(l2_valid),
+    .l2_addr(l2_addr),
+    .l2_count(l2_count),
+    .l2_data(l2_data),
+    .l2_credit(l2_credit),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int errors = 0;
+  int monitor_cycle = 0;
+
+  function automatic void finish_fail();
+    $display("BENCH FAIL: test=%s, %0d errors", test_name, errors);
+    $fatal(1, "test=%s failed", test_name);
+  endfunction
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    $display("ERROR at %0.1f ns, core cycle %0d: %s", $realtime, monitor_cycle, message);
+    if (errors >= 5)
+      finish_fail();
+  endfunction
+
+  function automatic void fail_now(string message);
+    errors = errors + 1;
+    $display("ERROR at %0.1f ns, core cycle %0d: %s", $realtime, monitor_cycle, message);
+    finish_fail();
+  endfunction
+
+  // CLOCKS
+  real core_period = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(RING_OFFSET);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  task automatic sync_core();
+    @(negedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic sync_ring();
+    @(negedge ring_clk);
+    #(RING_PERIOD / 4.0);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) sync_core();
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) sync_ring();
+  endtask
+
+  function automatic logic [255:0] random_word();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // VECTORS
+  // A record is 17 words: the summary, the eight rows, the eight expected sectors.
+  localparam int RECORD_WORDS = 17;
+  localparam int FILE_TILES = 1024;
+  localparam int STORED_TILES = 2048;
+
+  logic [255:0] file_words [RECORD_WORDS * FILE_TILES];
+  logic [255:0] vector_words [RECORD_WORDS * STORED_TILES];
+  int stored_tiles = 0;
+
+  function automatic logic [3:0] record_code(input int record);
+    return vector_words[RECORD_WORDS * record][3:0];
+  endfunction
+
+  function automatic int record_count(input int record);
+    return int'(vector_words[RECORD_WORDS * record][7:4]);
+  endfunction
+
+  function automatic logic [255:0] record_row(input int record, input int row);
+    return vector_words[RECORD_WORDS * record + 1 + row];
+  endfunction
+
+  function automatic logic [255:0] record_sector(input int record, input int k);
+    return vector_words[RECORD_WORDS * record + 9 + k];
+  endfunction
+
+  function automatic int code_sectors(input logic [3:0] code);
+    case (code)
+      4'd1: return 1;
+      4'd2: return 1;
+      4'd3: return 2;
+      4'd4: return 3;
+      4'd5: return 4;
+      4'd6: return 5;
+      4'd7: return 8;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int code_width(input logic [3:0] code);
+    case (code)
+      4'd1: return 0;
+      4'd2: return 2;
+      4'd3: return 4;
+      4'd4: return 8;
+      4'd5: return 12;
+      4'd6: return 16;
+      default: return 255;
+    endcase
+  endfunction
+
+  task automatic load_vectors(input string name, output int first, output int count);
+    string path;
+    logic [255:0] summary;
+
+    path = {"tests/cases/", name};
+    for (int i = 0; i < RECORD_WORDS * FILE_TILES; i++)
+      file_words[i] = '0;
+    $readmemh(path, file_words);
+
+    first = stored_tiles;
+    count = 0;
+    while (count < FILE_TILES) begin
+      summary = file_words[RECORD_WORDS * count];
+      if ($isunknown(summary) || summary[3:0] == 4'd0)
+        break;
+      if (summary[3:0] > 4'd7 || summary[255:16] != '0 || int'(summary[7:4]) != code_sectors(summary[3:0])
+          || int'(summary[15:8]) != code_width(summary[3:0]))
+        fail_now($sformatf("%s: record %0d has a malformed summary word %h", path, count, summary[15:0]));
+      if (stored_tiles >= STORED_TILES)
+        fail_now("vector vector_words is full");
+      for (int w = 0; w < RECORD_WORDS; w++)
+        vector_words[RECORD_WORDS * stored_tiles + w] = file_words[RECORD_WORDS * count + w];
+      for (int k = 0; k < 8; k++) begin
+        if (summary[3:0] == 4'd7 && record_sector(stored_tiles, k) !== record_row(stored_tiles, k))
+          fail_now($sformatf("%s: raw record %0d has sector %0d unlike its row", path, count, k));
+        if (k >= int'(summary[7:4]) && record_sector(stored_tiles, k) !== '0)
+          fail_now($sformatf("%s: record %0d has a nonzero unused sector %0d", path, count, k));
+      end
+      stored_tiles++;
+      count++;
+    end
+    if (count == 0)
+      fail_now($sformatf("no tile records in %s", path));
+    $display("INFO %0d tile records from %s", count, path);
+  endtask
+
+  // ROP DRIVER
+  // The queue holds whole tiles and stray rows; the driver offers their rows and holds each until taken.
+  typedef struct packed {
+    int record;                                 // -1 for a stray row of random data
+    logic [11:0] tile;
+    logic [2:0] row;                            // first row
+    int rows;
+    int bubble_row;                             // row preceded by bubble_cycles idle cycles
+    int bubble_cycles;
+    int gap_percent;                            // chance of idle cycles before any row
+    int gap_longest;
+  } rop_item_t;
+
+  rop_item_t rop_queue[$];
+  rop_item_t rop_item;
+  bit rop_busy = 1'b0;
+  bit rop_pause = 1'b0;
+  int rop_step = 0;
+  int rop_gap = 0;
+  int rop_record = -1;
+  logic [255:0] rop_offer = '0;
+
+  function automatic int rop_next_gap();
+    if (int'(rop_item.row) + rop_step == rop_item.bubble_row)
+      return rop_item.bubble_cycles;
+    if (rop_item.gap_percent > 0 && $urandom_range(99, 0) < rop_item.gap_percent)
+      return $urandom_range(rop_item.gap_longest, 1);
+    return 0;
+  endfunction
+
+  function automatic void rop_prepare();
+    rop_gap = rop_next_gap();
+    if (rop_item.record >= 0)
+      rop_offer = record_row(rop_item.record, int'(rop_item.row) + rop_step);
+    else
+      rop_offer = random_word();
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (rop_valid === 1'b1 && rop_ready === 1'b1) begin
+      rop_step++;
+      if (rop_step == rop_item.rows)
+        rop_busy = 1'b0;
+      else
+        rop_prepare();
+    end
+    if (!rop_busy && !rop_pause && rop_queue.size() > 0) begin
+      rop_item = rop_queue.pop_front();
+      rop_busy = 1'b1;
+      rop_step = 0;
+      rop_prepare();
+    end
+    if (rop_busy && rop_gap == 0) begin
+      rop_valid <= 1'b1;
+      rop_row <= rop_item.row + 3'(rop_step);
+      rop_tile <= rop_item.tile;
+      rop_data <= rop_offer;
+      rop_record <= rop_item.record;
+    end else begin
+      if (rop_busy)
+        rop_gap = rop_gap - 1;
+      rop_valid <= 1'b0;
+      rop_row <= 3'($urandom);
+      rop_tile <= 12'($urandom);
+      rop_data <= random_word();
+      rop_record <= -1;
+    end
+  end
+
+  function automatic void push_rop(input int record, input logic [11:0] tile, input int row, input int rows,
+                                   input int bubble_row, input int bubble_cycles, input int percent,
+                                   input int longest);
+    rop_item_t item;
+    item.record = record;
+    item.tile = tile;
+    item.row = 3'(row);
+    item.rows = rows;
+    item.bubble_row = bubble_row;
+    item.bubble_cycles = bubble_cycles;
+    item.gap_percent = percent;
+    item.gap_longest = longest;
+    rop_queue.push_back(item);
+  endfunction
+
+  function automatic void push_tile(input int record, input logic [11:0] tile, input int bubble_row,
+                                    input int bubble_cycles);
+    push_rop(record, tile, 0, 8, bubble_row, bubble_cycles, 0, 0);
+  endfunction
+
+  function automatic void push_tile_random_gaps(input int record, input logic [11:0] tile, input int percent,
+                                                input int longest);
+    push_rop(record, tile, 0, 8, -1, 0, percent, longest);
+  endfunction
+
+  function automatic void push_stray_row(input int row, input int gap);
+    push_rop(-1, 12'd0, row, 1, row, gap, 0, 0);
+  endfunction
+
+  function automatic bit rop_idle();
+    return rop_queue.size() == 0 && !rop_busy;
+  endfunction
+
+  // CORE RESET DRIVER AND WATCHDOG
+  int core_cycle = 0;
+  int core_reset_left = INITIAL_CORE_RESET;
+  int core_reset_request = 0;
+  int watchdog_limit = WATCHDOG_CYCLES;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_reset_request > 0) begin
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+    end
+    if (core_reset_left > 0) begin
+      core_rst_n <= 1'b0;
+      core_reset_left = core_reset_left - 1;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
+    if (core_cycle > watchdog_limit)
+      fail_now($sformatf("watchdog: test=%s still running after %0d core cycles", test_name, core_cycle));
+  end
+
+  // CONFIGURATION AS THE CORE HOLDS IT
+  // During a change the old and the new value are both accepted for the tiles launched around it.
+  logic [34:0] cfg_surface = '0;
+  logic [34:0] cfg_surface_old = '0;
+  logic [34:0] cfg_meta = '0;
+  bit cfg_raw = 1'b0;
+  bit cfg_raw_old = 1'b0;
+  bit cfg_switched = 1'b0;
+
+  // SCOREBOARD STATE
+  typedef struct packed {
+    int record;
+    logic [11:0] tile;
+    logic [34:0] surface_old;
+    logic [34:0] surface_new;
+    logic raw_old;
+    logic raw_new;
+    int accepted;
+    int order;
+  } expect_t;
+
+  expect_t expect_queue[$];
+
+  bit tile_active = 1'b0;
+  int tile_record = 0;
+  logic [11:0] tile_index = '0;
+  logic [34:0] tile_surface = '0;
+  bit tile_raw = 1'b0;
+  int tile_sectors = 0;
+  int tile_next = 0;
+  int tile_order = 0;
+
+  // framing as the input unit applies it
+  int mirror_expected = 0;
+  int mirror_record = -1;
+  logic [11:0] mirror_tile = '0;
+
+  // metadata codes and whether each is known
+  logic [3:0] meta_code [4096];
+  bit meta_known [4096];
+  int flush_wanted = 0;
+  bit flush_then_clear = 1'b0;
+  int meta_next = 0;
+  bit clear_outstanding = 1'b0;
+  int clear_barrier = 0;                        // tiles completed before the clear was written
+
+  typedef struct packed {
+    logic [11:0] tile;
+    int stamp;
+  } recent_t;
+
+  recent_t recent_tiles[$];
+
+  // counts since the last core reset
+  int tiles_since_reset = 0;
+  int raw_since_reset = 0;
+  int sectors_since_reset = 0;
+  int discards_since_reset = 0;
+  int tiles_completed = 0;
+  int core_resets = 0;
+
+  // credit model and L2 slice
+  int active_cycles = 0;
+  int frozen_cycles = 0;
+  int credit_count = 16;
+  bit credit_d1 = 1'b0;
+  bit credit_d2 = 1'b0;
+  bit frozen_prev = 1'b0;
+  bit in_core_reset = 1'b1;
+  int release_cycle = 0;
+  bit core_checks = 1'b0;
+
+  int l2_policy = L2_AUTO;
+  int l2_rate = 1024;                           // credits per 1024 cycles at most
+  int l2_delay = 2;                             // cycles from a beat to its credit at the earliest
+  int l2_hold_chance = 0;                       // per 65536 cycles, chance of a hold
+  int l2_hold_longest = 0;
+  int l2_hold_left = 0;
+  bit l2_reset_pulses = 1'b0;
+  bit l2_hold_after_reset = 1'b0;
+  int l2_owed[$];
+  int l2_beats = 0;
+  int l2_credits = 0;
+  int edge_state = 0;
+  int edge_pattern = 0;
+  int edge_wait = 0;
+  int edge_burst = 0;
+
+  // freeze starts by credit pulses {cycle before, frozen cycle}; loaded means ROP mid-tile and two sectors to go
+  int freeze_starts [4];
+  int freeze_starts_loaded [4];
+
+  // full-rate figures
+  bit measure_enable = 1'b0;
+  bit measure_open = 1'b0;
+  int measure_row0 = 0;
+  int measure_tiles = 0;
+  longint measure_active = 0;
+  longint measure_frozen = 0;
+  longint pending_active = 0;
+  longint pending_frozen = 0;
+
+  // reset trigger on an accepted row
+  int reset_after_row = -1;
+
+  function automatic bit sends_raw(input int record, input bit force_raw);
+    return force_raw || record_code(record) == 4'd7;
+  endfunction
+
+  function automatic logic [34:0] sector_address(input logic [34:0] base, input logic [11:0] tile, input int k);
+    return base + {20'd0, tile, 3'd0} + 35'(k);
+  endfunction
+
+  function automatic logic [255:0] sector_payload(input int record, input bit raw, input int k);
+    return raw ? record_row(record, k) : record_sector(record, k);
+  endfunction
+
+  function automatic bit beat_matches(input int record, input logic [11:0] tile, input logic [34:0] surface,
+                                      input bit raw, input int k);
+    return l2_addr === sector_address(surface, tile, k) && l2_count === 4'(raw ? 8 : record_count(record))
+           && l2_data === sector_payload(record, raw, k);
+  endfunction
+
+  function automatic void model_clear();
+    for (int t = 0; t < 4096; t++) begin
+      meta_code[t] = 4'd0;
+      meta_known[t] = 1'b1;
+    end
+  endfunction
+
+  function automatic void forget_metadata();
+    for (int t = 0; t < 4096; t++)
+      meta_known[t] = 1'b0;
+  endfunction
+
+  // TILE COMPLETION
+  function automatic void complete_tile();
+    expect_t entry;
+    if (mirror_record < 0)
+      fail_now("bench: a stray row completed a tile");
+    entry.record = mirror_record;
+    entry.tile = mirror_tile;
+    entry.surface_old = cfg_surface_old;
+    entry.surface_new = cfg_surface;
+    entry.raw_old = cfg_raw_old;
+    entry.raw_new = cfg_raw;
+    entry.accepted = monitor_cycle;
+    entry.order = tiles_completed;
+    expect_queue.push_back(entry);
+    tiles_completed++;
+  endfunction
+
+  function automatic void accept_row();
+    if (meta_next > 0)
+      fail($sformatf("row %0d accepted while the metadata flush was being sent (sector %0d)", rop_row, meta_next));
+    if (int'(rop_row) == mirror_expected) begin
+      if (rop_row == 3'd0) begin
+        mirror_record = rop_record;
+        mirror_tile = rop_tile;
+      end else if (rop_record != mirror_record || rop_tile != mirror_tile) begin
+        fail_now("bench: rows of two tiles framed as one");
+      end
+      mirror_expected++;
+      if (mirror_expected == 8) begin
+        complete_tile();
+        mirror_expected = 0;
+      end
+    end else begin
+      discards_since_reset++;
+      if (rop_row == 3'd0) begin
+        mirror_record = rop_record;
+        mirror_tile = rop_tile;
+        mirror_expected = 1;
+      end
+    end
+    if (reset_after_row >= 0 && int'(rop_row) == reset_after_row && mirror_expected == reset_after_row + 1) begin
+      core_reset_request = CORE_RESET_CYCLES;
+      reset_after_row = -1;
+    end
+  endfunction
+
+  // SECTOR CHECKS
+  function automatic void report_sector(input string what, input logic [34:0] addr, input int count,
+                                        input logic [255:0] data);
+    fail($sformatf("%s\n  expected addr %h count %0d data %h\n  got      addr %h count %0d data %h", what, addr,
+                   count, data, l2_addr, l2_count, l2_data));
+  endfunction
+
+  function automatic void start_tile();
+    expect_t entry;
+    bit raw_old;
+    bit raw_new;
+    bit differ;
+    bit match_old;
+    bit match_new;
+    bit use_new;
+
+    entry = expect_queue.pop_front();
+    raw_old = sends_raw(entry.record, entry.raw_old);
+    raw_new = sends_raw(entry.record, entry.raw_new);
+    differ = raw_old != raw_new || entry.surface_old != entry.surface_new;
+    match_old = beat_matches(entry.record, entry.tile, entry.surface_old, raw_old, 0);
+    match_new = differ && beat_matches(entry.record, entry.tile, entry.surface_new, raw_new, 0);
+    use_new = match_new && (!match_old || cfg_switched);
+    if (differ) begin
+      if (use_new)
+        cfg_switched = 1'b1;
+      else if (cfg_switched && match_old)
+        fail($sformatf("tile %0d launched with the old configuration after a later tile had the new one",
+                       entry.tile));
+    end
+
+    tile_active = 1'b1;
+    tile_record = entry.record;
+    tile_index = entry.tile;
+    tile_surface = use_new ? entry.surface_new : entry.surface_old;
+    tile_raw = use_new ? raw_new : raw_old;
+    tile_sectors = tile_raw ? 8 : record_count(entry.record);
+    tile_next = 0;
+    tile_order = entry.order;
+
+    // a clear written after this tile was complete erases its code
+    if (clear_outstanding && entry.order < clear_barrier)
+      meta_code[entry.tile] = 4'd0;
+    else
+      meta_code[entry.tile] = tile_raw ? 4'd7 : record_code(entry.record);
+    meta_known[entry.tile] = 1'b1;
+    tiles_since_reset++;
+    if (tile_raw)
+      raw_since_reset++;
+  endfunction
+
+  function automatic void check_tile_sector();
+    logic [34:0] addr;
+    logic [255:0] data;
+    recent_t recent;
+
+    addr = sector_address(tile_surface, tile_index, tile_next);
+    data = sector_payload(tile_record, tile_raw, tile_next);
+    if (l2_addr !== addr || l2_count !== 4'(tile_sectors) || l2_data !== data)
+      report_sector($sformatf("tile %0d (record %0d, %s) sector %0d of %0d", tile_index, tile_record,
+                              tile_raw ? "raw" : "compressed", tile_next, tile_sectors), addr, tile_sectors, data);
+    tile_next++;
+    if (tile_next == tile_sectors) begin
+      tile_active = 1'b0;
+      recent.tile = tile_index;
+      recent.stamp = active_cycles;
+      recent_tiles.push_back(recent);
+      if (recent_tiles.size() > 32)
+        void'(recent_tiles.pop_front());
+    end
+  endfunction
+
+  function automatic void check_meta_sector();
+    logic [34:0] addr;
+    int tile;
+    logic [3:0] nibble;
+
+    addr = cfg_meta + 35'(meta_next);
+    if (l2_addr !== addr || l2_count !== 4'd1)
+      fail($sformatf("metadata sector %0d: expected addr %h count 1, got addr %h count %0d", meta_next, addr,
+                     l2_addr, l2_count));
+    for (int n = 0; n < 64; n++) begin
+      tile = 64 * meta_next + n;
+      nibble = l2_data[4 * n +: 4];
+      if (meta_known[tile] && nibble !== meta_code[tile]) begin
+        fail($sformatf("metadata sector %0d: tile %0d reads code %h, expected %h", meta_next, tile, nibble,
+                       meta_code[tile]));
+        break;
+      end
+    end
+    meta_next++;
+    if (meta_next == 64) begin
+      meta_next = 0;
+      flush_wanted--;
+      if (flush_then_clear) begin
+        model_clear();
+        flush_then_clear = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void check_beat();
+    sectors_since_reset++;
+    if (!tile_active && expect_queue.size() > 0)
+      start_tile();
+    if (tile_active)
+      check_tile_sector();
+    else if (flush_wanted > 0)
+      check_meta_sector();
+    else
+      fail($sformatf("sector with no tile or flush to account for it: addr %h count %0d", l2_addr, l2_count));
+  endfunction
+
+  // CORE RESET IN THE MODEL
+  // Tiles in flight may or may not have written their code, so those codes become unknown.
+  function automatic void enter_core_reset();
+    foreach (expect_queue[i])
+      meta_known[expect_queue[i].tile] = 1'b0;
+    if (tile_active)
+      meta_known[tile_index] = 1'b0;
+    foreach (recent_tiles[i])
+      if (active_cycles - recent_tiles[i].stamp < 64)
+        meta_known[recent_tiles[i].tile] = 1'b0;
+    expect_queue.delete();
+    tile_active = 1'b0;
+    mirror_expected = 0;
+    mirror_record = -1;
+    if (flush_wanted > 0 || meta_next > 0)
+      fail_now("bench: core reset while a flush was outstanding");
+    tiles_since_reset = 0;
+    raw_since_reset = 0;
+    sectors_since_reset = 0;
+    discards_since_reset = 0;
+    l2_owed.delete();
+    l2_beats = 0;
+    l2_credits = 0;
+    edge_state = 0;
+    if (l2_hold_after_reset)
+      l2_policy = L2_HOLD;
+    core_resets++;
+  endfunction
+
+  // L2 CREDIT RETURN
+  function automatic bit l2_decide(input int count_now);
+    bit credit;
+    credit = 1'b0;
+    case (l2_policy)
+      L2_AUTO: begin
+        if (l2_hold_left > 0) begin
+          l2_hold_left--;
+        end else if (l2_hold_chance > 0 && $urandom_range(65535, 0) < l2_hold_chance) begin
+          l2_hold_left = $urandom_range(l2_hold_longest, 1);
+        end else if (l2_owed.size() > 0 && monitor_cycle - l2_owed[0] >= l2_delay
+                     && $urandom_range(1023, 0) < l2_rate) begin
+          credit = 1'b1;
+        end
+      end
+      L2_EDGES: begin
+        // drain to the last credit, pulse around the freeze by pattern, then return a short burst
+        case (edge_state)
+          0: begin
+            if (count_now == 1) begin
+              credit = edge_pattern[0];
+              edge_state = 1;
+            end else if (count_now == 0) begin
+              credit = edge_pattern[1];
+              edge_state = 2;
+              edge_wait = $urandom_range(3, 0);
+              edge_burst = $urandom_range(6, 1);
+            end
+          end
+          1: begin
+            if (count_now == 0) begin
+              credit = edge_pattern[1];
+              edge_state = 2;
+              edge_wait = ($urandom_range(7, 0) == 0) ? $urandom_range(40, 12) : $urandom_range(3, 0);
+              edge_burst = $urandom_range(6, 1);
+            end else begin
+              edge_state = 0;
+            end
+          end
+          default: begin
+            if (edge_wait > 0) begin
+              edge_wait--;
+            end else if (edge_burst > 0) begin
+              credit = 1'b1;
+              edge_burst--;
+            end else begin
+              edge_state = 0;
+              edge_pattern = $urandom_range(3, 0);
+            end
+          end
+        endcase
+      end
+      default: credit = 1'b0;
+    endcase
+    if (credit && l2_owed.size() == 0)
+      credit = 1'b0;
+    if (credit) begin
+      void'(l2_owed.pop_front());
+      l2_credits++;
+    end
+    if (l2_credits > l2_beats)
+      fail_now("bench: the L2 returned more credits than sectors it received");
+    return credit;
+  endfunction
+
+  // CORE MONITOR
+  // Sampled mid-cycle, so every value is the one of the current cycle; l2_credit is driven from here.
+  always @(negedge core_clk) begin : core_monitor
+    bit transfer;
+    bit frozen_now;
+    bit credit_now;
+    int count_now;
+
+    monitor_cycle++;
+    if (monitor_cycle == 3)
+      core_checks = 1'b1;
+    transfer = rop_valid === 1'b1 && rop_ready === 1'b1;
+
+    if (core_rst_n !== 1'b1) begin
+      if (core_checks && rop_ready !== 1'b0)
+        fail("rop_ready is not low during core reset");
+      if (core_checks && l2_valid !== 1'b0)
+        fail("l2_valid is not low during core reset");
+      if (!in_core_reset)
+        enter_core_reset();
+      in_core_reset = 1'b1;
+      credit_count = 16;
+      credit_d1 = 1'b0;
+      credit_d2 = 1'b0;
+      frozen_prev = 1'b0;
+      l2_credit = l2_reset_pulses && core_reset_left > 6 ? 1'($urandom_range(1, 0)) : 1'b0;
+    end else begin
+      if (in_core_reset) begin
+        in_core_reset = 1'b0;
+        release_cycle = monitor_cycle;
+      end
+      if (core_checks && ($isunknown(rop_ready) || $isunknown(l2_valid)))
+        fail("rop_ready or l2_valid unknown out of reset");
+
+      // credit count of this cycle
+      count_now = credit_count - int'(l2_valid === 1'b1) + int'(credit_d2);
+      if (l2_valid === 1'b1 && credit_count == 0)
+        fail("sector sent after a frozen cycle (l2_valid set while frozen)");
+      if (count_now < 0)
+        fail("sector sent without a credit");
+      if (count_now > 16)
+        fail_now("bench: credit count above 16");
+      frozen_now = count_now == 0;
+      if (frozen_now && rop_ready === 1'b1)
+        fail(transfer ? "ROP row accepted in a frozen cycle" : "rop_ready high in a frozen cycle");
+      if (monitor_cycle - release_cycle < 10 && rop_ready === 1'b1)
+        fail("rop_ready high before the configuration could reach the core after reset");
+
+      if (transfer)
+        accept_row();
+      if (l2_valid === 1'b1) begin
+        l2_beats++;
+        l2_owed.push_back(monitor_cycle);
+        check_beat();
+      end
+
+      // full-rate window, opened at the second tile so that the wait for the first slot is left out
+      if (measure_enable) begin
+        if (transfer && rop_row == 3'd0) begin
+          measure_row0++;
+          if (measure_row0 == 2) begin
+            measure_open = 1'b1;
+          end else if (measure_open) begin
+            measure_active += pending_active;
+            measure_frozen += pending_frozen;
+            measure_tiles++;
+          end
+          pending_active = 0;
+          pending_frozen = 0;
+        end
+        if (measure_open) begin
+          if (frozen_now)
+            pending_frozen++;
+          else
+            pending_active++;
+          if (!frozen_now && rop_valid === 1'b1 && rop_ready !== 1'b1)
+            fail("full-rate stream: rop_ready low in a cycle with credit");
+        end
+      end
+
+      credit_now = l2_decide(count_now);
+      if (frozen_now && !frozen_prev) begin
+        freeze_starts[{credit_d1, credit_now}]++;
+        if (mirror_expected != 0 && tile_active && tile_sectors - tile_next >= 2)
+          freeze_starts_loaded[{credit_d1, credit_now}]++;
+      end
+      credit_d2 = credit_d1;
+      credit_d1 = credit_now;
+      credit_count = count_now;
+      frozen_prev = frozen_now;
+      if (frozen_now)
+        frozen_cycles++;
+      else
+        active_cycles++;
+      l2_credit = credit_now;
+    end
+  end
+
+  // RING DRIVER
+  int ring_cycle = 0;
+  int ring_reset_left = INITIAL_RING_RESET;
+  int ring_reset_request = 0;
+  int ring_quiet = 0;
+  logic [47:0] ring_send_queue[$];
+  logic [47:0] ring_probe_queue[$];
+
+  always @(posedge ring_clk) begin
+    bit send;
+    logic [47:0] message;
+    ring_cycle <= ring_cycle + 1;
+    send = 1'b0;
+    message = {16'($urandom), $urandom};
+    if (ring_reset_request > 0) begin
+      ring_reset_left = ring_reset_request;
+      ring_reset_request = 0;
+    end
+    if (ring_reset_left > 0) begin
+      ring_rst_n <= 1'b0;
+      ring_reset_left = ring_reset_left - 1;
+      ring_quiet = 3;
+      // messages into a node in reset must be ignored
+      if (ring_reset_left >= 2 && ring_probe_queue.size() > 0) begin
+        send = 1'b1;
+        message = ring_probe_queue.pop_front();
+      end
+    end else begin
+      ring_rst_n <= 1'b1;
+      if (ring_quiet > 0) begin
+        ring_quiet = ring_quiet - 1;
+      end else if (ring_send_queue.size() > 0) begin
+        send = 1'b1;
+        message = ring_send_queue.pop_front();
+      end
+    end
+    ring_in_valid <= send;
+    ring_in_data <= message;
+  end
+
+  // RING MONITOR
+  logic [47:0] ring_past [2];
+  bit ring_past_live [2];
+  logic [47:0] ring_responses[$];
+  event ring_response_event;
+  int ring_monitor_cycle = 0;
+  int ring_messages = 0;
+
+  always @(negedge ring_clk) begin : ring_monitor
+    logic [47:0] request;
+    logic [47:0] expected;
+    bit live;
+
+    ring_monitor_cycle++;
+    request = ring_past[1];
+    live = ring_past_live[1];
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_monitor_cycle > 2 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not low during ring reset");
+    end else if (ring_monitor_cycle > 2) begin
+      if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
+        fail("ring output unknown");
+      end else if (!live) begin
+        if (ring_out_valid === 1'b1)
+          fail($sformatf("ring message %h with no message two cycles before", ring_out_data));
+      end else if (ring_out_valid !== 1'b1) begin
+        fail($sformatf("ring message %h sent two cycles before did not come out", request));
+      end else if (request[47] || request[45:40] != 6'd0) begin
+        expected = request[47] ? request : {request[47:46], request[45:40] - 6'd1, request[39:0]};
+        if (ring_out_data !== expected)
+          fail($sformatf("ring message %h forwarded as %h, expected %h", request, ring_out_data, expected));
+      end else begin
+        if (ring_out_data[47:32] !== {1'b1, request[46], 6'd0, request[39:32]})
+          fail($sformatf("ring request %h answered with %h", request, ring_out_data));
+        ring_responses.push_back(ring_out_data);
+        -> ring_response_event;
+      end
+      if (live)
+        ring_messages++;
+    end
+
+    ring_past[1] = ring_past[0];
+    ring_past_live[1] = ring_past_live[0] && ring_rst_n === 1'b1;
+    ring_past[0] = ring_in_data;
+    ring_past_live[0] = ring_in_valid === 1'b1 && ring_rst_n === 1'b1;
+  end
+
+  // RING ACCESS
+  // The ring monitor fails a request whose response is missing, so the caller waits on the event alone.
+  task automatic ring_access(input logic [1:0] kind, input logic [7:0] index, input logic [31:0] value,
+                             output logic [31:0] result);
+    logic [47:0] response;
+    sync_ring();
+    ring_send_queue.push_back({kind, 6'd0, index, value});
+    while (ring_responses.size() == 0)
+      @(ring_response_event);
+    response = ring_responses.pop_front();
+    result = response[31:0];
+  endtask
+
+  task automatic ring_write(input logic [7:0] index, input logic [31:0] value, output logic [31:0] result);
+    ring_access(WRITE_REQUEST, index, value, result);
+  endtask
+
+  task automatic ring_read(input logic [7:0] index, output logic [31:0] result);
+    ring_access(READ_REQUEST, index, 32'($urandom), result);
+  endtask
+
+  task automatic check_read(input logic [7:0] index, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    ring_read(index, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads %h, expected %h under mask %h", what, index, value, expected, mask));
+  endtask
+
+  task automatic check_write(input logic [7:0] index, input logic [31:0] value, input logic [31:0] expected,
+                             input logic [31:0] mask, input string what);
+    logic [31:0] result;
+    ring_write(index, value, result);
+    if ((result & mask) !== (expected & mask))
+      fail($sformatf("%s: write of %h to register 0x%02h answered %h, expected %h under mask %h", what, value,
+                     index, result, expected, mask));
+  endtask
+
+  // CONFIGURATION AND COMMANDS
+  task automatic write_configuration(input bit force_raw, input logic [34:0] surface, input logic [34:0] meta);
+    check_write(REG_CONTROL, {31'($urandom), force_raw}, {31'd0, force_raw}, '1, "CONTROL");
+    check_write(REG_SURFACE_LO, surface[31:0], surface[31:0], '1, "SURFACE_LO");
+    check_write(REG_SURFACE_HI, {29'($urandom), surface[34:32]}, {29'd0, surface[34:32]}, '1, "SURFACE_HI");
+    check_write(REG_META_LO, meta[31:0], meta[31:0], '1, "META_LO");
+    check_write(REG_META_HI, {29'($urandom), meta[34:32]}, {29'd0, meta[34:32]}, '1, "META_HI");
+  endtask
+
+  task automatic configure(input bit force_raw, input logic [34:0] surface, input logic [34:0] meta);
+    if (!rop_idle() || mirror_expected != 0)
+      fail_now("bench: configuration written with tiles on the ROP link");
+    write_configuration(force_raw, surface, meta);
+    wait_ring(SETTLE_RING_CYCLES);
+    sync_core();
+    cfg_raw = force_raw;
+    cfg_raw_old = force_raw;
+    cfg_surface = surface;
+    cfg_surface_old = surface;
+    cfg_meta = meta;
+  endtask
+
+  task automatic check_configuration(input string what);
+    check_read(REG_CONTROL, {31'd0, cfg_raw}, '1, what);
+    check_read(REG_SURFACE_LO, cfg_surface[31:0], '1, what);
+    check_read(REG_SURFACE_HI, {29'd0, cfg_surface[34:32]}, '1, what);
+    check_read(REG_META_LO, cfg_meta[31:0], '1, what);
+    check_read(REG_META_HI, {29'd0, cfg_meta[34:32]}, '1, what);
+  endtask
+
+  // FORCE_RAW changed while tiles flow; tiles completed shortly before the write may take either value
+  task automatic change_force_raw(input bit force_raw);
+    logic [31:0] result;
+    sync_core();
+    cfg_raw_old = cfg_raw;
+    cfg_raw = force_raw;
+    cfg_switched = 1'b0;
+    foreach (expect_queue[i])
+      if (monitor_cycle - expect_queue[i].accepted < 64)
+        expect_queue[i].raw_new = force_raw;
+    ring_write(REG_CONTROL, {31'd0, force_raw}, result);
+    if (result !== {31'd0, force_raw})
+      fail($sformatf("CONTROL write answered %h", result));
+    wait_ring(SETTLE_RING_CYCLES);
+    sync_core();
+    cfg_raw_old = force_raw;
+  endtask
+
+  // No tile may complete between a clear's write and its arrival at the core, as the order is then unknown.
+  task automatic run_command(input logic [1:0] bits, input int bound, output int took);
+    logic [31:0] result;
+    int start;
+    sync_core();
+    if (bits[0]) begin
+      flush_wanted++;
+      flush_then_clear = bits[1];
+    end
+    if (bits == COMMAND_CLEAR) begin
+      clear_outstanding = 1'b1;
+      clear_barrier = tiles_completed;
+      model_clear();
+    end
+    start = ring_cycle;
+    ring_write(REG_COMMAND, {30'd0, bits}, result);
+    if (result[1:0] !== bits)
+      fail($sformatf("COMMAND write of %b answered pending %b", bits, result[1:0]));
+    do begin
+      ring_read(REG_COMMAND, result);
+      if (ring_cycle - start > bound)
+        fail_now($sformatf("command %b not acknowledged within %0d ring cycles", bits, bound));
+    end while (result[1:0] != 2'b00);
+    took = ring_cycle - start;
+    sync_core();
+    if (bits[0] && flush_wanted != 0)
+      fail($sformatf("flush acknowledged after %0d of its 64 metadata sectors", meta_next));
+    if (bits == COMMAND_CLEAR) begin
+      if ((tile_active && tile_order < clear_barrier)
+          || (expect_queue.size() != 0 && expect_queue[0].order < clear_barrier))
+        fail("clear acknowledged before the tiles ahead of it were sent");
+      clear_outstanding = 1'b0;
+    end
+  endtask
+
+  task automatic command(input logic [1:0] bits);
+    int took;
+    run_command(bits, COMMAND_BOUND_RING_CYCLES, took);
+  endtask
+
+  // WAITS
+  task automatic wait_rop_idle();
+    int waited;
+    waited = 0;
+    while (!rop_idle()) begin
+      sync_core();
+      waited++;
+      if (waited > DRAIN_BOUND_CYCLES)
+        fail_now($sformatf("ROP rows not accepted within %0d cycles (%0d tiles waiting)", DRAIN_BOUND_CYCLES,
+                           rop_queue.size()));
+    end
+  endtask
+
+  task automatic wait_drained();
+    int waited;
+    wait_rop_idle();
+    waited = 0;
+    while (expect_queue.size() != 0 || tile_active || flush_wanted != 0) begin
+      sync_core();
+      waited++;
+      if (waited > DRAIN_BOUND_CYCLES)
+        fail_now($sformatf("%0d tiles not sent within %0d cycles", expect_queue.size() + int'(tile_active),
+                           DRAIN_BOUND_CYCLES));
+    end
+  endtask
+
+  task automatic wait_tiles_completed(input int count);
+    int waited;
+    waited = 0;
+    while (tiles_completed < count) begin
+      sync_core();
+      waited++;
+      if (waited > DRAIN_BOUND_CYCLES)
+        fail_now($sformatf("only %0d of %0d tiles accepted", tiles_completed, count));
+    end
+  endtask
+
+  task automatic set_l2_auto(input int rate, input int delay, input int hold_chance, input int hold_longest);
+    sync_core();
+    l2_policy = L2_AUTO;
+    l2_rate = rate;
+    l2_delay = delay;
+    l2_hold_chance = hold_chance;
+    l2_hold_longest = hold_longest;
+    l2_hold_left = 0;
+  endtask
+
+  task automatic set_l2_policy(input int policy);
+    sync_core();
+    l2_policy = policy;
+    edge_state = 0;
+    edge_pattern = $urandom_range(3, 0);
+  endtask
+
+  // STATUS AND COUNTERS
+  task automatic check_counters(input string what);
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_read(REG_TILES, tiles_since_reset, '1, {what, ": TILES"});
+    check_read(REG_RAW_TILES, raw_since_reset, '1, {what, ": RAW_TILES"});
+    check_read(REG_SECTORS, sectors_since_reset, '1, {what, ": SECTORS"});
+  endtask
+
+  task automatic check_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    check_read(REG_STATUS, expected, mask, {what, ": STATUS"});
+  endtask
+
+  // RUN START
+  // Both resets come from time zero; the first ring access goes out at the end of the quiet window.
+  int first_record = 0;
+  int record_total = 0;
+
+  task automatic start_run(input bit force_raw, input logic [34:0] surface, input logic [34:0] meta);
+    check_read(REG_ID, ID_VALUE, '1, "first access after reset");
+    configure(force_raw, surface, meta);
+    command(COMMAND_CLEAR);
+  endtask
+
+  function automatic logic [34:0] random_base();
+    return {3'($urandom), $urandom};
+  endfunction
+
+  function automatic logic [11:0] random_tile();
+    return 12'($urandom);
+  endfunction
+
+  function automatic int pick_record(input bit raw);
+    int record;
+    for (int tries = 0; tries < 4 * record_total; tries++) begin
+      record = first_record + $urandom_range(record_total - 1, 0);
+      if ((record_code(record) == 4'd7) == raw)
+        return record;
+    end
+    fail_now($sformatf("no %s tile in the vectors", raw ? "raw" : "compressed"));
+    return first_record;
+  endfunction
+
+  function automatic int mean_sectors_x100(input int first, input int count);
+    int total;
+    total = 0;
+    for (int i = 0; i < count; i++)
+      total += record_count(first + i);
+    return 100 * total / count;
+  endfunction
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    int full_count;
+    int rate;
+    real interval;
+    real starved;
+
+    start_run(1'b0, random_base(), random_base());
+    full_count = record_total * 2 / 3;
+    if (full_count < 3)
+      fail_now("workload needs at least three tiles");
+
+    // full rate, credits returned below the block's demand
+    rate = 1024 * 68 * mean_sectors_x100(first_record, full_count) / (100 * 800);
+    set_l2_auto(rate > 1024 ? 1024 : rate, 6, 40, 24);
+    measure_enable = 1'b1;
+    for (int i = 0; i < full_count; i++)
+      push_tile(first_record + i, random_tile(), -1, 0);
+    wait_rop_idle();
+    sync_core();
+    measure_enable = 1'b0;
+
+    // random ROP bubbles and credit holds
+    set_l2_auto(600, 12, 200, 60);
+    for (int i = full_count; i < record_total; i++)
+      push_tile_random_gaps(first_record + i, random_tile(), 25, 4);
+    wait_drained();
+    set_l2_auto(1024, 3, 0, 0);
+    command(COMMAND_FLUSH);
+    check_counters("workload");
+
+    if (measure_tiles < 1)
+      fail_now("full-rate window holds no tile");
+    interval = real'(measure_active) / real'(measure_tiles);
+    starved = 100.0 * real'(measure_frozen) / real'(measure_active + measure_frozen);
+    $display("INFO full-rate window: %0d tiles, %0d cycles with credit, %0d frozen", measure_tiles,
+             measure_active, measure_frozen);
+    $display("FIGURE tile_interval_cycles %0.3f", interval);
+    $display("FIGURE credit_starved_pct %0.3f", starved);
+    if (interval > 8.0)
+      fail($sformatf("tile interval %0.3f cycles exceeds 8", interval));
+    if (starved < 20.0)
+      fail($sformatf("bench: credit starved on only %0.3f%% of the full-rate cycles", starved));
+  endtask
+
+  // TEST: LAST CREDIT
+  task automatic test_last_credit();
+    start_run(1'b0, random_base(), random_base());
+    set_l2_policy(L2_EDGES);
+    for (int i = 0; i < 320; i++)
+      push_tile(pick_record(i % 2 == 0), random_tile(), -1, 0);
+    wait_rop_idle();
+    set_l2_auto(1024, 2, 0, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+    check_counters("last_credit");
+    for (int p = 0; p < 4; p++) begin
+      $display("INFO freeze starts with credit pulses (before %0d, frozen %0d): %0d, %0d mid-tile with two sectors to go",
+               p[1], p[0], freeze_starts[p], freeze_starts_loaded[p]);
+      if (freeze_starts_loaded[p] < 5)
+        fail($sformatf("bench: only %0d loaded freeze starts with pulse pattern %0d", freeze_starts_loaded[p], p));
+    end
+  endtask
+
+  // TEST: BUBBLES
+  task automatic test_bubbles();
+    start_run(1'b0, random_base(), random_base());
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0)
+        set_l2_auto(1024, 2, 0, 0);
+      else
+        set_l2_auto(400, 8, 100, 30);
+      for (int raw = 0; raw < 2; raw++)
+        for (int row = 0; row < 8; row++) begin
+          push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+          push_tile(pick_record(1'(raw)), random_tile(), row, 1);
+          push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+        end
+      for (int i = 0; i < 40; i++) begin
+        push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), $urandom_range(7, 0), $urandom_range(9, 1));
+        push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+      end
+      wait_drained();
+    end
+    set_l2_auto(1024, 2, 0, 0);
+    command(COMMAND_FLUSH);
+    check_counters("bubbles");
+  endtask
+
+  // TEST: WIDE16
+  task automatic test_wide16();
+    start_run(1'b0, random_base(), random_base());
+    for (int i = 0; i < record_total; i++)
+      if (record_code(first_record + i) != 4'd6)
+        fail_now($sformatf("wide16.hex record %0d is not of width 16", i));
+    set_l2_auto(1024, 2, 0, 0);
+    for (int i = 0; i < record_total; i++)
+      push_tile(first_record + i, random_tile(), -1, 0);
+    wait_drained();
+    set_l2_auto(500, 6, 60, 20);
+    for (int i = 0; i < record_total; i++)
+      push_tile(first_record + i, random_tile(), -1, 0);
+    for (int i = 0; i < record_total; i++)
+      push_tile_random_gaps(first_record + i, random_tile(), 20, 3);
+    wait_drained();
+    set_l2_auto(1024, 2, 0, 0);
+    command(COMMAND_FLUSH);
+    check_counters("wide16");
+  endtask
+
+  // TEST: FLUSH DURING NAN TILES
+  task automatic test_flush_nan();
+    int took;
+    int frozen_before;
+    start_run(1'b0, random_base(), random_base());
+    for (int i = 0; i < record_total; i++)
+      if (record_code(first_record + i) != 4'd7)
+        fail_now($sformatf("nan.hex record %0d is not raw", i));
+    set_l2_auto(1024, 1, 0, 0);
+    frozen_before = frozen_cycles;
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < record_total; i++)
+        push_tile(first_record + i, random_tile(), -1, 0);
+
+    wait_tiles_completed(tiles_completed + 40);
+    run_command(COMMAND_FLUSH, FLUSH_BOUND_RING_CYCLES, took);
+    $display("INFO flush acknowledged %0d ring cycles after the write", took);
+    wait_tiles_completed(tiles_completed + 60);
+    run_command(COMMAND_FLUSH | COMMAND_CLEAR, FLUSH_BOUND_RING_CYCLES, took);
+    $display("INFO flush and clear acknowledged %0d ring cycles after the write", took);
+    wait_tiles_completed(tiles_completed + 30);
+    run_command(COMMAND_FLUSH, FLUSH_BOUND_RING_CYCLES, took);
+    wait_drained();
+    if (frozen_cycles != frozen_before)
+      fail("bench: credit ran out in a run meant to have full credit");
+    command(COMMAND_FLUSH);
+    check_counters("flush_nan");
+  endtask
+
+  // TEST: CORE RESET
+  task automatic test_core_reset();
+    logic [34:0] surface;
+    logic [34:0] meta;
+    logic [31:0] result;
+
+    surface = random_base();
+    meta = random_base();
+    start_run(1'b0, surface, meta);
+    set_l2_auto(700, 4, 60, 20);
+    for (int i = 0; i < 40; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+
+    // reset between rows 3 and 4 while the ROP keeps offering; credit pulses during reset are ignored
+    for (int i = 0; i < 120; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_tiles_completed(tiles_completed + 50);
+    sync_core();
+    l2_reset_pulses = 1'b1;
+    l2_hold_after_reset = 1'b1;
+    reset_after_row = 3;
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    sync_core();
+    l2_reset_pulses = 1'b0;
+    l2_hold_after_reset = 1'b0;
+
+    // sixteen credits after reset, then the link must stop
+    begin
+      int waited;
+      int frozen_run;
+      waited = 0;
+      frozen_run = 0;
+      while (frozen_run < 30) begin
+        sync_core();
+        frozen_run = credit_count == 0 ? frozen_run + 1 : 0;
+        waited++;
+        if (waited > 5000)
+          fail_now("credit count did not reach zero after core reset");
+      end
+    end
+    set_l2_auto(700, 4, 60, 20);
+    wait_drained();
+    if (discards_since_reset < 4)
+      fail_now("bench: the rows after the reset were not offered");
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY | STATUS_FRAMING | STATUS_IDLE, STATUS_CORE_READY | STATUS_FRAMING | STATUS_IDLE,
+                 "after core reset between rows");
+    check_counters("after core reset between rows");
+    check_configuration("configuration after core reset");
+    command(COMMAND_FLUSH);
+    command(COMMAND_CLEAR);
+    command(COMMAND_FLUSH);
+    command(COMMAND_CLEAR);
+    check_write(REG_CONTROL, 32'd0, 32'd0, '1, "CONTROL");
+    check_write(REG_SURFACE_LO, surface[31:0], surface[31:0], '1, "SURFACE_LO");
+    wait_ring(SETTLE_RING_CYCLES);
+
+    // reset with the ROP idle; a tile is offered from the first cycle after release
+    for (int i = 0; i < 30; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    sync_core();
+    rop_pause = 1'b1;
+    core_reset_request = CORE_RESET_CYCLES;
+    wait (core_rst_n === 1'b0);
+    sync_core();
+    for (int i = 0; i < 60; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    rop_pause = 1'b0;
+    wait (core_rst_n === 1'b1);
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY | STATUS_IDLE, STATUS_CORE_READY | STATUS_FRAMING | STATUS_IDLE,
+                 "after core reset with the ROP idle");
+    check_counters("after core reset with the ROP idle");
+    command(COMMAND_FLUSH);
+    ring_read(REG_COMMAND, result);
+    if (result[1:0] !== 2'b00)
+      fail("COMMAND pending after the flush");
+  endtask
+
+  // TEST: RING RESET
+  task automatic ring_reset_with_probes();
+    int waited;
+    waited = 0;
+    while (ring_send_queue.size() != 0)
+      sync_ring();
+    wait_ring(4);
+    ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_CONTROL, 32'h1});
+    ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, 32'h3});
+    ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, ~cfg_surface[31:0]});
+    ring_probe_queue.push_back({READ_REQUEST, 6'd2, REG_ID, 32'h0});
+    ring_reset_request = RING_RESET_CYCLES;
+    wait (ring_rst_n === 1'b0);
+    wait (ring_rst_n === 1'b1);
+    ring_probe_queue.delete();
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] result;
+    logic [34:0] surface;
+
+    start_run(1'b0, random_base(), random_base());
+    set_l2_auto(700, 4, 60, 20);
+    for (int i = 0; i < 30; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+
+    for (int i = 0; i < 300; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_tiles_completed(tiles_completed + 40);
+    ring_reset_with_probes();
+
+    // first access at the end of the quiet window
+    check_read(REG_ID, ID_VALUE, '1, "first access after ring reset");
+    wait_ring(FETCH_RING_CYCLES);
+    check_configuration("configuration fetched back after ring reset");
+    if (rop_idle())
+      fail_now("bench: tiles ran out before the ring reset ended");
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY | STATUS_IDLE, STATUS_CORE_READY | STATUS_FRAMING | STATUS_IDLE,
+                 "after ring reset");
+    check_counters("after ring reset");
+
+    // the ring side drives the core again
+    surface = random_base();
+    configure(1'b0, surface, cfg_meta);
+    for (int i = 0; i < 40; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+    ring_read(REG_COMMAND, result);
+    if (result[1:0] !== 2'b00)
+      fail("COMMAND pending after the flush");
+  endtask
+
+  // TEST: CORNERS
+  task automatic test_corners();
+    start_run(1'b0, random_base(), random_base());
+    set_l2_auto(1024, 2, 0, 0);
+    for (int i = 0; i < record_total; i++)
+      push_tile(first_record + i, random_tile(), -1, 0);
+    wait_drained();
+    set_l2_auto(450, 7, 80, 30);
+    for (int i = 0; i < record_total; i++)
+      push_tile_random_gaps(first_record + i, random_tile(), 20, 5);
+    wait_drained();
+    set_l2_auto(1024, 2, 0, 0);
+    command(COMMAND_FLUSH);
+    check_counters("corners");
+  endtask
+
+  // TEST: REGISTERS
+  task automatic check_reset_values(input string what);
+    check_read(REG_ID, ID_VALUE, '1, what);
+    for (int index = 1; index <= 6; index++)
+      check_read(8'(index), 32'd0, '1, what);
+    check_status(32'd0, ~(STATUS_CORE_READY | STATUS_IDLE), what);
+    check_read(REG_TILES, 32'd0, '1, what);
+    check_read(REG_RAW_TILES, 32'd0, '1, what);
+    check_read(REG_SECTORS, 32'd0, '1, what);
+    check_read(8'h0B, 32'd0, '1, what);
+    check_read(8'hFF, 32'd0, '1, what);
+  endtask
+
+  task automatic check_forwarding();
+    logic [47:0] burst[$];
+    int own;
+    logic [47:0] response;
+
+    // back to back: forwarded requests, forwarded responses and own requests
+    burst.push_back({WRITE_REQUEST, 6'd1, REG_CONTROL, 32'h1});
+    burst.push_back({READ_REQUEST, 6'd0, REG_ID, 32'h0});
+    burst.push_back({READ_RESPONSE, 6'd0, REG_CONTROL, 32'hDEAD_BEEF});
+    burst.push_back({WRITE_RESPONSE, 6'd17, REG_STATUS, 32'h1234_5678});
+    burst.push_back({WRITE_REQUEST, 6'd63, REG_SURFACE_LO, 32'hFFFF_FFFF});
+    burst.push_back({READ_REQUEST, 6'd2, REG_META_LO, 32'h0});
+    burst.push_back({WRITE_REQUEST, 6'd0, 8'h40, 32'hFFFF_FFFF});
+    burst.push_back({WRITE_REQUEST, 6'd5, REG_COMMAND, 32'h3});
+    burst.push_back({READ_RESPONSE, 6'd63, REG_ID, 32'h0});
+    burst.push_back({READ_REQUEST, 6'd0, REG_CONTROL, 32'h0});
+    for (int i = 0; i < 150; i++) begin
+      logic [47:0] message;
+      message = {16'($urandom), $urandom};
+      if (message[47:46] < 2 && message[45:40] == 6'd0)
+        message[45:40] = 6'($urandom_range(63, 1));
+      burst.push_back(message);
+      if (i % 7 == 0)
+        burst.push_back({READ_REQUEST, 6'd0, REG_ID, 32'($urandom)});
+    end
+    own = 0;
+    sync_ring();
+    foreach (burst[i]) begin
+      ring_send_queue.push_back(burst[i]);
+      if (burst[i][47] == 1'b0 && burst[i][45:40] == 6'd0)
+        own++;
+    end
+    while (ring_responses.size() < own)
+      @(ring_response_event);
+    response = ring_responses.pop_front();
+    if (response[31:0] !== ID_VALUE)
+      fail($sformatf("ID read in a burst answered %h", response[31:0]));
+    response = ring_responses.pop_front();
+    if (response[31:0] !== 32'd0)
+      fail($sformatf("write to an unused index answered %h", response[31:0]));
+    response = ring_responses.pop_front();
+    if (response[31:0] !== 32'd0)
+      fail($sformatf("CONTROL read after a forwarded write answered %h", response[31:0]));
+    while (ring_responses.size() > 0) begin
+      response = ring_responses.pop_front();
+      if (response[31:0] !== ID_VALUE)
+        fail($sformatf("ID read in a burst answered %h", response[31:0]));
+    end
+    check_read(REG_SURFACE_LO, 32'd0, '1, "SURFACE_LO after a forwarded write");
+    check_read(REG_COMMAND, 32'd0, '1, "COMMAND after a forwarded write");
+  endtask
+
+  task automatic test_registers();
+    logic [34:0] surface;
+    logic [34:0] meta;
+    logic [31:0] result;
+    int raw_record;
+
+    check_reset_values("reset value");
+    check_forwarding();
+    check_reset_values("after forwarding");
+
+    // tiles go to base zero before any configuration write
+    set_l2_auto(1024, 2, 0, 0);
+    for (int i = 0; i < 6; i++)
+      push_tile(pick_record(i % 2 == 1), random_tile(), -1, 0);
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_write(REG_TILES, 32'hFFFF_FFFF, tiles_since_reset, '1, "TILES");
+    check_write(REG_RAW_TILES, 32'hFFFF_FFFF, raw_since_reset, '1, "RAW_TILES");
+    check_write(REG_SECTORS, 32'h0, sectors_since_reset, '1, "SECTORS");
+
+    // read and write access
+    check_write(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, '1, "CONTROL");
+    check_read(REG_CONTROL, 32'h1, '1, "CONTROL");
+    check_write(REG_CONTROL, 32'hFFFF_FFFE, 32'h0, '1, "CONTROL");
+    check_write(REG_SURFACE_LO, 32'hA5A5_5A5A, 32'hA5A5_5A5A, '1, "SURFACE_LO");
+    check_read(REG_SURFACE_LO, 32'hA5A5_5A5A, '1, "SURFACE_LO");
+    check_write(REG_SURFACE_HI, 32'hFFFF_FFFF, 32'h7, '1, "SURFACE_HI");
+    check_read(REG_SURFACE_HI, 32'h7, '1, "SURFACE_HI");
+    check_write(REG_SURFACE_HI, 32'hFFFF_FFF8, 32'h0, '1, "SURFACE_HI");
+    check_write(REG_META_LO, 32'h5A5A_A5A5, 32'h5A5A_A5A5, '1, "META_LO");
+    check_read(REG_META_LO, 32'h5A5A_A5A5, '1, "META_LO");
+    check_write(REG_META_HI, 32'hFFFF_FFFD, 32'h5, '1, "META_HI");
+    check_read(REG_META_HI, 32'h5, '1, "META_HI");
+    check_write(REG_ID, 32'h0, ID_VALUE, '1, "ID");
+    for (int index = 8'h0B; index <= 8'hFF; index += 13) begin
+      check_write(8'(index), 32'hFFFF_FFFF, 32'd0, '1, "unused index");
+      check_read(8'(index), 32'd0, '1, "unused index");
+    end
+    check_read(REG_ID, ID_VALUE, '1, "ID after write");
+
+    surface = random_base();
+    meta = random_base();
+    configure(1'b0, surface, meta);
+    check_configuration("configuration");
+    command(COMMAND_CLEAR);
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY | STATUS_IDLE, '1, "configured and idle");
+
+    // counters
+    set_l2_auto(800, 4, 30, 20);
+    for (int i = 0; i < 40; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+    check_counters("counters");
+
+    // IDLE drops while tiles are held by the credit; a second command is dropped
+    set_l2_policy(L2_HOLD);
+    for (int i = 0; i < 4; i++)
+      push_tile(pick_record(1'b1), random_tile(), -1, 0);
+    wait_rop_idle();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_DROPPED | STATUS_IDLE, "tiles held by the credit");
+    sync_core();
+    flush_wanted++;
+    flush_then_clear = 1'b0;
+    check_write(REG_COMMAND, 32'h1, 32'h1, 32'h3, "COMMAND flush");
+    wait_ring(4);
+    check_read(REG_COMMAND, 32'h1, 32'h3, "COMMAND pending");
+    check_write(REG_COMMAND, 32'h2, 32'h1, 32'h3, "COMMAND while pending");
+    check_status(STATUS_DROPPED, STATUS_DROPPED, "command dropped");
+    check_write(REG_STATUS, 32'hFFFF_FFFD, STATUS_DROPPED, STATUS_DROPPED, "STATUS write without bit 1");
+    check_write(REG_STATUS, STATUS_DROPPED, 32'd0, STATUS_DROPPED, "STATUS write one to clear");
+    check_status(32'd0, STATUS_DROPPED, "DROPPED cleared");
+    set_l2_auto(1024, 2, 0, 0);
+    wait_drained();
+    begin
+      int waited;
+      waited = 0;
+      do begin
+        ring_read(REG_COMMAND, result);
+        waited++;
+        if (waited > 200)
+          fail_now("flush not acknowledged");
+      end while (result[1:0] != 2'b00);
+    end
+
+    // FRAMING is sticky and not cleared by a write
+    push_stray_row(5, 0);
+    push_tile(pick_record(1'b0), random_tile(), -1, 0);
+    push_stray_row(0, 0);
+    push_stray_row(1, 0);
+    push_tile(pick_record(1'b0), random_tile(), -1, 0);
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY | STATUS_FRAMING | STATUS_IDLE, '1, "framing error");
+    check_write(REG_STATUS, STATUS_FRAMING, STATUS_FRAMING, STATUS_FRAMING, "STATUS write to FRAMING");
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_FRAMING, STATUS_FRAMING, "FRAMING after a write");
+
+    // FORCE_RAW takes effect at a tile boundary
+    set_l2_auto(1024, 2, 0, 0);
+    for (int i = 0; i < 320; i++)
+      push_tile(pick_record(1'b0), random_tile(), -1, 0);
+    wait_core(200);
+    change_force_raw(1'b1);
+    wait_core(200);
+    change_force_raw(1'b0);
+    if (rop_idle())
+      fail_now("bench: tiles ran out before FORCE_RAW was cleared");
+    wait_drained();
+    command(COMMAND_FLUSH);
+    check_counters("after FORCE_RAW");
+    if (raw_since_reset < 40)
+      fail($sformatf("only %0d raw tiles while FORCE_RAW was set", raw_since_reset));
+  endtask
+
+  // TEST: METADATA
+  task automatic test_metadata();
+    logic [11:0] tile;
+    int word;
+
+    // bases close to the top of the address space, so addresses wrap
+    start_run(1'b0, 35'h7_FFFF_FF00, 35'h7_FFFF_FFF0);
+    set_l2_auto(1024, 2, 0, 0);
+
+    // two tiles of one metadata word back to back, the same tile twice and three times
+    for (int i = 0; i < 24; i++) begin
+      word = $urandom_range(255, 0);
+      push_tile(pick_record(1'($urandom_range(1, 0))), 12'(16 * word + $urandom_range(7, 0)), -1, 0);
+      push_tile(pick_record(1'($urandom_range(1, 0))), 12'(16 * word + $urandom_range(15, 8)), -1, 0);
+    end
+    for (int i = 0; i < 12; i++) begin
+      tile = random_tile();
+      push_tile(pick_record(1'b1), tile, -1, 0);
+      push_tile(pick_record(1'b0), tile, -1, 0);
+      if (i % 3 == 0)
+        push_tile(pick_record(1'($urandom_range(1, 0))), tile, -1, 0);
+    end
+    push_tile(pick_record(1'b0), 12'd4095, -1, 0);
+    push_tile(pick_record(1'b1), 12'd0, -1, 0);
+    push_tile(pick_record(1'b0), 12'd4095, 3, 2);
+    wait_drained();
+    command(COMMAND_FLUSH);
+
+    // clear, then flush reads zeros
+    command(COMMAND_CLEAR);
+    command(COMMAND_FLUSH);
+
+    // a tile split by a clear keeps its code
+    push_tile(pick_record(1'b0), 12'd77, 4, 400);
+    wait_core(120);
+    command(COMMAND_CLEAR);
+    wait_drained();
+
+    // flush and clear in one command, then a flush of zeros and later tiles
+    for (int i = 0; i < 30; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH | COMMAND_CLEAR);
+    for (int i = 0; i < 10; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+    check_counters("metadata");
+  endtask
+
+  // MAIN
+  event run_start;
+
+  task automatic finish_run();
+    wait_core(20);
+    if (errors != 0)
+      finish_fail();
+    $display("INFO test=%s: %0d tiles, %0d core cycles, %0d frozen", test_name, tiles_completed, monitor_cycle,
+             frozen_cycles);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    for (int t = 0; t < 4096; t++) begin
+      meta_code[t] = 4'd0;
+      meta_known[t] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      freeze_starts[p] = 0;
+      freeze_starts_loaded[p] = 0;
+    end
+    ring_past[0] = '0;
+    ring_past[1] = '0;
+    ring_past_live[0] = 1'b0;
+    ring_past_live[1] = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    $display("INFO test=%s", test_name);
+    case (test_name)
+      "wide16": load_vectors("wide16.hex", first_record, record_total);
+      "flush_nan": load_vectors("nan.hex", first_record, record_total);
+      "corners": load_vectors("corners.hex", first_record, record_total);
+      "workload", "last_credit", "bubbles", "core_reset", "ring_reset", "registers", "metadata":
+        load_vectors("workload.hex", first_record, record_total);
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    #1;
+    -> run_start;
+  end
+
+  // Each test runs in a process of its own.
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "last_credit") begin
+      test_last_credit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "bubbles") begin
+      test_bubbles();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "wide16") begin
+      test_wide16();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "flush_nan") begin
+      test_flush_nan();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "corners") begin
+      test_corners();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "metadata") begin
+      test_metadata();
+      finish_run();
+    end
+  end
+
+endmodule
