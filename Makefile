@@ -1,0 +1,52 @@
+# Etampes-ZTC: every result is rebuilt from the committed files with one make command.
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/ztc.toml
+
+.PHONY: all ci model-test cases unit bench mutants early signoff clean
+
+all: ci
+
+# MODEL
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# UNIT BENCHES
+unit:
+	bash tb/unit/run.sh
+
+# SIGN-OFF GROUPS
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j 4 --out $(BUILD)/signoff/mutants
+
+# TOOLS AND FLOW
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+
+# CI
+CI_STEPS ?= model-test unit bench
+
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci steps that failed:$${failed:- none}"; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+clean:
+	rm -rf $(BUILD)/*
