@@ -36,8 +36,10 @@ set_keep_hierarchy -all -across
 read_rtl -top $top -ignore_assertions {*}$sources
 
 # CONSTRAINTS
-# The layout's derates come from the constraints; a further 5% leaves room for placement.
-set_layout_estimate -figures {derate 0.05}
+# The layout's derates come from the constraints. A further 5% derate and an aim
+# at 95% of the period leave the layout about 50 ps on the lanes' adders for
+# placement and scan, for almost no area.
+set_layout_estimate -figures {derate 0.05 aim 0.95}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort high -stages $out/stages
