@@ -10,5 +10,5 @@ units-1/formatter,4a8b017,synthesis (unit),9,0,,,,186.1,1270,
 units-1/metadata,4a8b017,synthesis (unit),4,0,,,,933.6,1713,"area includes the metadata macro"
 units-1/joined,2d36532,synthesis (trial top),3,0,,,,17253.5,61959,"units joined under a trial top; 9 macros included; 18085 INVx1 behind inverted-output flip-flops"
 synth-1,0bebb4c,synthesis,1,0,,,,17275.7,62195,"layout estimate at SS; -49 ps with fan-out wires before buffering; SLVT 4.7%; equivalent to the RTL"
-synth-2-aim90,34c7a42,synthesis (trial),92,0,,,,17303.5,62354,"aim at 90% of the period; -104 ps with fan-out wires; not kept"
-synth-2,34c7a42,synthesis,53,0,,,,17278.4,62385,"aim at 95% of the period; -13 ps with fan-out wires; SLVT 4.3%; equivalent to the RTL"
+synth-2-aim90,409202e,synthesis (trial),92,0,,,,17303.5,62354,"aim at 90% of the period; -104 ps with fan-out wires; not kept"
+synth-2,409202e,synthesis,53,0,,,,17278.4,62385,"aim at 95% of the period; -13 ps with fan-out wires; SLVT 4.3%; equivalent to the RTL"
