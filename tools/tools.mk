@@ -6,6 +6,7 @@ EQUIV_EXE    ?= eqcheck
 TOOL_THREADS ?= 4
 
 # LIBRARIES
+export FLOW_HOME ?= /opt/orfs/flow
 # LVT and SLVT at the slow corner; the macros come last, since the first file sets the units.
 ASAP7_NLDM ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS  := $(foreach vt,LVT SLVT,\
