@@ -12,3 +12,4 @@ units-1/joined,2d36532,synthesis (trial top),3,0,,,,17253.5,61959,"units joined 
 synth-1,0bebb4c,synthesis,1,0,,,,17275.7,62195,"layout estimate at SS; -49 ps with fan-out wires before buffering; SLVT 4.7%; equivalent to the RTL"
 synth-2-aim90,409202e,synthesis (trial),92,0,,,,17303.5,62354,"aim at 90% of the period; -104 ps with fan-out wires; not kept"
 synth-2,409202e,synthesis,53,0,,,,17278.4,62385,"aim at 95% of the period; -13 ps with fan-out wires; SLVT 4.3%; equivalent to the RTL"
+place-eq-1,a9cced1,equivalence (placed netlist),,,,,,,71897,"the flow's placed netlist from synth-2, 20179 scan flip-flops stitched, equal to the RTL with scan_en at 0; SLVT 17.1% after the flow's repair"
