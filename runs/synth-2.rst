@@ -35,5 +35,5 @@ at most 2% from synth-1 (coder and control), and the total by 0.3%.
 The synth-2 netlist is equal to the RTL, and so is the placed netlist that the
 flow built from it (``build/flow/ztc_placed.v``, run place-eq-1), with its
 20,179 scan flip-flops stitched, scan_en held at 0 and scan_out left out.
-After the flow's repair that netlist holds 71,897 cells, 17.1% of them SLVT.
+After the flow's repair that netlist holds 71,897 standard cells, 17.1% of them SLVT.
 Its timing is the flow's record.
