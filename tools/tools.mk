@@ -23,7 +23,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: synth eqcheck-synth eqcheck-flow eqcheck-fault
+.PHONY: synth equiv-synth equiv-flow equiv-fault
 
 synth: $(SYNTH_DIR)/ztc.v $(SYNTH_DIR)/ztc.sdc
 
@@ -68,18 +68,18 @@ define equivalence
 	  grep -h 'Verdict' eqcheck.log eqcheck.out | tail -1; echo "equivalence $(1): exit $$status"; test $$status -eq $(3); }
 endef
 
-eqcheck-synth: $(SYNTH_DIR)/ztc.v $(EQ_DIR)/ref/ref.v
+equiv-synth: $(SYNTH_DIR)/ztc.v $(EQ_DIR)/ref/ref.v
 	$(call equivalence,synth,$(SYNTH_DIR)/ztc.v,0)
 
 FLOW_FINAL_NETLIST ?= $(BUILD)/flow/ztc_placed.v
 
-eqcheck-flow: $(EQ_DIR)/ref/ref.v
+equiv-flow: $(EQ_DIR)/ref/ref.v
 	test -f $(FLOW_FINAL_NETLIST)
 	$(call equivalence,flow,$(FLOW_FINAL_NETLIST),0)
 
 # The same job on a copy of the netlist with one AND gate turned into an OR must
 # end in a difference (exit 1), or the check above proves nothing.
-eqcheck-fault: $(SYNTH_DIR)/ztc.v $(EQ_DIR)/ref/ref.v
+equiv-fault: $(SYNTH_DIR)/ztc.v $(EQ_DIR)/ref/ref.v
 	perl -pe '$$done ||= s/\bAND2x2_ASAP7_75t_(L|SL)\b/OR2x2_ASAP7_75t_$$1/' $(SYNTH_DIR)/ztc.v > $(SYNTH_DIR)/ztc_fault.v
 	! cmp -s $(SYNTH_DIR)/ztc.v $(SYNTH_DIR)/ztc_fault.v
 	$(call equivalence,fault,$(SYNTH_DIR)/ztc_fault.v,1)
