@@ -3,7 +3,7 @@ First synthesis of the block (synth-1)
 
 ``make synth`` built the whole block from the RTL under the functional
 constraints, at SS (0.63 V, 100 C) with LVT and SLVT cells, and ``make
-eqcheck-synth`` proved the netlist equal to the RTL. This is the first run on
+equiv-synth`` proved the netlist equal to the RTL. This is the first run on
 the top as committed (0bebb4c); the units alone are in units-1.
 
 Cells by unit
