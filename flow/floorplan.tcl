@@ -32,7 +32,7 @@ proc macros_of {block master_name} {
 
 proc index_after {word name} {
   if {![regexp "${word}\[^0-9\]*(\[0-9\]+)" $name -> index]} {
-    error "macro [$name] has no index after '$word'"
+    error "macro $name has no index after $word"
   }
   return $index
 }
@@ -72,7 +72,8 @@ proc height_of {inst} {
   return [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-# WEST COLUMN: RAW BANKS, PINS EAST TOWARD THE INPUT STAGE
+# WEST COLUMN
+# Raw banks 1 and 0, mirrored so that their pins face the input stage
 set bank_w [width_of $raw_bank(0)]
 set bank_h [height_of $raw_bank(0)]
 place_macro -macro_name [$raw_bank(1) getName] -orientation MY \
@@ -80,21 +81,25 @@ place_macro -macro_name [$raw_bank(1) getName] -orientation MY \
 place_macro -macro_name [$raw_bank(0) getName] -orientation MY \
   -location [list $core_x0 [expr {$core_y1 - 2 * $bank_h}]]
 
-# EAST COLUMN: RESIDUAL BANKS, PINS WEST TOWARD THE PACKER
+# EAST COLUMN
+# Residual banks 1 and 0, pins toward the packer
 place_macro -macro_name [$res_bank(1) getName] -orientation R0 \
   -location [list [expr {$core_x1 - $bank_w}] [expr {$core_y1 - $bank_h}]]
 place_macro -macro_name [$res_bank(0) getName] -orientation R0 \
   -location [list [expr {$core_x1 - $bank_w}] [expr {$core_y1 - 2 * $bank_h}]]
 
-# METADATA SRAM: NORTH CENTRE, PINS EAST TOWARD CODER AND FORMATTER
+# METADATA SRAM
+# North centre, mirrored so that its pins face the coder and the formatter
 set meta_w [width_of $meta]
 set meta_h [height_of $meta]
 set meta_x [expr {($core_x0 + $core_x1 - $meta_w) / 2}]
 place_macro -macro_name [$meta getName] -orientation MY \
   -location [list $meta_x [expr {$core_y1 - $meta_h}]]
 
-# SECTOR FIFO: TWO BACK-TO-BACK PAIRS SOUTH-EAST, WEST OF THE RESIDUAL COLUMN
-# F0 faces west, F1 and F2 share the middle channel, F3 faces the formatter.
+# SECTOR FIFO
+# Two back-to-back pairs south-east, clear of the pin band and of the residual
+# column. The first macro faces west, the middle two share a channel and the
+# last faces the formatter.
 set fifo_w [width_of $fifo(0)]
 set fifo_y [expr {$core_y0 + $pin_band}]
 set fifo_east [expr {$core_x1 - $bank_w - 2 * $halo - $buffer_depth - 4.0}]
@@ -108,8 +113,35 @@ foreach pair {0 1} {
     -location [list [expr {$west + $fifo_w}] $fifo_y]
 }
 
-foreach inst [concat $banks $fifos $metas] {
+# place_macro puts the pins on the M4 tracks, which can push a macro flush
+# with the core's edge a little past it or into its neighbour. Such a macro
+# moves down by whole tracks, from the top of each column.
+set track [[[ord::get_db_tech] findLayer M4] getPitch]
+proc boxes_meet {a b} {
+  set first [$a getBBox]
+  set second [$b getBBox]
+  return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+    && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+set settled {}
+foreach inst [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} \
+    [concat $banks $fifos $metas]] {
+  set clear 0
+  while {!$clear} {
+    set clear [expr {[[$inst getBBox] yMax] <= [$core yMax]}]
+    foreach other $settled {
+      if {[boxes_meet $inst $other]} {
+        set clear 0
+      }
+    }
+    if {!$clear} {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [expr {$y - $track}]
+    }
+  }
   $inst setPlacementStatus FIRM
+  lappend settled $inst
 }
 
 # BUFFER STRIPS
@@ -149,34 +181,14 @@ foreach inst [concat $banks $fifos $metas] {
 # LANE REGIONS
 # Two rows of four between the bank columns. Even lanes write residual bank 0
 # and sit in the south row beside it, odd lanes in the north row beside bank 1.
-# The north row leaves the metadata SRAM and its ring node a gap in the middle.
-set lane_x0 [expr {$core_x0 + $bank_w + $halo + $buffer_depth}]
-set lane_x1 [expr {$core_x1 - $bank_w - $halo - $buffer_depth}]
-set lane_y0 [expr {$core_y1 - 2 * $bank_h}]
-set lane_ym [expr {$core_y1 - $bank_h}]
-set lane_y1 $core_y1
-set gap_x0 [expr {$meta_x - $halo - 4.0}]
-set gap_x1 [expr {$meta_x + $meta_w + $halo + $buffer_depth}]
-
-set south_w [expr {($lane_x1 - $lane_x0) / 4}]
-set north_w(west) [expr {($gap_x0 - $lane_x0) / 2}]
-set north_w(east) [expr {($lane_x1 - $gap_x1) / 2}]
-for {set column 0} {$column < 4} {incr column} {
-  set lane_box([expr {2 * $column}]) [list \
-    [expr {$lane_x0 + $column * $south_w}] $lane_y0 \
-    [expr {$lane_x0 + ($column + 1) * $south_w}] $lane_ym]
-  if {$column < 2} {
-    set x [expr {$lane_x0 + $column * $north_w(west)}]
-    set w $north_w(west)
-  } else {
-    set x [expr {$gap_x1 + ($column - 2) * $north_w(east)}]
-    set w $north_w(east)
-  }
-  set lane_box([expr {2 * $column + 1}]) [list $x $lane_ym [expr {$x + $w}] $lane_y1]
-}
+# The north row leaves a gap in the middle for the metadata SRAM with the ring
+# node and metadata logic west of it. Each region is sized from its lane's
+# cell area at lane_density; the rest of the logic takes the south band.
+set lane_density 0.62
+set ring_node_width 22.0
 
 # A lane's cells are those under a hierarchy level named lane with an index,
-# such as u_lane3 or u_lane_gen[3].u_lane; the last level is the cell itself.
+# such as u_lane3 or g_lane[3].u_lane; the last level is the cell itself.
 proc lane_of {name} {
   set levels [lrange [split [string map {\\ ""} $name] "./"] 0 end-1]
   foreach level $levels {
@@ -184,40 +196,96 @@ proc lane_of {name} {
       return $index
     }
   }
-  foreach level $levels {
-    if {[regexp {lane} $level]} {
-      set position [lsearch -exact $levels $level]
-      set before [lindex $levels [expr {$position - 1}]]
-      if {[regexp {\[([0-9]+)\]$} $before -> index]} {
-        return $index
-      }
-    }
-  }
   return ""
 }
 
 for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_cells($lane) {}
+  set lane_area($lane) 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set lane [lane_of [$inst getName]]
+  if {$lane ne "" && [info exists lane_area($lane)]} {
+    lappend lane_cells($lane) $inst
+    set lane_area($lane) [expr {$lane_area($lane) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+set lane_x0 [expr {$core_x0 + $bank_w + $halo + $buffer_depth}]
+set lane_x1 [expr {$core_x1 - $bank_w - $halo - $buffer_depth}]
+set gap_x0 [expr {$meta_x - $halo - $ring_node_width}]
+set gap_x1 [expr {$meta_x + $meta_w + $halo + $buffer_depth}]
+set rows(south) {{0 2 4 6}}
+set rows(north) {{1 3} {5 7}}
+set spans(south) [list [list $lane_x0 $lane_x1]]
+set spans(north) [list [list $lane_x0 $gap_x0] [list $gap_x1 $lane_x1]]
+
+set row_top $core_y1
+foreach row {north south} {
+  set row_area 0.0
+  set row_width 0.0
+  foreach group $rows($row) span $spans($row) {
+    foreach lane $group {
+      set row_area [expr {$row_area + $lane_area($lane) / $lane_density}]
+    }
+    set row_width [expr {$row_width + [lindex $span 1] - [lindex $span 0]}]
+  }
+  set height [expr {$row_area / $row_width}]
+  set row_bottom [expr {$row_top - $height}]
+
+  # lanes of a row share its height; widths follow their areas
+  foreach group $rows($row) span $spans($row) {
+    lassign $span x x_end
+    set group_area 0.0
+    foreach lane $group {
+      set group_area [expr {$group_area + $lane_area($lane)}]
+    }
+    foreach lane $group {
+      set width [expr {($x_end - [lindex $span 0]) * $lane_area($lane) / $group_area}]
+      set lane_box($lane) [list $x $row_bottom [expr {$x + $width}] $row_top]
+      set x [expr {$x + $width}]
+    }
+  }
+  set row_top $row_bottom
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  if {[llength $lane_cells($lane)] == 0} {
+    error "lane $lane has no cells"
+  }
   set region [odb::dbRegion_create $block lane$lane]
   $region setRegionType INCLUSIVE
   lassign $lane_box($lane) x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set lane_region($lane) $region
-  set lane_cells($lane) 0
+  foreach inst $lane_cells($lane) {
+    $region addInst $inst
+  }
+  puts [format "lane %d: %d cells, %.0f um2 in %.1f %.1f %.1f %.1f" $lane \
+    [llength $lane_cells($lane)] $lane_area($lane) {*}$lane_box($lane)]
 }
+
+# RING NODE REGION
+# The ring node and the core's registers sit west of the metadata SRAM, under
+# the ring pins in the middle of the north edge.
+set control_box [list $gap_x0 [lindex $lane_box(1) 1] [expr {$meta_x - $halo}] $core_y1]
+set region [odb::dbRegion_create $block control]
+$region setRegionType INCLUSIVE
+lassign $control_box x0 y0 x1 y1
+odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+set control_cells 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set lane [lane_of [$inst getName]]
-  if {$lane ne "" && [info exists lane_region($lane)]} {
-    $lane_region($lane) addInst $inst
-    incr lane_cells($lane)
+  if {[string match u_control.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $region addInst $inst
+    incr control_cells
   }
 }
-for {set lane 0} {$lane < 8} {incr lane} {
-  if {$lane_cells($lane) == 0} {
-    error "lane $lane has no cells"
-  }
-  puts "lane $lane: $lane_cells($lane) cells in [format {%.1f %.1f %.1f %.1f} {*}$lane_box($lane)]"
+if {$control_cells == 0} {
+  error "no cells under u_control"
 }
+puts [format "ring node: %d cells in %.1f %.1f %.1f %.1f" $control_cells {*}$control_box]

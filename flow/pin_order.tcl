@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# Writes flow/pin_order.csv: pins by edge, west to east, with their layers.
-
 proc bus {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {

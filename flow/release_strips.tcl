@@ -1,4 +1,4 @@
-# Buffer strips end with global placement; taps and endcaps stand in them
+# Taps and endcaps stand in the buffer strips, so the strips end with global placement
 set released 0
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getInstance] eq "NULL"} {

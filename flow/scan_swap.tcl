@@ -49,3 +49,7 @@ puts "scan swap: $swapped flops swapped, $kept reset synchronizer flops kept"
 if {$swapped == 0} {
   error "scan swap found no flop to swap"
 }
+
+# The timer drops the exceptions on the pins of the removed flops, such as the
+# crossings' synchronizer stages, so the constraints are read again by name.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
