@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/gp $(FLOW_RESULTS)/2_floorplan.od
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_WORK)/ztc_placed.def: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_WORK)/ztc_placed.def $(FLOW_WORK)/ztc_placed.v &: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/write_def.tcl
 	$(FLOW_ROUTER) $(FLOW_ROOT)/flow/write_def.tcl
 
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-def
@@ -74,4 +74,69 @@ flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
-flow-def: $(FLOW_WORK)/ztc_placed.def
+flow-def: $(FLOW_WORK)/ztc_placed.def $(FLOW_WORK)/ztc_placed.v
+
+# REPORTS
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report_place.tcl
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+
+.PHONY: flow-report
+flow-report: $(FLOW_REPORTS)/place_summary.txt
+
+# CHECKS
+# The flow check reads the globally placed database with the committed
+# constraints; the floorplan check reads the placed one. Each self-test feeds
+# its check a copy with planted faults and passes only if every fault is found.
+FLOW_FAULTS = $(FLOW_WORK)/faults
+
+.PHONY: flow-check flow-check-selftest flow-floorplan-check flow-floorplan-check-selftest
+flow-check: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/checks/flow_ci.tcl RUN_LOG_NAME_STEM=flow_check run
+
+flow-check-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(FLOW_FAULTS)
+	sed -e '/^set_output_delay.*l2_out/d' $(FLOW_SDC) > $(FLOW_FAULTS)/ztc.sdc
+	echo 'set_false_path -to [get_pins no_such_cell/D]' >> $(FLOW_FAULTS)/ztc.sdc
+	$(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_3_place_gp.odb RUN_SCRIPT=$(FLOW_ROOT)/checks/flow_ci_faults.tcl \
+	  RUN_LOG_NAME_STEM=flow_check_faults run
+	! $(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_3_place_gp.odb CHECK_SDC=$(FLOW_FAULTS)/ztc.sdc \
+	  RUN_SCRIPT=$(FLOW_ROOT)/checks/flow_ci.tcl RUN_LOG_NAME_STEM=flow_check_selftest run
+	for finding in 'FAILURE: constraints' 'FAILURE: check_setup' 'FAILURE: macro' 'FAILURE: supply pin'; do \
+	  grep -q "$$finding" $(FLOW_LOGS)/flow_check_selftest.log || { echo "not found: $$finding"; exit 1; }; \
+	done
+	@echo "flow check self-test: every planted fault found"
+
+flow-floorplan-check: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check run
+
+flow-floorplan-check-selftest: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_FAULTS)
+	$(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_faults.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_faults run
+	! $(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_check_selftest run
+	for finding in 'faces west with' 'the table says' 'within the halo' 'on no chain'; do \
+	  grep -q "$$finding" $(FLOW_LOGS)/floorplan_check_selftest.log || { echo "not found: $$finding"; exit 1; }; \
+	done
+	@echo "floorplan check self-test: every planted fault found"
+
+# PICTURE
+# Drawn by OpenROAD's viewer from the router's DEF, small enough for the README
+FLOW_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS = $(FLOW_PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_64x64,$(FLOW_PLATFORM_LEF)/$(macro).lef)
+
+$(FLOW_ROOT)/runs/placement.png: $(FLOW_WORK)/ztc_placed.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_WORK)/ztc_placed.def FLOW_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -gui $(FLOW_ROOT)/flow/picture.tcl
+	test -s $@
+
+.PHONY: flow-picture
+flow-picture: $(FLOW_ROOT)/runs/placement.png
+
+# EARLY SIGN-OFF
+# The sign-off's constraint and tap checks on the placed DEF
+.PHONY: flow-early
+flow-early: $(FLOW_WORK)/ztc_placed.def
+	$(or $(SIGNOFF),signoff) run signoff/ztc.toml --early $(FLOW_WORK)/ztc_placed.def --out $(FLOW_WORK)/so_early
