@@ -1,0 +1,41 @@
+read_db $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# raw bank 0 turned to face the core's west edge
+set bank [$block findInst u_raw_bank0.u_macro]
+set x [[$bank getBBox] xMin]
+set y [[$bank getBBox] yMin]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
+$bank setLocation $x $y
+$bank setPlacementStatus FIRM
+
+# two south pins exchanged
+set first [[lindex [[$block findBTerm {rop_data[0]}] getBPins] 0] getBBox]
+set second [[lindex [[$block findBTerm {rop_data[1]}] getBPins] 0] getBBox]
+place_pin -pin_name {rop_data[0]} -layer M7 \
+  -location [list [expr {([$second xMin] + [$second xMax]) / 2.0 / $dbu}] [expr {([$second yMin] + [$second yMax]) / 2.0 / $dbu}]] \
+  -pin_size {0.032 0.5}
+place_pin -pin_name {rop_data[1]} -layer M5 \
+  -location [list [expr {([$first xMin] + [$first xMax]) / 2.0 / $dbu}] [expr {([$first yMin] + [$first yMax]) / 2.0 / $dbu}]] \
+  -pin_size {0.024 0.5}
+
+# a cell inside the halo of residual bank 1
+set box [[$block findInst u_res_bank1.u_macro] getBBox]
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$box xMin] - round(1.0 * $dbu)}] [$box yMin]
+    break
+  }
+}
+
+# one chain cut at the first scan flop found
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
+
+write_db $::env(CHECK_DB)
