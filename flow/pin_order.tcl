@@ -1,4 +1,5 @@
 #!/usr/bin/env tclsh
+
 proc bus {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {

@@ -30,6 +30,7 @@ puts $summary "failing_ends_from_scan_en $scan_enable_ends"
 
 # AREA
 set cells 0
+set slvt 0
 set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -38,9 +39,13 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 puts $summary "cells $cells"
+puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts $summary "cell_area_um2 [format %.1f $area]"
 
 # FUNCTIONAL SLACK
