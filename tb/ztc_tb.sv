@@ -409,14 +409,8 @@ module ztc_tb;
   bit flush_then_clear = 1'b0;
   int meta_next = 0;
   bit clear_outstanding = 1'b0;
+  bit flush_may_drop = 1'b0;                    // a core reset drops the pending flush
   int clear_barrier = 0;                        // tiles completed before the clear was written
-
-  typedef struct packed {
-    logic [11:0] tile;
-    int stamp;
-  } recent_t;
-
-  recent_t recent_tiles[$];
 
   // counts since the last core reset
   int tiles_since_reset = 0;
@@ -433,6 +427,7 @@ module ztc_tb;
   bit credit_d1 = 1'b0;
   bit credit_d2 = 1'b0;
   bit frozen_prev = 1'b0;
+  int unfrozen_since_beat = 0;                  // unfrozen cycles since the last tile beat
   bit in_core_reset = 1'b1;
   int release_cycle = 0;
   bit core_checks = 1'b0;
@@ -600,22 +595,18 @@ module ztc_tb;
   function automatic void check_tile_sector();
     logic [34:0] addr;
     logic [255:0] data;
-    recent_t recent;
 
     addr = sector_address(tile_surface, tile_index, tile_next);
     data = sector_payload(tile_record, tile_raw, tile_next);
+    if (tile_next > 0 && unfrozen_since_beat - int'(!frozen_prev) != 0)
+      fail($sformatf("tile %0d sectors %0d and %0d separated by %0d cycles with credit", tile_index, tile_next - 1,
+                     tile_next, unfrozen_since_beat - int'(!frozen_prev)));
     if (l2_addr !== addr || l2_count !== 4'(tile_sectors) || l2_data !== data)
       report_sector($sformatf("tile %0d (record %0d, %s) sector %0d of %0d", tile_index, tile_record,
                               tile_raw ? "raw" : "compressed", tile_next, tile_sectors), addr, tile_sectors, data);
     tile_next++;
-    if (tile_next == tile_sectors) begin
+    if (tile_next == tile_sectors)
       tile_active = 1'b0;
-      recent.tile = tile_index;
-      recent.stamp = active_cycles;
-      recent_tiles.push_back(recent);
-      if (recent_tiles.size() > 32)
-        void'(recent_tiles.pop_front());
-    end
   endfunction
 
   function automatic void check_meta_sector();
@@ -660,19 +651,20 @@ module ztc_tb;
   endfunction
 
   // CORE RESET IN THE MODEL
-  // Tiles in flight may or may not have written their code, so those codes become unknown.
+  // A tile writes its code before its first sector leaves, so only the codes of tiles with no sector out
+  // become unknown.
   function automatic void enter_core_reset();
     foreach (expect_queue[i])
       meta_known[expect_queue[i].tile] = 1'b0;
-    if (tile_active)
-      meta_known[tile_index] = 1'b0;
-    foreach (recent_tiles[i])
-      if (active_cycles - recent_tiles[i].stamp < 64)
-        meta_known[recent_tiles[i].tile] = 1'b0;
     expect_queue.delete();
     tile_active = 1'b0;
     mirror_expected = 0;
     mirror_record = -1;
+    if (flush_may_drop) begin
+      flush_wanted = 0;
+      meta_next = 0;
+      flush_may_drop = 1'b0;
+    end
     if (flush_wanted > 0 || meta_next > 0)
       fail_now("bench: core reset while a flush was outstanding");
     tiles_since_reset = 0;
@@ -786,6 +778,8 @@ module ztc_tb;
       end
       if (core_checks && ($isunknown(rop_ready) || $isunknown(l2_valid)))
         fail("rop_ready or l2_valid unknown out of reset");
+      if (core_checks && scan_out !== '0)
+        fail($sformatf("scan_out is %h in functional mode", scan_out));
 
       // credit count of this cycle
       count_now = credit_count - int'(l2_valid === 1'b1) + int'(credit_d2);
@@ -807,7 +801,9 @@ module ztc_tb;
         l2_beats++;
         l2_owed.push_back(monitor_cycle);
         check_beat();
+        unfrozen_since_beat = 0;
       end
+      unfrozen_since_beat += int'(!frozen_now);
 
       // full-rate window, opened at the second tile so that the wait for the first slot is left out
       if (measure_enable) begin
@@ -1368,18 +1364,27 @@ module ztc_tb;
     check_write(REG_SURFACE_LO, surface[31:0], surface[31:0], '1, "SURFACE_LO");
     wait_ring(SETTLE_RING_CYCLES);
 
-    // reset with the ROP idle; a tile is offered from the first cycle after release
+    // reset with the ROP idle; a tile is offered from the first cycle after release, and a base written
+    // during the reset reaches the core with its configuration
     for (int i = 0; i < 30; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_drained();
     sync_core();
     rop_pause = 1'b1;
-    core_reset_request = CORE_RESET_CYCLES;
+    core_reset_request = 12 * CORE_RESET_CYCLES;
     wait (core_rst_n === 1'b0);
     sync_core();
     for (int i = 0; i < 60; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     rop_pause = 1'b0;
+    surface = random_base();
+    check_write(REG_SURFACE_LO, surface[31:0], surface[31:0], '1, "SURFACE_LO during core reset");
+    check_write(REG_SURFACE_HI, {29'd0, surface[34:32]}, {29'd0, surface[34:32]}, '1,
+                "SURFACE_HI during core reset");
+    if (core_rst_n !== 1'b0)
+      fail_now("bench: core reset ended before the base was written");
+    cfg_surface = surface;
+    cfg_surface_old = surface;
     wait (core_rst_n === 1'b1);
     wait_drained();
     wait_ring(SNAPSHOT_RING_CYCLES);
@@ -1387,22 +1392,56 @@ module ztc_tb;
                  "after core reset with the ROP idle");
     check_counters("after core reset with the ROP idle");
     command(COMMAND_FLUSH);
+
+    // a flush held by the credit is dropped by a core reset
+    set_l2_policy(L2_HOLD);
+    for (int i = 0; i < 4; i++)
+      push_tile(pick_record(1'b1), random_tile(), -1, 0);
+    wait_rop_idle();
+    wait_core(200);
+    sync_core();
+    flush_wanted++;
+    flush_then_clear = 1'b0;
+    flush_may_drop = 1'b1;
+    check_write(REG_COMMAND, 32'h1, 32'h1, 32'h3, "COMMAND flush before core reset");
+    wait_ring(8);
+    sync_core();
+    core_reset_request = CORE_RESET_CYCLES;
+    wait (core_rst_n === 1'b0);
+    set_l2_auto(700, 4, 60, 20);
+    wait (core_rst_n === 1'b1);
+    begin
+      int start;
+      start = ring_cycle;
+      do begin
+        ring_read(REG_COMMAND, result);
+        if (ring_cycle - start > SNAPSHOT_RING_CYCLES)
+          fail_now("COMMAND still pending after the core reset dropped it");
+      end while (result[1:0] != 2'b00);
+    end
+    check_status(STATUS_DROPPED, STATUS_DROPPED, "flush dropped by core reset");
+    check_write(REG_STATUS, STATUS_DROPPED, 32'd0, STATUS_DROPPED, "STATUS write one to clear");
+    for (int i = 0; i < 20; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_CLEAR);
+    command(COMMAND_FLUSH);
     ring_read(REG_COMMAND, result);
     if (result[1:0] !== 2'b00)
       fail("COMMAND pending after the flush");
   endtask
 
   // TEST: RING RESET
-  task automatic ring_reset_with_probes();
-    int waited;
-    waited = 0;
+  task automatic ring_reset_with_probes(input bit probes);
     while (ring_send_queue.size() != 0)
       sync_ring();
     wait_ring(4);
-    ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_CONTROL, 32'h1});
-    ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, 32'h3});
-    ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, ~cfg_surface[31:0]});
-    ring_probe_queue.push_back({READ_REQUEST, 6'd2, REG_ID, 32'h0});
+    if (probes) begin
+      ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_CONTROL, 32'h1});
+      ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, 32'h3});
+      ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, ~cfg_surface[31:0]});
+      ring_probe_queue.push_back({READ_REQUEST, 6'd2, REG_ID, 32'h0});
+    end
     ring_reset_request = RING_RESET_CYCLES;
     wait (ring_rst_n === 1'b0);
     wait (ring_rst_n === 1'b1);
@@ -1412,6 +1451,7 @@ module ztc_tb;
   task automatic test_ring_reset();
     logic [31:0] result;
     logic [34:0] surface;
+    logic [34:0] meta;
 
     start_run(1'b0, random_base(), random_base());
     set_l2_auto(700, 4, 60, 20);
@@ -1423,10 +1463,13 @@ module ztc_tb;
     for (int i = 0; i < 300; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_tiles_completed(tiles_completed + 40);
-    ring_reset_with_probes();
+    ring_reset_with_probes(1'b1);
 
-    // first access at the end of the quiet window
+    // first access at the end of the quiet window, then a write that the returning copy must not undo
     check_read(REG_ID, ID_VALUE, '1, "first access after ring reset");
+    meta = random_base();
+    check_write(REG_META_LO, meta[31:0], meta[31:0], '1, "META_LO just after ring reset");
+    cfg_meta[31:0] = meta[31:0];
     wait_ring(FETCH_RING_CYCLES);
     check_configuration("configuration fetched back after ring reset");
     if (rop_idle())
@@ -1441,6 +1484,28 @@ module ztc_tb;
     surface = random_base();
     configure(1'b0, surface, cfg_meta);
     for (int i = 0; i < 40; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+
+    // a flush running in the core completes across a ring reset
+    set_l2_policy(L2_HOLD);
+    for (int i = 0; i < 4; i++)
+      push_tile(pick_record(1'b1), random_tile(), -1, 0);
+    wait_rop_idle();
+    wait_core(200);
+    sync_core();
+    flush_wanted++;
+    flush_then_clear = 1'b0;
+    check_write(REG_COMMAND, 32'h1, 32'h1, 32'h3, "COMMAND flush before ring reset");
+    wait_ring(10);
+    ring_reset_with_probes(1'b0);
+    check_read(REG_COMMAND, 32'd0, 32'h3, "COMMAND after ring reset");
+    set_l2_auto(700, 4, 60, 20);
+    wait_drained();
+    wait_ring(FETCH_RING_CYCLES);
+    check_configuration("configuration after a ring reset during a flush");
+    for (int i = 0; i < 20; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_drained();
     command(COMMAND_FLUSH);
@@ -1570,10 +1635,29 @@ module ztc_tb;
     end
     check_read(REG_ID, ID_VALUE, '1, "ID after write");
 
+    check_write(REG_COMMAND, 32'hFFFF_FFFC, 32'd0, '1, "COMMAND write with neither bit");
+
+    // three writes in consecutive ring cycles; the core takes the last
     surface = random_base();
     meta = random_base();
-    configure(1'b0, surface, meta);
+    configure(1'b0, random_base(), meta);
+    sync_ring();
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, 32'($urandom)});
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, 32'($urandom)});
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, surface[31:0]});
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_HI, {29'd0, surface[34:32]}});
+    while (ring_responses.size() < 4)
+      @(ring_response_event);
+    for (int i = 0; i < 4; i++)
+      void'(ring_responses.pop_front());
+    wait_ring(SETTLE_RING_CYCLES);
+    sync_core();
+    cfg_surface = surface;
+    cfg_surface_old = surface;
     check_configuration("configuration");
+    for (int i = 0; i < 4; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
     command(COMMAND_CLEAR);
     wait_ring(SNAPSHOT_RING_CYCLES);
     check_status(STATUS_CORE_READY | STATUS_IDLE, '1, "configured and idle");
@@ -1675,8 +1759,12 @@ module ztc_tb;
     wait_drained();
     command(COMMAND_FLUSH);
 
-    // clear, then flush reads zeros
+    // clear, then a flush of zeros right behind a change of META_BASE
     command(COMMAND_CLEAR);
+    sync_core();
+    cfg_meta = random_base();
+    check_write(REG_META_LO, cfg_meta[31:0], cfg_meta[31:0], '1, "META_LO");
+    check_write(REG_META_HI, {29'd0, cfg_meta[34:32]}, {29'd0, cfg_meta[34:32]}, '1, "META_HI");
     command(COMMAND_FLUSH);
 
     // a tile split by a clear keeps its code
