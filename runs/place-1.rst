@@ -82,6 +82,28 @@ constraints need no setup check from scan_en: a setup-only false path from it,
 with hold kept, would let the repair work on the functional paths. We leave the
 repair out of the placement until then.
 
+To see what that costs, we placed the same netlist with a copy of the
+constraints (in ``build/`` only, not committed) that ends in
+``set_false_path -setup -from [get_ports scan_en]``:
+
+==================================== =================== ==================
+figure                               place-1, functional scan_en setup free
+==================================== =================== ==================
+worst slack after detailed placement -92.7 ps            +34.8 ps
+total negative slack                 -1,563 ps           0
+worst slack after timing repair      not run             +109.3 ps
+standard cells                       71,544              67,592
+standard cell area                   12,034 um2          11,544 um2
+SLVT share                           11.9%               1.6%
+global placement overflow            0.098               0.098
+==================================== =================== ==================
+
+Without the impossible ends, the floorplan's sizing pass and the
+timing-driven placer work on the real paths instead of 20,000 scan enables and
+clock gate enables, and the placement meets 1000 ps at SS with 35 ps to spare,
+with 4,000 fewer cells. The flow's repair after placement then reaches +109 ps
+and clears hold at FF with 80 buffers.
+
 Checks
 ------
 

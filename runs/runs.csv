@@ -15,3 +15,4 @@ synth-2,409202e,synthesis,53,0,,,,17278.4,62385,"aim at 95% of the period; -13 p
 place-eq-1,a9cced1,equivalence (placed netlist),,,,,,,71897,"the flow's placed netlist from synth-2, 20179 scan flip-flops stitched, equal to the RTL with scan_en at 0; SLVT 17.1% after the flow's repair"
 place-1/equal-lanes,e3b793c,placement (trial),-3453,-67230315,-18.6,0.097,,19855.9,71248,"first floorplan with equal lane regions and no ring node region; functional -89.1 ps and -8287 ps without the paths from scan_en; area and cells with the macros"
 place-1,6aed5c1,placement,-3485,-67411952,-11.1,0.098,,19897.2,71553,"scan_en's ring_clk delay fails 20179 ends; functional -92.7 ps and -1563 ps; 54.1% utilization at the floorplan; SLVT 11.9%; area and cells with the macros"
+place-1/scan-en-setup-free,c5f5df6,placement (trial),35,0,-4.9,0.098,,19407.1,67601,"constraints copied with a setup-only false path from scan_en; +109 ps and hold +1.6 ps after the flow's timing repair; SLVT 1.6%; area and cells with the macros"
