@@ -166,8 +166,11 @@ module ztc_metadata (
     if (seq_read) begin
       read_quarter <= word_index[1:0];
     end
-    if (read_pending) begin
-      meta_data[64*read_quarter +: 64] <= ram_rdata;
+    // One constant slice per quarter, because a variable part-select reads differently in some tools.
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (read_pending && read_quarter == 2'(quarter)) begin
+        meta_data[64*quarter +: 64] <= ram_rdata;
+      end
     end
     if (state == DRAIN) begin
       sector_addr <= meta_base;
