@@ -88,6 +88,8 @@ build_bench ztc_metadata_tb build/rtl_b tb/unit/ztc_metadata_tb.sv rtl/ztc_metad
     tb/macros/fakeram_256x64.sv $LINK
 run_bench ztc_metadata_tb build/rtl_b
 run_bench ztc_metadata_tb build/rtl_b +seed=2
+expect_fail ztc_formatter_tb build/rtl_b +corrupt=300
+expect_fail ztc_metadata_tb build/rtl_b +corrupt=300
 
 # RING NODE, CROSSINGS AND CORE REGISTERS
 RING="rtl/ztc_sync.sv rtl/ztc_reset_sync.sv rtl/ztc_reset_watch.sv rtl/ztc_cdc_channel.sv rtl/ztc_ring_regs.sv

@@ -94,6 +94,16 @@ module ztc_formatter_tb;
 
   beat_t beats [$];
 
+  // +corrupt=N flips one bit of the N-th expected beat, which the checks must catch
+  int corrupt_beat = -1;
+  int beats_pushed = 0;
+
+  function automatic void push_beat(beat_t b);
+    if (beats_pushed == corrupt_beat) b.data[0] = ~b.data[0];
+    beats_pushed++;
+    beats.push_back(b);
+  endfunction
+
   // WRITER
   // Like the packer, at most one tile per 8-cycle slot, its sectors inside the
   // slot and its descriptor with the last one at phase 7; one slot in ten
@@ -141,7 +151,7 @@ module ztc_formatter_tb;
         meta_data <= s;
         meta_addr <= write_addr + 35'(write_index);
         b = '{addr: write_addr + 35'(write_index), count: 4'd1, data: s, first: 1'b1};
-        beats.push_back(b);
+        push_beat(b);
         write_index++;
         write_left--;
       end else if (!write_meta && write_left > 0 && (write_left == 8 - write_phase || $urandom_range(0, 2) == 0)) begin
@@ -149,7 +159,7 @@ module ztc_formatter_tb;
         tile_we   <= 1'b1;
         tile_data <= s;
         b = '{addr: write_addr + 35'(write_index), count: 4'(write_count), data: s, first: write_index == 0};
-        beats.push_back(b);
+        push_beat(b);
         write_index++;
         write_left--;
         if (write_left == 0) begin
@@ -287,6 +297,7 @@ module ztc_formatter_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("corrupt=%d", corrupt_beat));
     void'($urandom(seed));
     errors = 0;
     cycle = 0;

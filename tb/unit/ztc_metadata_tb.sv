@@ -137,6 +137,16 @@ module ztc_metadata_tb;
 
   tile_t  tiles [$];
   beat_t  beats [$];
+
+  // +corrupt=N flips one bit of the N-th expected beat, which the checks must catch
+  int corrupt_beat = -1;
+  int beats_pushed = 0;
+
+  function automatic void push_beat(beat_t b);
+    if (beats_pushed == corrupt_beat) b.data[0] = ~b.data[0];
+    beats_pushed++;
+    beats.push_back(b);
+  endfunction
   logic [3:0] shadow [4096];
 
   longint active;
@@ -212,7 +222,7 @@ module ztc_metadata_tb;
           b.addr  = tiles[i].addr + 35'(tiles[i].written);
           b.count = 4'(tiles[i].count);
           b.data  = random_sector();
-          beats.push_back(b);
+          push_beat(b);
           tile_we   <= 1'b1;
           tile_data <= b.data;
           tiles[i].written++;
@@ -333,6 +343,7 @@ module ztc_metadata_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("corrupt=%d", corrupt_beat));
     void'($urandom(seed));
     errors = 0;
     cycle = 0;
