@@ -85,7 +85,8 @@ module ztc_coder (
   end
 
   // CODED TILE REGISTERS
-  logic start_delay;
+  logic        start_delay;
+  logic [34:0] coded_base;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -107,8 +108,16 @@ module ztc_coder (
       coded_class   <= tile_class;
       coded_sectors <= tile_sectors;
       coded_slot    <= summary_slot;
-      coded_addr    <= summary_surface_base + {20'd0, summary_tile, 3'd0};
+      coded_base    <= summary_surface_base;
       coded_header  <= {28'd0, tile_code, summary_dy, summary_dx, summary_anchor};
+    end
+  end
+
+  // The base and tile are added a cycle after they are taken, so the 35-bit add has a cycle
+  // of its own; the packer reads the address at L + 55.
+  always_ff @(posedge gated_clk) begin
+    if (coded_valid) begin
+      coded_addr <= coded_base + {20'd0, coded_tile, 3'd0};
     end
   end
 
