@@ -178,6 +178,8 @@ module ztc_packer_tb;
     int            tile_class;
     logic          raw;
     logic          force_raw;
+    logic [11:0]   tile;
+    logic [34:0]   base;
     int            cause;
     expect_t       e;
 
@@ -191,8 +193,10 @@ module ztc_packer_tb;
 
     summary_valid        <= 1'b1;
     summary_slot         <= 4'(slot_count);
-    summary_tile         <= 12'($urandom);
-    summary_surface_base <= {$urandom, 3'($urandom)};
+    tile                  = 12'($urandom);
+    base                  = {$urandom, 3'($urandom)};
+    summary_tile         <= tile;
+    summary_surface_base <= base;
     summary_anchor       <= raw ? records[17 * t + 1][31:0] : stream[31:0];
     summary_dx           <= raw ? $urandom : stream[63:32];
     summary_dy           <= raw ? $urandom : stream[95:64];
@@ -242,6 +246,7 @@ module ztc_packer_tb;
     e.raw        = raw || force_raw;
     e.code       = e.raw ? 4'd7 : header[3:0];
     e.count      = e.raw ? 4'd8 : header[7:4];
+    e.addr       = base + {20'd0, tile, 3'd0};
     e.done_cycle = active_cycle + 1 + 14;
     expected.push_back(e);
     if (e.raw) raw_expected++;
@@ -266,11 +271,10 @@ module ztc_packer_tb;
           end
         end
 
-        // Code and sector count of the tile being coded; its address for the descriptor check
+        // Code and sector count of the tile being coded
         if (coded_valid) begin
           foreach (expected[i]) begin
             if (expected[i].done_cycle == active_cycle + 13) begin
-              expected[i].addr = coded_addr;
               if (coded_code != expected[i].code || coded_sectors != expected[i].count) begin
                 $display("BENCH FAIL record %0d: code %0d, %0d sectors, want %0d, %0d", expected[i].record,
                          coded_code, coded_sectors, expected[i].code, expected[i].count);
