@@ -515,8 +515,10 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     }
     set net [[$flop findITerm QN] getNet]
   }
-  if {[llength $end] != 1 || [lindex $end 0] ne "scan_out\[$chain\]"} {
-    finding "chain $chain ends at '$end' after $length flops, not at scan_out\[$chain\]"
+  # the last flop may also drive a functional port
+  set scan_ends [lsearch -all -inline -glob $end scan_out*]
+  if {$scan_ends ne [list "scan_out\[$chain\]"]} {
+    finding "chain $chain ends at '$scan_ends' after $length flops, not at scan_out\[$chain\] alone"
   }
   if {$last ne "" && [first_stage $last]} {
     finding "chain $chain ends on the synchronizer first stage [$last getName]"

@@ -77,7 +77,7 @@ flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-def: $(FLOW_WORK)/ztc_placed.def $(FLOW_WORK)/ztc_placed.v
 
 # REPORTS
-$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report_place.tcl
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report_place.tcl $(FLOW_ROOT)/flow/layer_rc.tcl
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 
 .PHONY: flow-report
@@ -140,3 +140,8 @@ flow-picture: $(FLOW_ROOT)/runs/placement.png
 .PHONY: flow-early
 flow-early: $(FLOW_WORK)/ztc_placed.def
 	$(or $(SIGNOFF),signoff) run signoff/ztc.toml --early $(FLOW_WORK)/ztc_placed.def --out $(FLOW_WORK)/so_early
+
+# CI
+# The flow through placement with both checks and their self-tests, about five minutes
+.PHONY: flow-ci
+flow-ci: flow-check flow-check-selftest flow-floorplan-check flow-floorplan-check-selftest

@@ -55,6 +55,26 @@ set_false_path -from [get_ports scan_en]
 puts $summary "functional_wns_ps [picoseconds [sta::worst_slack_cmd max]]"
 puts $summary "functional_tns_ps [picoseconds [sta::total_negative_slack_cmd max]]"
 puts $summary "functional_hold_ps [picoseconds [sta::worst_slack_cmd min]]"
+
+# STATIC DROP
+# An estimate at the tools' default activity, fed over all M9 straps, before
+# the sign-off adds the specification's macro power
+source [file join [file dirname [info script]] layer_rc.tcl]
+set supply [lindex $::env(PWR_NETS_VOLTAGES) 1]
+foreach net {VDD VSS} {
+  set voltages $::env(REPORTS_DIR)/place_ir_$net.csv
+  analyze_power_grid -net $net -corner slow -source_type STRAPS -voltage_file $voltages
+  set file [open $voltages]
+  gets $file
+  set worst 0.0
+  while {[gets $file line] >= 0} {
+    set voltage [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $file
+  puts $summary "ir_drop_${net}_pct [format %.2f [expr {100.0 * $worst / $supply}]]"
+}
 close $summary
 
 # PATHS
