@@ -16,3 +16,4 @@ place-eq-1,a9cced1,equivalence (placed netlist),,,,,,,71897,"the flow's placed n
 place-1/equal-lanes,e3b793c,placement (trial),-3453,-67230315,-18.6,0.097,,19855.9,71248,"first floorplan with equal lane regions and no ring node region; functional -89.1 ps and -8287 ps without the paths from scan_en; area and cells with the macros"
 place-1,6aed5c1,placement,-3485,-67411952,-11.1,0.098,,19897.2,71553,"scan_en's ring_clk delay fails 20179 ends; functional -92.7 ps and -1563 ps; 54.1% utilization at the floorplan; SLVT 11.9%; area and cells with the macros"
 place-1/scan-en-setup-free,c5f5df6,placement (trial),35,0,-4.9,0.098,,19407.1,67601,"constraints copied with a setup-only false path from scan_en; +109 ps and hold +1.6 ps after the flow's timing repair; SLVT 1.6%; area and cells with the macros"
+place-2,a868196,placement,-3489,-67299863,-11.0,0.097,,19625.2,70457,"FIFO macros with their own M5 straps and M7 every 10.8 um: static drop estimate 1.53% VDD, 1.64% VSS (was 4.60%); functional -70.0 ps and -515 ps; SLVT 8.4%; area and cells with the macros"
