@@ -25,8 +25,8 @@ the same with the FIFO grid's halo at 0.5 um (kept)       1.53%   1.64%
 M6 straps of the FIFO grid replaced the core's M6 over the macros, and the
 macros then hung on the few vias at their edges, so that step was dropped. With
 the 3 um halo, the FIFO grid also cut the core's M5 straps short of the rail
-under the FIFO pairs, which pdngen reported (PDN-0257, 27 um without a via);
-the 0.5 um halo cleared that. The denser M7 straps take 11% of M7's tracks
+under each FIFO pair, which was left without a via up for 27 um; the 0.5 um
+halo cleared that. The denser M7 straps take 11% of M7's tracks
 instead of 5.5%, where global routing used 23%.
 
 The new grid moved the placement a little:
