@@ -169,9 +169,10 @@ Staging and launch
 
 Rows come into a one-tile staging buffer (8 rows of 256 bits), with or without
 gaps. A tile launches at the first phase-0 cycle after its eighth row is in
-the staging, and at most one tile launches per slot. In the launch slot, row r
-leaves the staging at phase r, both to lane r and to the raw bank given by the
-parity of the slot count.
+the staging, and at most one tile launches per slot. The fitter reads its three
+operands from the staging in phase 7 of the slot before the launch. In the
+launch slot, row r is on the row bus in phase r, both to lane r and to the raw
+bank given by the parity of the slot count.
 
 The next tile's row r can be taken from phase r of the launch slot on, because
 it cannot arrive earlier. In tile traffic ``rop_ready`` therefore drops only
@@ -185,57 +186,68 @@ Fixed offsets
 ======================================================  ============================
 event                                                   active cycle
 ======================================================  ============================
+z[0][0], z[0][1] and z[1][0] read from the staging      L - 1 (phase 7)
 launch (slot phase 0)                                   L
-row r leaves the staging to lane r and the raw bank     L + r
-dx issued (z[0][1], z[0][0]), one fitter adder          L
-dy issued (z[1][0], z[0][0]), same adder                L + 1
+row r on the bus to lane r and the raw bank             L + r
+dy issued (z[1][0], z[0][0]), one fitter adder          L
+dx issued (z[0][1], z[0][0]), same adder                L + 1
 rs[r] issued, r = 1 to 7, second fitter adder           L + 3r + 1
-rs[r] ready                                             L + 3r + 4
-p[r][c] issued, c = 1 to 7, adder of lane r             L + 1 + 3r + 3c
-p[r][c] ready                                           L + 4 + 3r + 3c
+rs[r] in the chain register, r = 0 to 7                 L + 3r + 4
+lane r loads rs[r] as p[r][0]                           L + 4 + 3r
+p[r][c] issued, c = 1 to 7, adder of lane r             L + 2 + 3r + 3c
+p[r][c] ready in the loop register                      L + 5 + 3r + 3c
 lane r writes its residual row to residual bank r & 1   L + 27 + 3r
 tile summary to the coder                               L + 52
+code, sector count and header registered                L + 53
+tile address (SURFACE_BASE + 8t) registered             L + 54
 metadata read, merge and write                          L + 53, L + 54, L + 55
+packer starts                                           L + 55
 packer reads row r                                      L + 56 + r
 packer writes sectors and, with the last, a descriptor  L + 59 to L + 66
 sector k launched into the output flops                 L + 68 + k
 ======================================================  ============================
 
-The y chain and each lane run three tiles interleaved. Their issue cycles for
-the tiles launched at L, L + 8 and L + 16 fall on the three residues modulo 3
-(1, 0 and 2), and a tile's last issue (L + 22 + 3r in lane r) comes before the
-first issue of the tile launched three slots later. The lane loop closes
-through the adder and its thread select, and the adder's stage 3 carries the
-select and nothing else.
+The y chain and each lane run three tiles interleaved. For the tiles launched
+at L, L + 8 and L + 16 the chain issues on the residues 1, 0 and 2 modulo 3, and
+the lanes on 2, 1 and 0. A lane's last issue for a tile (L + 23 + 3r) comes
+before it loads the row start of the tile launched three slots later
+(L + 28 + 3r). dy is issued first because the chain needs it at L + 4, a cycle
+before lane 0 needs dx. The lane loop closes through the adder and its thread
+select, and the adder's stage 3 carries the select and nothing else.
 
 The tile summary holds the slot count, the tile index, SURFACE_BASE and
 FORCE_RAW as taken at launch, the input flags, the eight row classes, the
-anchor, dx and dy. Because a tile's formatter transfer starts only after its
-descriptor is written, and the previous tile has finished by then, every tile's
-sectors leave at the fixed offsets of the last row of the table.
+anchor, dx and dy. It moves along with the slots, is valid at L + 52 and is
+held until L + 56. The coder registers the code, sector count and header at
+L + 53 and adds the surface base and eight times the tile index in a cycle of
+its own, at L + 54, so that the 35-bit add has a cycle to itself.
+Because a tile's formatter transfer starts only after its descriptor is
+written, and the previous tile has finished by then, every tile's sectors leave
+at the fixed offsets of the last row of the table.
 
 Lane shift store
 ----------------
 
-Samples wait in the lanes. Lane r needs z[r][c] in cycle L + 4 + 3r + 3c, which
-lies in slot floor((4 + 3r + 3c)/8) after the launch. Each lane keeps a shift
-store clocked once per slot. Stage 0 is loaded at phase r, as the row leaves the
-staging, and stage s is loaded from stage s - 1 at the s-th slot boundary after
-launch. Column c is tapped at stage floor((4 + 3r + 3c)/8) and is kept only up
+Samples wait in the lanes. Lane r compares z[r][c] with p[r][c] at
+L + 5 + 3r + 3c, when the prediction is in the loop register. Each lane keeps a
+shift store behind a second clock gate of its own, enabled only in phase r of an
+unfrozen cycle. The store therefore takes the row at the end of phase r, as it
+leaves the bus, and shifts once per slot after that. Column c is in stage
+floor((4 + 2r + 3c)/8) when it is needed, is tapped there and is kept only up
 to that stage, so it costs 32 flops per stage from 0 to its tap.
 
 ====  ============================  =====
 lane  tap stage of columns 0 to 7   flops
 ====  ============================  =====
 0     0 0 1 1 2 2 2 3               608
-1     0 1 1 2 2 2 3 3               704
-2     1 1 2 2 2 3 3 3               800
-3     1 2 2 2 3 3 3 4               896
-4     2 2 2 3 3 3 4 4               992
-5     2 2 3 3 3 4 4 5               1,088
-6     2 3 3 3 4 4 5 5               1,184
-7     3 3 3 4 4 5 5 5               1,280
-all                                 7,552
+1     0 1 1 1 2 2 3 3               672
+2     1 1 1 2 2 2 3 3               736
+3     1 1 2 2 2 3 3 3               800
+4     1 1 2 2 3 3 3 4               864
+5     1 2 2 2 3 3 4 4               928
+6     2 2 2 3 3 3 4 4               992
+7     2 2 3 3 3 4 4 4               1,056
+all                                 6,656
 ====  ============================  =====
 
 The raw banks cannot serve these reads. An all-raw stream would need 8 writes,
@@ -245,16 +257,21 @@ single-port banks give.
 Memories and access budget
 --------------------------
 
-==================  =================  ===========================================
-instance            macro              use
-==================  =================  ===========================================
-raw bank 0, 1       fakeram7_64x256    raw rows, bank by launch slot parity,
-                                       address {slot[3:1], r}
-residual bank 0, 1  fakeram7_64x256    even rows in bank 0, odd rows in bank 1,
-                                       address {slot[3:0], r[2:1]}
-metadata            fakeram_256x64     16 codes per word
-sector FIFO 0 to 3  fakeregfile_64x64  bits 64i+63:64i of each sector
-==================  =================  ===========================================
+=============================  =================  ================================
+instance                       macro              use
+=============================  =================  ================================
+``u_raw_bank0``,               fakeram7_64x256    raw rows, bank by launch slot
+``u_raw_bank1``                                   parity, address {slot[3:1], r}
+``u_res_bank0``,               fakeram7_64x256    even rows in bank 0, odd rows in
+``u_res_bank1``                                   bank 1, address
+                                                  {slot[3:0], r[2:1]}
+``u_metadata.u_meta_ram``      fakeram_256x64     16 codes per word
+``u_sector_fifo.u_fifo_ram0``  fakeregfile_64x64  bits 64i+63:64i of each sector
+to ``u_fifo_ram3``                                in ``u_fifo_rami``
+=============================  =================  ================================
+
+The banks are wrappers in the top, and each wrapper holds its macro as
+``u_macro`` (for example ``u_raw_bank0.u_macro``).
 
 A residual row holds the eight residuals of the row as 16-bit two's complement
 values in bits 16c+15:16c, and bits 255:128 are zero. A residual beyond 16 bits
@@ -283,9 +300,11 @@ sector FIFO macro   up to 8 writes and 8 reads            separate ports
 Each residual bank is therefore used on all 8 cycles of a slot at full rate,
 and each raw bank on 8. A raw row written in slot s is read in slot s + 7 and
 overwritten in slot s + 16, and a residual row is overwritten 16 slots after its
-write, so neither is overwritten before it is read. Assertions where the input
-and lane side of a bank meets the packer side check that a single-port macro
-never sees a read and a write in one cycle.
+write, so neither is overwritten before it is read. Assertions in the top,
+where the write side and the packer's read side of each bank meet, check that
+a bank never sees a read and a write in one active cycle. The evaluator checks
+that bank 0 is written only on odd cycles and bank 1 only on even ones, and the
+metadata unit that its SRAM serves one access per cycle.
 
 Sector FIFO and descriptors
 ---------------------------
@@ -340,11 +359,11 @@ loaded from (count_next = 0) and so equal to (count = 0). A copy drives the
 enables of its region's clock gates and SRAM ports, some hundreds of pins
 instead of the 16,000 flops, and only the compare-to-copy path crosses the die.
 
-====  =====================
+====  =======================
 copy  region
-====  =====================
-0     input
-1     fitter
+====  =======================
+0     input and counters
+1     fitter and tile summary
 2..9  lanes 0 to 7
 10    raw banks
 11    residual banks
@@ -352,7 +371,7 @@ copy  region
 13    packer
 14    sector FIFO
 15    formatter read side
-====  =====================
+====  =======================
 
 Every SRAM returns data in the cycle after its read. When that cycle is frozen,
 the wrapper captures the data into a hold register and serves it after the
@@ -382,10 +401,14 @@ until it acknowledges. A command runs in these steps:
 1. Tile intake stops at once (``rop_ready`` goes low). A tile that is complete
    in the staging still launches. A partly received tile stays in the staging
    and is completed after the command, so the drain does not wait for it.
-2. After four active cycles, so that a last row accepted in the cycle the
-   command arrived shows as a complete tile, the core waits until no tile is
-   waiting, none is between launch and its last FIFO write, the FIFO and the
-   descriptor FIFO are empty and the output flops hold no sector.
+2. The metadata unit's sequencer first waits four active cycles, so that a
+   last row accepted in the cycle the command arrived has reached the input
+   and shows as a waiting tile. It then waits until no complete tile waits in
+   the staging and no row sits in the input's edge flop, no tile is between
+   its launch and the packer's last FIFO write (nine at most, counted by the
+   sequencer), the FIFO and the descriptor FIFO are empty, the formatter holds
+   no read and the output flops hold no sector. META_BASE is taken in the last
+   cycle of this wait.
 3. A flush reads the 256 metadata words, one per active cycle, and writes one
    sector to the FIFO for every four words. The 64 sectors go through the FIFO
    and the L2 link under the credit rules, and the core waits until the last
@@ -394,10 +417,10 @@ until it acknowledges. A command runs in these steps:
    With both commands set, the flush runs first.
 5. The core acknowledges, and intake resumes.
 
-The drain takes at most 86 active cycles after the command reaches the core,
-because a waiting tile launches within 8 and its output flops are empty 77
-cycles after its launch. A
-flush then takes about 265 active cycles and a clear 257, so a command is
+The drain takes at most 87 active cycles after the command reaches the core,
+because the last tile accepted launches within 10 cycles of it and that tile's
+output flops are empty 77 cycles after its launch. A flush then takes about 263
+active cycles and a clear 257, so a command is
 acknowledged within 640 active core cycles of reaching the core.
 
 
@@ -411,13 +434,34 @@ once and then crosses to the core, which keeps its own copy and applies it at
 a tile boundary (see Addresses). A write to COMMAND crosses as a request that
 the core acknowledges, and COMMAND reads back the pending bits until then.
 
-The core sends status back as snapshots (CORE_READY, FRAMING and IDLE, TILES,
-RAW_TILES, SECTORS), round-robin and without pause, so a snapshot is at most 64
-ring cycles old. TILES and RAW_TILES count launches and SECTORS counts beats on
-``l2_valid``, metadata sectors included, all 32-bit and wrapping. IDLE means
-that no tile is waiting or in the pipeline, the FIFO and the output flops are
-empty and no command is running. Rows of a partly received tile do not clear
-IDLE.
+Messages on the crossings carry a register index and a value. Besides the
+register indices, index 0x0F is used on the core-to-ring channel as the core's
+request for its configuration. It is not a register, and on the ring it reads
+0 like every unused index.
+
+The core holds the command as flush and clear levels until the sequencer is
+done, then sends an acknowledge (index 0x06) and drops the levels. A command
+that reaches the core while another runs can only come from a ring side that
+lost its pending bits in a ring reset. The core refuses it and sets bit 2 of the
+acknowledge. The ring side clears its pending bits on every acknowledge and
+sets DROPPED when bit 2 is set.
+
+When the core has nothing else to send, it sends snapshots of STATUS, TILES,
+RAW_TILES and SECTORS in turn, so a snapshot is at most 64 ring cycles old. An
+acknowledge goes first, then a configuration copy, then a fetch request.
+
+* The STATUS snapshot carries CORE_READY (bit 0, the core holds all five
+  configuration registers), FRAMING (bit 2) and IDLE (bit 3). The ring side
+  keeps DROPPED (bit 1) itself and clears CORE_READY as soon as it sees a core
+  reset.
+* IDLE is set when no complete tile waits in the staging, no row sits in the
+  input's edge flop, no tile is in the pipeline, the FIFO, the formatter and
+  the output flops are empty and no command is held in the core. Rows of a
+  partly received tile clear IDLE only while they pass the edge flop.
+* TILES counts launches, each once although a freeze may hold the launch for
+  several cycles. RAW_TILES counts the coder's raw decisions, so it follows a
+  raw tile's launch by 53 active cycles. SECTORS counts beats on ``l2_valid``,
+  metadata sectors included. All three are 32-bit and wrap.
 
 
 Resets
@@ -426,9 +470,9 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through
 a two-flop reset synchronizer in their own clock. Flops past the synchronizers
 use synchronous reset, because the ASAP7 scan flops have none, so each clock
-must run while its reset is low. The clock gates are enabled during reset for
-the same reason. ``rop_ready`` and ``l2_valid`` also clear asynchronously as
-the core reset asserts.
+must run while its reset is low. The pipeline clock gates are enabled during
+reset for the same reason. ``rop_ready`` and ``l2_valid`` also clear
+asynchronously as the core reset asserts.
 
 No port accepts a transfer while the logic behind it is in reset. ``rop_ready``
 is low during a core reset, ``l2_credit`` is ignored during a core reset,
@@ -443,9 +487,9 @@ Core reset alone
 * TILES, RAW_TILES, SECTORS and STATUS.FRAMING clear. The metadata SRAM keeps
   its contents.
 * After release the input takes a tile only from a row 0 (its expected row is 0).
-* The core then fetches its configuration (CONTROL, SURFACE_LO, SURFACE_HI,
-  META_LO, META_HI) from the ring side and raises ``rop_ready`` only once it
-  holds all five.
+* The core then sends its fetch request, and the ring side answers with
+  CONTROL, SURFACE_LO, SURFACE_HI, META_LO and META_HI in that order. The core
+  raises ``rop_ready`` only once it holds all five.
 * The L2 slice resets its end of the link with the core (the integration notes,
   L2 link).
 
@@ -454,37 +498,58 @@ Ring reset alone
 
 * The ring node resets, register file and ring output included.
 * The core keeps its configuration and its work.
-* After release the ring side fetches the configuration back from the core.
-  Reads of the configuration registers return the core's values no later than
-  64 ring cycles after release. A configuration register written after release
-  keeps the written value, and a returning copy does not overwrite it.
+* After release the core copies its configuration back to the ring side, in
+  index order from CONTROL to META_HI. Reads of the configuration registers
+  return the core's values no later than 64 ring cycles after release. A
+  configuration register written after release keeps the written value, and
+  a returning copy does not overwrite it.
+* The snapshot registers read 0 until their next snapshot arrives.
 
 Both resets give the defaults everywhere, and the configuration is then 0.
 
 Handshakes across a one-sided reset
 -----------------------------------
 
-Each side sees the other side's reset as a synchronized level. While the other
-side is in reset and for two cycles after, a receiver takes the incoming
-handshake state as its own without acting on it, and a sender drops its pending
-request and reports it in STATUS.DROPPED. After any release the configuration
-moves toward the side that lacks it. A core that holds no configuration asks
-for it again each time the ring side leaves reset, and a ring side leaving reset
-fetches the core's copy only while the core holds one. A transfer of the
-configuration itself is not reported as dropped.
+Each side sees the other side's reset as a synchronized level. A side holds
+its own reset level until the other side has seen it, because a core reset of a
+few core cycles can fall between two ring edges.
+
+* While the other side is in reset and for two cycles after, a receiver takes
+  the incoming toggle as its own without acting on it.
+* A sender starts no transfer until the other side has stopped watching. The
+  request toggle keeps its value through a reset of its own side and clears
+  only when both sides are in reset, so a receiver never sees a change that
+  was not sent.
+* A command that is pending on the ring side when it sees a core reset is
+  dropped, its pending bits clear and DROPPED is set. Configuration writes
+  still pending there cross after the release.
+* Acknowledges and configuration copies waiting in the core when it sees a
+  ring reset are discarded, since the ring side has lost the state they refer
+  to.
+
+When both sides are usable again, a core that holds its configuration copies it
+to the ring side, and a core without one sends the fetch request. A core with no
+configuration therefore asks again each time the ring side leaves reset, and a
+ring side leaving reset gets the core's copy only while the core holds one. A
+transfer of the configuration itself is never reported as dropped.
 
 
 Crossings
 =========
 
 The two clocks are asynchronous. All crossings use the two-flop synchronizer
-wrapper, and only toggles cross through synchronizers.
+wrapper, and only toggles and reset levels cross through synchronizers.
 
 * Ring to core: one channel of {index[7:0], value[31:0]} behind a toggle
   request and acknowledge. It carries configuration writes, the configuration
-  push after a core reset, and commands (index 0x06).
+  sent in answer to a fetch request, and commands (index 0x06).
 * Core to ring: one channel of the same form. It carries the status snapshots,
-  command acknowledges and the configuration push after a ring reset.
+  command acknowledges, fetch requests and the configuration copy after a ring
+  reset.
+
+The receiver passes the request toggle through one more flop after its
+synchronizer before it acts, so that the sender's reset level, which changes
+no later than the toggle, is seen first.
 
 The data word of a channel stays stable from its request to its acknowledge, so
 it needs no synchronizer. Every crossing path and asynchronous input is bounded
@@ -539,7 +604,10 @@ Clock gates
 
 Each stage and region gets its own clock gate, an ICGx1_ASAP7_75t_L behind a
 wrapper, enabled by (not freeze) or (in reset) and with SE tied to ``scan_en``.
-The link-edge flops and the credit counter run on the ungated clock.
+Each lane has a second gate for its shift store, enabled only in phase r of an
+unfrozen cycle. The store holds data alone and needs no reset, so this gate
+stays closed in reset. The link-edge flops, the credit counter and the freeze
+copies run on the ungated clock.
 
 Scan
 ----
@@ -568,7 +636,7 @@ all                        9                     7,863        11,333
 =========================  ======  ============  ===========  =================
 
 The sizes are those of the macros' LEF abstracts. We estimate about 16,000
-flops, of which the lane shift stores take 7,552 and the staging 2,048, and
+flops, of which the lane shift stores take 6,656 and the staging 2,048, and
 50,000 to 55,000 cells. With scan flops that is 9,500 to 10,000 um2 of cell area.
 At 54% utilization of the area left after the macros and their halos, the core
 comes to 28,900 to 29,900 um2, about 219 x 137 um at 1.6:1. The outline is
