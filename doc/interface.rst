@@ -166,20 +166,26 @@ STATUS holds these bits:
 
 * CORE_READY is 1 when the core is out of reset and holds its configuration.
 * DROPPED is sticky in the ring side and is cleared by writing 1 to it. It is
-  set by a command written while one is pending and by a request dropped across
-  a reset (the specification, Resets).
+  set by any COMMAND write while a command is pending, by a command lost to a
+  core reset and by a command that the core refuses because it still runs one
+  (see Resets on the links).
 * FRAMING is sticky in the core and cleared by a core reset.
-* IDLE is 1 when no tile is waiting or in the pipeline, the FIFO and the output
-  flops are empty and no command is running.
+* IDLE is 1 when no tile waits or is in the pipeline, the FIFO and the output
+  flops are empty and no command is held in the core. A row clears it only
+  while it passes the input's edge flop, so a partly received tile leaves it
+  set.
 
 Writes to read-only registers and to read-only bits are ignored. TILES,
 RAW_TILES and SECTORS are 32-bit and wrap. CORE_READY, FRAMING, IDLE, TILES,
 RAW_TILES and SECTORS are snapshots from the core, at most 64 ring cycles old.
+RAW_TILES counts a raw tile when the coder decides it, 53 active cycles after
+its launch, and SECTORS counts beats on ``l2_valid``.
 
 A COMMAND write with bit 0 or bit 1 set issues a command. Its pending bits read
 back until the core acknowledges, so software waits for COMMAND to read 0 and
 not for IDLE, whose snapshot can predate the command. A COMMAND write with
-neither bit set issues nothing.
+neither bit set issues nothing, but while a command is pending it sets DROPPED
+like any other COMMAND write.
 
 
 Scan
@@ -206,7 +212,11 @@ a flush or clear meets tiles in flight      The drain rule of the specification,
                                             command reached the core, and a partly received
                                             tile completes after the command.
 a command is written while one is pending   The write is ignored, its response shows the
-                                            pending bits, and DROPPED is set.
+                                            pending bits, and DROPPED is set. A write of 0
+                                            counts too.
+a command reaches a core that still runs    Only possible after a ring reset. The core
+one                                         refuses it, COMMAND reads 0 after its
+                                            acknowledge, and DROPPED is set.
 flush and clear in one write                The flush runs, then the clear.
 a configuration write meets the core's use  The core applies SURFACE_BASE and FORCE_RAW at the
 of it                                       next launch and META_BASE at the next flush start.
@@ -249,7 +259,8 @@ A core reset in mid-transfer has these outcomes at the ports:
 * Ring. CORE_READY reads 0 until the core holds its configuration again, and
   TILES, RAW_TILES, SECTORS and FRAMING read 0 once their snapshots refresh. A
   command pending in the core is dropped, its pending bits clear and DROPPED is
-  set. Configuration written during the core reset reaches the core when it
+  set, and so is a command written while the ring side sees the core in reset.
+  Configuration written during the core reset reaches the core when it
   fetches its configuration after release.
 
 A ring reset in mid-transfer has these outcomes:
@@ -260,7 +271,9 @@ A ring reset in mid-transfer has these outcomes:
   a message sent inside the window may be lost. Counting the ring cycle in which
   ``ring_rst_n`` rises as the first, the master is quiet in the first three and
   can send from the fourth. The configuration registers read back the
-  core's values within 64 ring cycles of release. COMMAND reads 0 after the
-  reset, and a command that the core was running completes.
+  core's values within 64 ring cycles of release, and the snapshot registers
+  read 0 until their next snapshot. COMMAND reads 0 after the reset, and a
+  command that the core was running completes. A command written before it
+  completes is refused by the core and sets DROPPED.
 * ROP and L2 links. Nothing changes. The core keeps its configuration and its
   work, and tiles flow on.
