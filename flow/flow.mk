@@ -142,6 +142,6 @@ flow-early: $(FLOW_WORK)/ztc_placed.def
 	$(or $(SIGNOFF),signoff) run signoff/ztc.toml --early $(FLOW_WORK)/ztc_placed.def --out $(FLOW_WORK)/so_early
 
 # CI
-# The flow through placement with both checks and their self-tests, about five minutes
+# The flow through placement with both checks and their self-tests, about two and a half minutes
 .PHONY: flow-ci
 flow-ci: flow-check flow-check-selftest flow-floorplan-check flow-floorplan-check-selftest
