@@ -8,8 +8,16 @@ specification or the reason for none, and the test or run that covers it. R1 to
 R12 come from that review. R13 to R18 were found in the same way while the
 specification was written, and were fixed in it.
 
-Bench runs are named by their ``+test=`` argument, and model tests by their
-names in the model's test file.
+Bench runs are named by their ``+test=`` argument, model tests by their pytest
+names in ``model/test_model.py``, unit testbenches by their files in
+``tb/unit`` and synthesis and layout runs by their records in ``runs``. On the
+RTL of commit 592a8d8 the sign-off's bench group passed all ten bench runs, the
+57 model tests passed and every unit testbench run of ``make unit`` passed,
+including the runs that must fail on a corrupted input or a faulty copy of the
+RTL. The bench runs in a two-state simulator. The sign-off's mutation check
+stands open in ``tb/pending``, and no result of it is recorded. A row marked
+open below has a case that no test covers, or a rule that the RTL does not
+meet.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +38,9 @@ names in the model's test file.
      - The link-edge flops stay outside the freeze. ``rop_ready`` is loaded from
        the freeze's own next-state compare, ``l2_valid`` only from a send in an
        unfrozen cycle, and ``l2_credit`` is sampled at every edge.
-     - ``+test=last_credit`` (credit pulsed in the frozen cycle and the one
-       before, ROP mid-tile), ``+test=workload``
+     - ``+test=last_credit`` (each of the four credit patterns around a
+       freeze start at least five times with the ROP mid-tile and two sectors
+       to go), ``+test=workload``, ``ztc_formatter_tb``
    * - R2
      - Rows 0 to 3 of a tile come in cycles 80 to 83 and rows 4 to 7 in 88 to
        91. The rows split over two raw banks, the packer reads stale rows or
@@ -41,8 +50,9 @@ names in the model's test file.
      - One-tile staging, launch at the first slot boundary after the last row,
        rows leave at phase r of the launch slot to lane r and the raw bank of
        the launch parity, raw reads 7 slots after launch.
-     - ``+test=bubbles`` (a one-cycle gap at each row position of raw and
-       compressed tiles at full rate, wrapper assertions on)
+     - ``+test=bubbles`` (a one-cycle gap before each row position of raw and
+       compressed tiles, at full credit and with credit holds, with the bank
+       assertions of the top on), ``ztc_evaluator_tb`` with gaps
    * - R3
      - Lane r writes its residual row 3r cycles after lane 0, so with banks by
        tile parity one bank met up to 13 accesses in a slot of 8 cycles.
@@ -50,8 +60,9 @@ names in the model's test file.
      - Even rows in residual bank 0 and odd rows in bank 1. Writes fall on one
        cycle parity and the packer's reads on the other (the specification,
        Memories and access budget).
-     - ``+test=wide16`` in RTL and gate-level simulation, with the single-port
-       assertions on
+     - ``+test=wide16`` in RTL simulation, with the bank assertions of the
+       top and the evaluator on. Open: the gate-level run of the bench has not
+       been made.
    * - R4
      - All-raw tiles fill the link at 8 sectors a slot. A flush adds 64
        sectors while the packer keeps writing, and the FIFO overflows, or the
@@ -59,8 +70,9 @@ names in the model's test file.
      - serious
      - A flush or clear stops intake, waits for an empty pipeline and FIFO,
        then runs.
-     - ``+test=flush_nan`` (flush in a full-credit NaN stream, FIFO overflow
-       assertion, bound on the time to the acknowledge)
+     - ``+test=flush_nan`` (three commands in a full-credit NaN stream, each
+       acknowledged within 100 ring cycles of the write, with the FIFO
+       overflow assertions on), ``ztc_metadata_tb``
    * - R5
      - After three configuration writes the ring-side toggle is 1. A ring reset
        alone drops it to 0, the core sees a change and takes the defaults, and
@@ -72,7 +84,9 @@ names in the model's test file.
        reported, writes cross as index and value, and the side leaving reset
        fetches the configuration.
      - ``+test=core_reset``, ``+test=ring_reset`` (each reset alone in
-       mid-traffic after an odd number of writes, flushes and clears)
+       mid-traffic after flushes and clears), ``ztc_ring_tb`` (a ring reset
+       after an odd number of writes with a command running, and a copy of the
+       crossing whose toggle clears in its own reset must fail)
    * - R6
      - ``core_rst_n`` falls between rows 3 and 4. A synchronously reset
        ``rop_ready`` takes row 4 during the reset, and after release rows 5 to 7
@@ -81,8 +95,9 @@ names in the model's test file.
      - serious
      - ``rop_ready`` and ``l2_valid`` clear asynchronously with the reset. The
        link carries ``rop_row``, and the input starts a tile only at row 0.
-     - ``+test=core_reset`` (reset between rows with the ROP driver running,
-       a row offered in the first cycle after release)
+     - ``+test=core_reset`` (reset after row 3 with the ROP driver running,
+       the rest of the tile discarded with FRAMING set, a tile offered from the
+       first cycle after release)
    * - R7
      - The last credit goes in cycle 100 with a FIFO read. The data arrives in
        frozen cycle 101, nothing holds it, and the macro output is undefined
@@ -90,8 +105,11 @@ names in the model's test file.
      - serious
      - Every SRAM wrapper, the two-port ones included, holds read data across a
        freeze.
-     - ``+test=last_credit`` with two or more sectors queued, in four-state
-       simulation with macro models that drive X after a cycle without a read
+     - ``+test=last_credit`` with two or more sectors queued, ``ztc_sram_tb``
+       (random freezes against a reference memory, and a copy of the wrapper
+       without the hold register must fail). Open: the bench has not run in
+       four-state simulation, where the macro models' X after a cycle without
+       a read would show.
    * - R8
      - Element c of lane r waits about 3r + 3c cycles, so the row stores, hold
        registers and adders take the block past 16,000 flops and 9,500 um2,
@@ -100,7 +118,9 @@ names in the model's test file.
      - minor
      - Estimate restated (core about 30,000 um2), hold-buffer bands in front of
        each macro pin edge (the specification, Floorplan).
-     - trial synthesis run record, placement check on utilization
+     - runs units-1, synth-1 and synth-2 (standard cell area against the
+       estimate), the floorplan check of place-1 (54.1% utilization, halos
+       and pin edges)
    * - R9
      - z[0][0] = -2.5e38 and z[0][1] = 2.5e38 give dx = +infinity. The split's
        error term is then -infinity, s + e is a NaN, and the model stops on a
@@ -111,7 +131,7 @@ names in the model's test file.
      - ``test_tile_with_dx_overflow_goes_raw_without_stopping``,
        ``test_flush_to_zero_tile``,
        ``test_split_check_rejects_wrong_overflow_and_flush``,
-       ``+test=corners``
+       ``+test=corners``, ``ztc_fp32_add_tb``
    * - R10
      - A ring write in the first ring cycle after ``ring_rst_n`` rises reaches
        a node still held by its reset synchronizer and is lost, and so are
@@ -119,7 +139,8 @@ names in the model's test file.
      - minor
      - The ring master keeps a quiet window from reset assertion to three ring
        cycles after release (the interface, Resets on the links).
-     - ``+test=ring_reset``, first access at the end of the window
+     - ``+test=ring_reset`` (messages sent into the node during its reset,
+       first access at the end of the window), ``ztc_ring_tb``
    * - R11
      - With the cells limit at 100,000, a netlist of up to 150,000 cells
        passes the size check.
@@ -127,7 +148,8 @@ names in the model's test file.
      - The limit is a ceiling at twice the estimate, because synthesis settings
        alone move the count by half. Every synthesis reports the placed count
        against the 50,000 estimate, and the lane count is set from it.
-     - trial synthesis run record
+     - runs units-1, synth-1 and synth-2 (62,385 cells in synth-2, LANES kept
+       at 8)
    * - R12
      - The sign-off adds the requirement's 2.5 mW and 1.0 mW per macro to the
        macros' Liberty power, so its drop counts more macro power than the
@@ -137,7 +159,7 @@ names in the model's test file.
        a run-time copy of the macro Liberty without internal power, so that it
        counts exactly the requirement's figures. Each drop figure says which
        count it uses, where the figure is given.
-     - IR drop run record
+     - Open: no IR drop run has been made.
    * - R13
      - Rows 0 to 3 of a tile are in and a flush reaches the core. Intake stops,
        and a drain that waits for an empty input waits for rows 4 to 7, which
@@ -147,8 +169,9 @@ names in the model's test file.
        partly received tile stays in the staging and completes after the
        command. The drain starts four active cycles after the command, so that
        a last row accepted in the command's cycle counts as complete.
-     - ``+test=flush_nan`` with commands landing inside tiles,
-       ``+test=metadata``
+     - ``+test=metadata`` (a clear written while a tile waits 400 cycles
+       before its row 4), ``+test=flush_nan`` (commands at random points of a
+       full-rate stream), ``ztc_metadata_tb``
    * - R14
      - The metadata SRAM is not reset. After power-up, tiles 0 to 3 and a flush
        give a sector 0 with four known codes and 60 unknown ones, X in
@@ -159,7 +182,10 @@ names in the model's test file.
        and lose codes that a core reset must keep. Software clears after
        power-up and after a core reset before relying on the metadata, and the
        bench and the model do the same.
-     - ``+test=metadata``, four-state reset simulation
+     - Every bench run clears the metadata before its first tile, and
+       ``+test=metadata`` checks clears and flushes. Open: the unknown codes
+       after power-up are not simulated, since the bench is two-state and the
+       gate-level reset check sends no flush.
    * - R15
      - At power-up ``core_rst_n`` is released before ``ring_rst_n``. The core
        asks the ring side for its configuration while the ring side is in
@@ -171,8 +197,11 @@ names in the model's test file.
        one asks again each time the ring side leaves reset. The ring side
        fetches the core's copy only while the core holds one. Transfers of the
        configuration are not reported in DROPPED.
-     - ``+test=core_reset``, ``+test=ring_reset`` with both resets overlapping
-       and released in either order
+     - Every bench run starts with both resets low and the core released
+       first, and ``+test=registers`` then checks DROPPED clear.
+       ``+test=core_reset`` and ``ztc_ring_tb`` release the core while the
+       ring side runs. Open: a power-up with the ring side released first is
+       not run.
    * - R16
      - The master writes SURFACE_LO in the fourth ring cycle after a ring
        reset, just after the quiet window. The core's returning copy of the old
@@ -181,8 +210,10 @@ names in the model's test file.
      - minor
      - A configuration register written since the release keeps the written
        value, and the returning copy skips it.
-     - ``+test=ring_reset``, write at the end of the window, then read back
-       and tiles checked
+     - ``+test=ring_reset`` (a write at the end of the window, read back
+       after the copy has returned), ``ztc_ring_tb`` (writes while the core
+       copies the same registers back, then the registers and the core's copy
+       checked)
    * - R17
      - The master writes SURFACE_LO, SURFACE_HI, META_LO, META_HI and CONTROL in
        five consecutive ring cycles. A transfer on the single crossing channel
@@ -192,7 +223,8 @@ names in the model's test file.
      - The ring side keeps a pending flag per configuration register and for
        COMMAND, and the channel carries the register's current value. The core
        gets the last value written to each register.
-     - ``+test=registers`` with back-to-back writes, then tiles checked
+     - ``+test=registers`` (three writes to SURFACE_LO and one to SURFACE_HI
+       in consecutive ring cycles, then tiles checked), ``ztc_ring_tb``
    * - R18
      - The master writes META_LO and then COMMAND with the flush bit, with the
        pipeline empty. If the crossing sends a pending command ahead of pending
@@ -201,4 +233,7 @@ names in the model's test file.
      - serious
      - Configuration written before a command crosses to the core before the
        command.
-     - ``+test=metadata`` with a base written just before the flush
+     - Open. ``+test=metadata`` writes META_LO and META_HI before a flush,
+       but each crosses before the next write, so the failing case is not
+       run. The RTL as built sends a pending command ahead of pending
+       configuration, so the rule is not met.
