@@ -51,5 +51,5 @@ export POST_GLOBAL_PLACE_TCL  = $(ZTC_FLOW_DIR)scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(ZTC_FLOW_DIR)release_strips.tcl
 export SKIP_REPORT_METRICS    = 1
 
-# FINAL REPORT
-export PRE_FINAL_REPORT_TCL   = $(ZTC_FLOW_DIR)layer_rc.tcl
+# CLOCK TREE TO FINAL VIEWS
+-include $(ZTC_FLOW_DIR)config_backend.mk
