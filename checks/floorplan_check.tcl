@@ -163,6 +163,7 @@ proc pin_side {macro} {
 }
 
 set needed [expr {round((2 * $halo + $channel) * $dbu)}]
+set pin_edges {}
 foreach macro $macros {
   set side [pin_side $macro]
   set box [$macro getBBox]
@@ -211,6 +212,49 @@ foreach macro $macros {
   }
   if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
     finding "[$macro getName] is [$macro getPlacementStatus], not fixed"
+  }
+  dict set pin_edges $macro $side
+}
+
+# BUFFER ROWS
+# The 5 um in front of each pin edge, past the halo, stays at most half full,
+# so that the hold buffers of the macro's inputs find rows there.
+set strip_depth [expr {round(5.0 * $dbu)}]
+set strip_limit 0.5
+dict for {macro side} $pin_edges {
+  set box [$macro getBBox]
+  switch -- $side {
+    east  { set strip [list [expr {[$box xMax] + $margin}] [expr {[$box yMin] - $margin}] \
+              [expr {[$box xMax] + $margin + $strip_depth}] [expr {[$box yMax] + $margin}]] }
+    west  { set strip [list [expr {[$box xMin] - $margin - $strip_depth}] [expr {[$box yMin] - $margin}] \
+              [expr {[$box xMin] - $margin}] [expr {[$box yMax] + $margin}]] }
+    north { set strip [list [expr {[$box xMin] - $margin}] [expr {[$box yMax] + $margin}] \
+              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin + $strip_depth}]] }
+    south { set strip [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin - $strip_depth}] \
+              [expr {[$box xMax] + $margin}] [expr {[$box yMin] - $margin}]] }
+  }
+  lassign $strip x0 y0 x1 y1
+  set x0 [expr {max($x0, [$core xMin])}]
+  set y0 [expr {max($y0, [$core yMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set dx [expr {min($x1, [$cell xMax]) - max($x0, [$cell xMin])}]
+    set dy [expr {min($y1, [$cell yMax]) - max($y0, [$cell yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set used [expr {$used + double($dx) * $dy}]
+    }
+  }
+  set density [expr {$used / (double($x1 - $x0) * ($y1 - $y0))}]
+  puts [format "%-32s buffer rows %.0f%% full" [$macro getName] [expr {100 * $density}]]
+  if {$density > $strip_limit} {
+    finding [format "the rows in front of %s are %.0f%% full, more than %.0f%%" \
+      [$macro getName] [expr {100 * $density}] [expr {100 * $strip_limit}]]
   }
 }
 

@@ -30,6 +30,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the rows in front of raw bank 1's pins packed with flops
+set box [[$block findInst u_raw_bank1.u_macro] getBBox]
+set x [expr {[$box xMax] + round(4.0 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {$moved < 800 && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setLocation $x [expr {[$box yMin] + $moved * [$box dy] / 800}]
+    incr moved
+  }
+}
+
 # one chain cut at the first scan flop found
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
