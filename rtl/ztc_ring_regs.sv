@@ -83,18 +83,18 @@ module ztc_ring_regs (
   assign clear_dropped = ring_write && (index == STATUS) && wdata[1];
 
   // MESSAGE TO THE CORE
-  // Commands go first, then the configuration registers in index order. Each
-  // carries the register's value at launch, so the core gets the last write.
+  // Configuration registers go first in index order and a command last, so a
+  // command never overtakes a write made before it. Each message carries the
+  // register's value at launch, so the core gets the last write.
   always_comb begin
     grant = '0;
-    if (send[6]) begin
-      grant[6] = 1'b1;
-    end else begin
-      for (int i = 1; i <= 5; i++) begin
-        if (send[i] && grant == '0) begin
-          grant[i] = 1'b1;
-        end
+    for (int i = 1; i <= 5; i++) begin
+      if (send[i] && grant == '0) begin
+        grant[i] = 1'b1;
       end
+    end
+    if (send[6] && grant == '0) begin
+      grant[6] = 1'b1;
     end
   end
 
