@@ -76,7 +76,8 @@ module ztc_ring_node (
   end
 
   // OUTPUT EDGE
-  always_ff @(posedge ring_clk) begin
+  // Cleared as the ring reset asserts, so no message leaves inside the reset.
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
