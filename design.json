@@ -15,7 +15,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": ["+test=workload", "+test=last_credit", "+test=bubbles", "+test=wide16", "+test=flush_nan",
                  "+test=core_reset", "+test=ring_reset", "+test=corners", "+test=registers", "+test=metadata"]
   },
