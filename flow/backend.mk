@@ -1,0 +1,118 @@
+# BACK END
+# Clock tree, routing, fill and the final views run in the placement's work
+# folder. Their settings come in through the flow's configuration, which
+# includes config_backend.mk.
+include $(FLOW_ROOT)/tools/backend.mk
+
+# CONTENT KEYS
+BACKEND_STAGE_CTS   = $(FLOW_KEYS)/place $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/cts.tcl \
+  flow/post_cts.tcl tools/backend.mk)
+BACKEND_STAGE_GRT   = $(FLOW_KEYS)/cts $(FLOW_ROOT)/flow/pre_global_route.tcl
+BACKEND_STAGE_ROUTE = $(FLOW_KEYS)/grt $(FLOW_ROOT)/flow/route.tcl
+BACKEND_STAGE_FINAL = $(FLOW_KEYS)/route $(FLOW_ROOT)/flow/layer_rc.tcl
+
+$(FLOW_KEYS)/cts: $(BACKEND_STAGE_CTS) FORCE
+	$(call flow_key,cts,$(BACKEND_STAGE_CTS))
+
+$(FLOW_KEYS)/grt: $(BACKEND_STAGE_GRT) FORCE
+	$(call flow_key,grt,$(BACKEND_STAGE_GRT))
+
+$(FLOW_KEYS)/route: $(BACKEND_STAGE_ROUTE) FORCE
+	$(call flow_key,route,$(BACKEND_STAGE_ROUTE))
+
+$(FLOW_KEYS)/final: $(BACKEND_STAGE_FINAL) FORCE
+	$(call flow_key,final,$(BACKEND_STAGE_FINAL))
+
+# STAGES
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report writes the database, the DEF that the sign-off reads and
+# the netlist, all from the router's own session.
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: \
+    $(FLOW_KEYS)/final $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_ORFS) do-gds
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.def
+flow-gds: $(FLOW_RESULTS)/6_final.gds
+
+# ECO
+# A scripted stage on the routed database: parasitics per corner from
+# ECO_SPEF_DIR (slow.spef and fast.spef, such as the sign-off's), repair and an
+# incremental route. Its database becomes 6_1_fill.odb of the variant eco, so
+# the final report and the GDS follow with FLOW_VARIANT=eco.
+ECO_SPEF_DIR ?= $(FLOW_RESULTS)/parasitics
+
+.PHONY: flow-eco
+flow-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
+	$(FLOW_ORFS) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_RESULTS_DIR=$(FLOW_WORK)/results/asap7/ztc/eco \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# PICTURE
+$(FLOW_ROOT)/runs/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -gui $(FLOW_ROOT)/flow/picture.tcl
+	test -s $@
+
+.PHONY: flow-layout-picture
+flow-layout-picture: $(FLOW_ROOT)/runs/layout.png
+
+# SIGN-OFF
+# The run reads the committed configuration with the files of this work
+# folder. The project's own checks run on the same layout first; each failure
+# is reported and the sign-off still runs, and any of them fails the target.
+SIGNOFF_FULL   ?= $(BUILD)/signoff/full
+SIGNOFF_IR     ?= $(BUILD)/signoff/ir
+SIGNOFF_CONFIG  = $(FLOW_WORK)/signoff.toml
+SIGNOFF_FILES   = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_RESULTS))
+SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-scan check-reset-x-placed equiv-flow
+SIGNOFF_CHECK_ARGS = SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
+  FLOW_FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+.PHONY: $(SIGNOFF_CONFIG)
+$(SIGNOFF_CONFIG):
+	@mkdir -p $(dir $@)
+	@printf '%s\n' 'name = "ztc"' 'include = ["signoff/ztc.toml", "signoff/timing.toml"]' 'patience = 2' \
+	  '[files]' 'synth = "$(patsubst $(FLOW_ROOT)/%,%,$(abspath $(FLOW_NETLIST)))"' \
+	  'def = "$(SIGNOFF_FILES)/6_final.def"' 'gds = "$(SIGNOFF_FILES)/6_final.gds"' > $@
+
+# Synthesis names the netlist by a relative path and the flow by an absolute
+# one, so a clean checkout needs the link between the two.
+ifeq ($(abspath $(FLOW_NETLIST)),$(abspath $(SYNTH_DIR)/ztc.v))
+ifneq ($(FLOW_NETLIST),$(SYNTH_DIR)/ztc.v)
+$(FLOW_NETLIST): $(SYNTH_DIR)/ztc.v
+endif
+endif
+
+.PHONY: signoff signoff-checks signoff-ir
+signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIG)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j 4 || status=1; \
+	exit $$status
+
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	echo "own checks that failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-ir: $(SIGNOFF_CONFIG) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --record --out $(SIGNOFF_IR) -j 4

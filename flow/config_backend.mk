@@ -1,0 +1,30 @@
+# CLOCK TREE
+# The tree is built from the LVT BUFx12 alone, with the router's own options
+# in CTS_EXTRA_ARGS. Timing repair runs in the hooks after the tree, once the
+# constraints are read again. SDC_FILE is unset by then, so they are passed
+# under a name of their own.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_EXTRA_ARGS)
+export PRE_CTS_TCL            = $(ZTC_FLOW_DIR)cts.tcl
+export POST_CTS_TCL           = $(ZTC_FLOW_DIR)post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE        = $(FLOW_SDC)
+
+# TIMING REPAIR
+# Hold is repaired at both corners to 10 ps, which covers the gap between
+# estimated and extracted wires at the fast corner.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(ZTC_FLOW_DIR)pre_global_route.tcl
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(ZTC_FLOW_DIR)route.tcl
+
+# FILL
+# Fillers only: decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(ZTC_FLOW_DIR)layer_rc.tcl

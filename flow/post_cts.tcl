@@ -1,0 +1,197 @@
+set block [ord::get_db_block]
+
+# CLOCK NETWORK WALK
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The nets one level above the register leaves of a root's tree, each as
+# {net {x y} ...} with the places of the leaf drivers it feeds. Only leaves
+# with the root's polarity count, and clock gates end the walk, since the
+# SRAMs sit on the ungated clock.
+proc leaf_parents {root} {
+  set parents [dict create]
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net inversions
+    set registers 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[is_repeater $master]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue [list $next [expr {$inversions + [string match INV* [$master getName]]}]]
+        }
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $inversions % 2 == 0 && $driver ne "NULL"} {
+      set parent [input_net $driver]
+      if {$parent ne "NULL"} {
+        dict lappend parents $parent [$driver getLocation]
+      }
+    }
+  }
+  return $parents
+}
+
+# SRAM CLOCK PINS
+# Each SRAM gets a buffer of its own in front of its clock pins, fed from the
+# tree level above the register leaves nearest to it, so it is clocked with
+# as many stages as the flops and a short wire of its own.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set macro_pins [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  dict lappend macro_pins [list $inst_name $root_name] $pin_name
+}
+
+set hung 0
+dict for {key pin_names} $macro_pins {
+  lassign $key inst_name root_name
+  set inst [$block findInst $inst_name]
+  if {![info exists parents($root_name)]} {
+    set parents($root_name) [leaf_parents [$block findNet $root_name]]
+    if {[dict size $parents($root_name)] == 0} {
+      error "no register leaves found below $root_name"
+    }
+  }
+
+  # buffer beside the pin edge, level with the first clock pin; legalizing
+  # moves it out of the halo
+  set box [$inst getBBox]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "$inst_name/[lindex $pin_names 0] has no shape"
+  }
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax]}]
+  }
+
+  set best ""
+  set best_distance 0
+  dict for {net places} $parents($root_name) {
+    foreach place $places {
+      lassign $place place_x place_y
+      set distance [expr {abs($place_x - $x) + abs($place_y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$hung"]
+  set net [odb::dbNet_create $block "clknet_macro_$hung"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s (%s) on %s from %s, %.1f um from its nearest leaf driver" \
+    $inst_name [join $pin_names " "] [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr hung
+}
+puts "clock tree: $hung SRAMs hung on the register tree"
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which exists only
+# now, so the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING AND HOLD REPAIR
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate through a buffer tree; a net
+# of it that drives over 100 pins means the tree is missing.
+set scan_enable_limit 100
+set scan_nets [list [$block findNet scan_en]]
+set scan_buffers 0
+set scan_levels 0
+set scan_fanout 0
+set scan_loads 0
+while {[llength $scan_nets] > 0} {
+  incr scan_levels
+  set next {}
+  foreach net $scan_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        incr scan_buffers
+        lappend next [output_net $inst]
+      } else {
+        incr scan_loads
+      }
+    }
+    set scan_fanout [expr {max($scan_fanout, $loads)}]
+  }
+  set scan_nets [lsearch -all -inline -not $next NULL]
+}
+puts "scan enable tree: $scan_buffers buffers in $scan_levels levels to $scan_loads pins, largest fanout $scan_fanout"
+if {$scan_fanout > $scan_enable_limit} {
+  error "scan_en has a net with $scan_fanout loads, over $scan_enable_limit"
+}
