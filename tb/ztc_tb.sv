@@ -1501,10 +1501,42 @@ module ztc_tb;
     wait_ring(10);
     ring_reset_with_probes(1'b0);
     check_read(REG_COMMAND, 32'd0, 32'h3, "COMMAND after ring reset");
+
+    // a clear written now meets the flush still running in the core, so it is dropped
+    check_write(REG_COMMAND, 32'h2, 32'h2, 32'h3, "COMMAND clear while the core runs a flush");
+    begin
+      int start;
+      start = ring_cycle;
+      do begin
+        ring_read(REG_COMMAND, result);
+        if (ring_cycle - start > SNAPSHOT_RING_CYCLES)
+          fail_now("COMMAND clear still pending while the core runs a flush");
+      end while (result[1:0] != 2'b00);
+    end
+    check_status(STATUS_DROPPED, STATUS_DROPPED, "clear dropped behind a running flush");
+    check_write(REG_STATUS, STATUS_DROPPED, 32'd0, STATUS_DROPPED, "STATUS write one to clear");
     set_l2_auto(700, 4, 60, 20);
     wait_drained();
     wait_ring(FETCH_RING_CYCLES);
     check_configuration("configuration after a ring reset during a flush");
+    for (int i = 0; i < 20; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+
+    // every configuration register written at the end of the quiet window keeps its value
+    ring_reset_with_probes(1'b0);
+    surface = random_base();
+    meta = random_base();
+    write_configuration(1'b1, surface, meta);
+    wait_ring(FETCH_RING_CYCLES);
+    sync_core();
+    cfg_raw = 1'b1;
+    cfg_raw_old = 1'b1;
+    cfg_surface = surface;
+    cfg_surface_old = surface;
+    cfg_meta = meta;
+    check_configuration("configuration written just after ring reset");
     for (int i = 0; i < 20; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_drained();
