@@ -418,7 +418,6 @@ module ztc_tb;
   int sectors_since_reset = 0;
   int discards_since_reset = 0;
   int tiles_completed = 0;
-  int core_resets = 0;
 
   // credit model and L2 slice
   int active_cycles = 0;
@@ -488,11 +487,6 @@ module ztc_tb;
       meta_code[t] = 4'd0;
       meta_known[t] = 1'b1;
     end
-  endfunction
-
-  function automatic void forget_metadata();
-    for (int t = 0; t < 4096; t++)
-      meta_known[t] = 1'b0;
   endfunction
 
   // TILE COMPLETION
@@ -677,7 +671,6 @@ module ztc_tb;
     edge_state = 0;
     if (l2_hold_after_reset)
       l2_policy = L2_HOLD;
-    core_resets++;
   endfunction
 
   // L2 CREDIT RETURN
@@ -893,7 +886,6 @@ module ztc_tb;
   logic [47:0] ring_responses[$];
   event ring_response_event;
   int ring_monitor_cycle = 0;
-  int ring_messages = 0;
 
   always @(negedge ring_clk) begin : ring_monitor
     logic [47:0] request;
@@ -924,8 +916,6 @@ module ztc_tb;
         ring_responses.push_back(ring_out_data);
         -> ring_response_event;
       end
-      if (live)
-        ring_messages++;
     end
 
     ring_past[1] = ring_past[0];
@@ -1631,7 +1621,6 @@ module ztc_tb;
     logic [34:0] surface;
     logic [34:0] meta;
     logic [31:0] result;
-    int raw_record;
 
     check_reset_values("reset value");
     check_forwarding();
