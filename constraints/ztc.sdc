@@ -71,6 +71,11 @@ set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+# scan_en is constant in every functional cycle and only changes with both clocks at 100 MHz,
+# so its setup against the 1.0 ns core_clk (and the ring_clk delay checked against a core edge)
+# is no real path; hold stays, so that the shift paths keep their repair. Layout only: the
+# sign-off modes hold scan_en by case analysis.
+set_false_path -setup -from [get_ports scan_en]
 
 # RESETS
 # Each reset is given its own clock so that nothing is left without an input delay; the bound below replaces the budget.
