@@ -1,4 +1,4 @@
-include = ["signoff/ztc.limits.toml"]
+include = ["signoff/ztc.limits.toml", "signoff/timing.toml", "signoff/layout.toml"]
 design = "design.json"
 
 # MACROS
