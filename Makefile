@@ -27,7 +27,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants -j 4 --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
 # TOOLS AND FLOW
 include tools/tools.mk
@@ -35,7 +35,7 @@ include flow/flow.mk
 include tools/checks.mk
 
 # CI
-CI_STEPS ?= model-test unit bench
+CI_STEPS ?= model-test unit bench mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
 
 ci:
 	@pass=0; fail=0; failed=""; \
