@@ -844,6 +844,7 @@ module ztc_tb;
   int ring_cycle = 0;
   int ring_reset_left = INITIAL_RING_RESET;
   int ring_reset_request = 0;
+  int ring_reset_when_sent = 0;                 // reset right behind the queued messages
   int ring_quiet = 0;
   logic [47:0] ring_send_queue[$];
   logic [47:0] ring_probe_queue[$];
@@ -854,6 +855,10 @@ module ztc_tb;
     ring_cycle <= ring_cycle + 1;
     send = 1'b0;
     message = {16'($urandom), $urandom};
+    if (ring_reset_when_sent > 0 && ring_send_queue.size() == 0) begin
+      ring_reset_request = ring_reset_when_sent;
+      ring_reset_when_sent = 0;
+    end
     if (ring_reset_request > 0) begin
       ring_reset_left = ring_reset_request;
       ring_reset_request = 0;
@@ -1422,6 +1427,8 @@ module ztc_tb;
   endtask
 
   // TEST: RING RESET
+  // With probes, messages sent during the reset must be ignored; otherwise the reset asserts right behind
+  // three forwarded messages, which are lost inside the node.
   task automatic ring_reset_with_probes(input bit probes);
     while (ring_send_queue.size() != 0)
       sync_ring();
@@ -1431,8 +1438,13 @@ module ztc_tb;
       ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, 32'h3});
       ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, ~cfg_surface[31:0]});
       ring_probe_queue.push_back({READ_REQUEST, 6'd2, REG_ID, 32'h0});
+      ring_reset_request = RING_RESET_CYCLES;
+    end else begin
+      ring_send_queue.push_back({READ_REQUEST, 6'd4, REG_ID, 32'($urandom)});
+      ring_send_queue.push_back({WRITE_RESPONSE, 6'd0, REG_CONTROL, 32'($urandom)});
+      ring_send_queue.push_back({WRITE_REQUEST, 6'd9, REG_SURFACE_LO, 32'($urandom)});
+      ring_reset_when_sent = RING_RESET_CYCLES;
     end
-    ring_reset_request = RING_RESET_CYCLES;
     wait (ring_rst_n === 1'b0);
     wait (ring_rst_n === 1'b1);
     ring_probe_queue.delete();
