@@ -529,7 +529,9 @@ module ztc_tb;
         mirror_expected = 1;
       end
     end
-    if (reset_after_row >= 0 && int'(rop_row) == reset_after_row && mirror_expected == reset_after_row + 1) begin
+    // the reset also lands on a tile's sectors, so that l2_valid must drop as it asserts
+    if (reset_after_row >= 0 && int'(rop_row) == reset_after_row && mirror_expected == reset_after_row + 1
+        && tile_active && tile_sectors - tile_next >= 3) begin
       core_reset_request = CORE_RESET_CYCLES;
       reset_after_row = -1;
     end
