@@ -17,3 +17,4 @@ place-1/equal-lanes,e3b793c,placement (trial),-3453,-67230315,-18.6,0.097,,19855
 place-1,6aed5c1,placement,-3485,-67411952,-11.1,0.098,,19897.2,71553,"scan_en's ring_clk delay fails 20179 ends; functional -92.7 ps and -1563 ps; 54.1% utilization at the floorplan; SLVT 11.9%; area and cells with the macros"
 place-1/scan-en-setup-free,c5f5df6,placement (trial),35,0,-4.9,0.098,,19407.1,67601,"constraints copied with a setup-only false path from scan_en; +109 ps and hold +1.6 ps after the flow's timing repair; SLVT 1.6%; area and cells with the macros"
 place-2,a868196,placement,-3489,-67299863,-11.0,0.097,,19625.2,70457,"FIFO macros with their own M5 straps and M7 every 10.8 um: static drop estimate 1.53% VDD, 1.64% VSS (was 4.60%); functional -70.0 ps and -515 ps; SLVT 8.4%; area and cells with the macros"
+place-3,f9df4aa,placement,-23.1,-98.0,-2.5,0.098,,19440,67952,"scan_en setup-only false path in the layout's constraints; worst path lane 3's recurrence; ideal clocks, no repair after placement; SLVT 1.3%; area with the macros"
