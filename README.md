@@ -10,9 +10,9 @@ ASAP7 hard macro, `ztc`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C),
 with nine SRAM macros and a daisy-chained register ring on its own 100 MHz
 clock.
 
-![Placement of ztc, run place-2](runs/placement.png)
+![Placement of ztc, run place-3](runs/placement.png)
 
-The picture is the placed design of run place-2 (see `runs/place-2.rst`): raw
+The picture is the placed design of run place-3 (see `runs/place-3.rst`): raw
 banks in the west column, residual banks in the east column, the four FIFO
 macros south-east, the metadata SRAM north-centre, the eight lanes in two
 rows across the middle and north.
@@ -28,11 +28,11 @@ typical-only views and are estimates.
 | tile interval (sustained run) | at most 8 cycles | 8.000 cycles | bench `+test=workload`, 592a8d8 |
 | credit starved in the sustained run | at least 20% of cycles | 31.424% | bench `+test=workload`, 592a8d8 |
 | sectors against the model | bit for bit | every sector of ten runs | bench, 592a8d8 |
-| clock | 1.0 ns at SS | placed, functional WNS -70.0 ps before the flow's timing repair | place-2, a868196 |
-| cells | 50,000 planned (ceiling 100,000) | 62,385 synthesized, 70,457 placed with scan | synth-2 409202e, place-2 a868196 |
-| SLVT share | at most 35% of cells | 4.3% synthesized, 8.4% placed | synth-2, place-2 |
+| clock | 1.0 ns at SS | placed WNS -23.1 ps, TNS -98 ps, ideal clocks, no repair yet | place-3, f9df4aa |
+| cells | 50,000 planned (ceiling 100,000) | 62,338 synthesized, 67,952 placed with scan | place-3, f9df4aa |
+| SLVT share | at most 35% of cells | 4.2% synthesized, 1.3% placed | place-3, f9df4aa |
 | outline | about 1.6:1, 54% of the area left after macros and halos | 219.0 x 137.2 um core, 54.1% | place-1, 6aed5c1 |
-| static IR drop | at most 3% per rail | 1.53% VDD, 1.64% VSS (estimate at placement) | place-2, a868196 |
+| static IR drop | at most 3% per rail | 1.53% VDD, 1.64% VSS (estimate at placement, grid fed over all M9 straps) | place-3, f9df4aa |
 | sign-off | SIGNOFF PASS | not run yet on a routed layout | |
 
 ## What is closed and open
