@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ztc.toml
 
-.PHONY: all ci model-test cases unit bench mutants early signoff clean
+.PHONY: all ci model-test cases unit bench coverage mutants clean
 
 all: ci
 
@@ -26,6 +26,9 @@ unit:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
@@ -35,7 +38,7 @@ include flow/flow.mk
 include tools/checks.mk
 
 # CI
-CI_STEPS ?= model-test unit bench mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
+CI_STEPS ?= model-test unit bench coverage mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
 
 ci:
 	@pass=0; fail=0; failed=""; \
