@@ -10,6 +10,7 @@ module ztc_tb;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 8;
   localparam int SETTLE_RING_CYCLES = 64;       // a configuration write has reached the core
+  localparam int CROSSING_RING_CYCLES = 23;     // write on ring_in to the core holding it, five messages ahead
   localparam int SNAPSHOT_RING_CYCLES = 72;     // snapshots are at most 64 ring cycles old
   localparam int FETCH_RING_CYCLES = 64;        // configuration fetched back after a ring reset
   localparam int FLUSH_BOUND_RING_CYCLES = 100; // flush under full credit, write to acknowledge
@@ -1767,6 +1768,80 @@ module ztc_tb;
   endtask
 
   // TEST: METADATA
+  // META_LO, META_HI and a flush in consecutive ring cycles: the flush must use the new base.
+  task automatic flush_behind_meta_writes(input string what);
+    logic [34:0] meta;
+    logic [47:0] response;
+    logic [31:0] result;
+    int start;
+
+    // both halves differ, so a flush that overtakes either write shows
+    meta[31:0] = cfg_meta[31:0] ^ ($urandom | 32'h1);
+    meta[34:32] = cfg_meta[34:32] + 3'($urandom_range(7, 1));
+    sync_core();
+    flush_wanted++;
+    flush_then_clear = 1'b0;
+    cfg_meta = meta;
+    sync_ring();
+    start = ring_cycle;
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_META_LO, meta[31:0]});
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_META_HI, {29'd0, meta[34:32]}});
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, {30'd0, COMMAND_FLUSH}});
+    while (ring_responses.size() < 3)
+      @(ring_response_event);
+    response = ring_responses.pop_front();
+    if (response[39:0] !== {REG_META_LO, meta[31:0]})
+      fail($sformatf("%s: META_LO write answered %h", what, response[39:0]));
+    response = ring_responses.pop_front();
+    if (response[39:0] !== {REG_META_HI, 29'd0, meta[34:32]})
+      fail($sformatf("%s: META_HI write answered %h", what, response[39:0]));
+    response = ring_responses.pop_front();
+    if (response[39:0] !== {REG_COMMAND, 30'd0, COMMAND_FLUSH})
+      fail($sformatf("%s: COMMAND write answered %h", what, response[39:0]));
+
+    do begin
+      ring_read(REG_COMMAND, result);
+      if (ring_cycle - start > COMMAND_BOUND_RING_CYCLES)
+        fail_now($sformatf("%s: flush not acknowledged within %0d ring cycles", what, COMMAND_BOUND_RING_CYCLES));
+    end while (result[1:0] != 2'b00);
+    sync_core();
+    if (flush_wanted != 0)
+      fail($sformatf("%s: flush acknowledged after %0d of its 64 metadata sectors", what, meta_next));
+  endtask
+
+  // SURFACE_LO and SURFACE_HI in consecutive ring cycles; tiles offered once both have crossed use the new base
+  task automatic surface_writes_then_tiles();
+    logic [34:0] surface;
+    logic [47:0] response;
+    int start;
+
+    if (!rop_idle() || mirror_expected != 0)
+      fail_now("bench: surface base written with tiles on the ROP link");
+    surface[31:0] = cfg_surface[31:0] ^ ($urandom | 32'h1);
+    surface[34:32] = cfg_surface[34:32] + 3'($urandom_range(7, 1));
+    sync_ring();
+    start = ring_cycle;
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, surface[31:0]});
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_HI, {29'd0, surface[34:32]}});
+    while (ring_responses.size() < 2)
+      @(ring_response_event);
+    for (int i = 0; i < 2; i++) begin
+      response = ring_responses.pop_front();
+      if (response[31:0] !== (i == 0 ? surface[31:0] : {29'd0, surface[34:32]}))
+        fail($sformatf("surface base write %0d answered %h", i, response[31:0]));
+    end
+
+    // SURFACE_HI is on ring_in in ring cycle start + 2
+    while (ring_cycle < start + 2 + CROSSING_RING_CYCLES)
+      sync_ring();
+    sync_core();
+    cfg_surface = surface;
+    cfg_surface_old = surface;
+    for (int i = 0; i < 8; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+  endtask
+
   task automatic test_metadata();
     logic [11:0] tile;
     int word;
@@ -1801,6 +1876,17 @@ module ztc_tb;
     check_write(REG_META_LO, cfg_meta[31:0], cfg_meta[31:0], '1, "META_LO");
     check_write(REG_META_HI, {29'd0, cfg_meta[34:32]}, {29'd0, cfg_meta[34:32]}, '1, "META_HI");
     command(COMMAND_FLUSH);
+
+    // new metadata base and a flush back to back, first with an empty pipeline, then with tiles in flight
+    flush_behind_meta_writes("flush behind META_BASE, pipeline empty");
+    surface_writes_then_tiles();
+    for (int i = 0; i < 40; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_tiles_completed(tiles_completed + 12);
+    flush_behind_meta_writes("flush behind META_BASE, tiles in flight");
+    if (rop_idle())
+      fail_now("bench: tiles ran out before the flush behind META_BASE");
+    wait_drained();
 
     // a tile split by a clear keeps its code
     push_tile(pick_record(1'b0), 12'd77, 4, 400);
