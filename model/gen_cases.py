@@ -250,6 +250,19 @@ def largest_gap(rows):
     return max(gaps)
 
 
+def cancelled_bits(a, b, s):
+    """Leading bits lost when a and b of opposite signs nearly cancel to s."""
+    exponents = [(x >> 23) & 0xFF for x in (a, b, s)]
+    if not (a ^ b) >> 31 or min(exponents) == 0 or max(exponents) == 0xFF:
+        return 0
+    return max(exponents[:2]) - exponents[2]
+
+
+def lane_cancellations(tile):
+    return [{cancelled_bits(tile.predictions[r][c - 1], tile.dx, tile.predictions[r][c]) for c in range(1, 8)}
+            for r in range(8)]
+
+
 def boundary_plane():
     return bits(0.7), bits(0.7 + 2.0**-12), bits(0.7 - 2.0**-11)
 
@@ -409,6 +422,23 @@ def corners(rng):
                  lambda t, following=following: t.width == following)
     case("width 16 boundary in the last residual", boundary_tile(-(1 << 15), (7, 7)),
          lambda t: t.width == 16 and t.residuals[63] == -(1 << 15))
+
+    # deep cancellation in the lanes: anchor + dx leaves 2^-k of the anchor at column 1
+    for k in range(7, 25):
+        sign, exponent = rng.getrandbits(1), rng.randint(90, 160)
+        anchor = normal(sign, exponent, 0)
+        deltas = small_deltas(rng) if k % 2 else [[0] * 8 for _ in range(8)]
+        rows = build_rows(anchor, normal(sign, exponent - k, 0), anchor, deltas)
+        case(f"every lane cancels {k} leading bits at column 1 (dx = -(1 - 2^-{k}) times the anchor)", rows,
+             lambda t, k=k: not t.causes and all(k in lane for lane in lane_cancellations(t)))
+    for k, j in ((24, 10), (23, 13), (21, 16), (24, 19), (24, 21)):
+        sign, exponent = rng.getrandbits(1), rng.randint(90, 160)
+        anchor = normal(sign, exponent, 0)
+        rows = build_rows(anchor, normal(sign, exponent - k, 0), normal(sign, exponent, 1 << (23 - j)),
+                          small_deltas(rng, density=0.2))
+        case(f"lanes cancel by different depths at column 1 (dx = -(1 - 2^-{k}), dy = 2^-{j} of the anchor)", rows,
+             lambda t: not t.causes and min(max(lane) for lane in lane_cancellations(t)) >= 8
+             and len({max(lane) for lane in lane_cancellations(t)}) >= 3)
 
     notes = [f"tile {index}: {note}" for index, (note, _) in enumerate(cases)]
     return [rows for _, rows in cases], notes
