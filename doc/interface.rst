@@ -86,11 +86,12 @@ L2 link
 =======
 
 A sector is sent in a cycle in which ``l2_valid`` is high, and ``l2_addr``,
-``l2_count`` and ``l2_data`` of that cycle belong to it. The L2 has no ready and
-takes every beat. It returns one credit for each cycle in which it holds
-``l2_credit`` high, and never more credits than beats it has received. The
-block starts with 16 credits. Which cycles are frozen follows from the ports
-alone, by the formula in the specification, Credit and freeze.
+``l2_count`` and ``l2_data`` of that cycle belong to it. In a cycle with
+``l2_valid`` low these three are not defined, and the L2 ignores them. The L2
+has no ready and takes every beat. It returns one credit for each cycle in which
+it holds ``l2_credit`` high, and never more credits than beats it has
+received. The block starts with 16 credits. Which cycles are frozen follows from
+the ports alone, by the formula in the specification, Credit and freeze.
 
 ``l2_count`` is the tile's sector count (1 to 8) on each beat of a tile, and 1 on
 each metadata sector. Addresses and sector contents are given in the
@@ -125,7 +126,8 @@ bits     field       values
 The node takes one message per ring cycle and passes each on with a fixed
 latency. A message on ``ring_in`` in ring cycle t leaves on ``ring_out`` in
 cycle t + 2, and a cycle without ``ring_in_valid`` gives a cycle without
-``ring_out_valid``.
+``ring_out_valid``. ``ring_out_data`` is not defined in a cycle without
+``ring_out_valid``, and the next node ignores it.
 
 * A request with hop 0 is for this node. The node executes it and sends in its
   place a response (kind + 2) with hop 0, the same index and the register's
@@ -218,8 +220,10 @@ a command reaches a core that still runs    Only possible after a ring reset. Th
 one                                         refuses it, COMMAND reads 0 after its
                                             acknowledge, and DROPPED is set.
 flush and clear in one write                The flush runs, then the clear.
-a configuration write meets the core's use  The core applies SURFACE_BASE and FORCE_RAW at the
-of it                                       next launch and META_BASE at the next flush start.
+a configuration write meets the core's use  The write reaches the core within the bound of the
+of it                                       specification, Crossings. The core applies
+                                            SURFACE_BASE and FORCE_RAW at the next launch
+                                            after that and META_BASE at the next flush start.
                                             A tile that launches between the two writes of a
                                             base sees one half old and one half new, so
                                             software changes bases only while the block is
@@ -273,7 +277,9 @@ A ring reset in mid-transfer has these outcomes:
   can send from the fourth. The configuration registers read back the
   core's values within 64 ring cycles of release, and the snapshot registers
   read 0 until their next snapshot. COMMAND reads 0 after the reset, and a
-  command that the core was running completes. A command written before it
-  completes is refused by the core and sets DROPPED.
+  command that the core was running completes. A COMMAND written after the
+  reset while the core still runs that command is dropped. It never runs,
+  COMMAND reads its pending bits until the core's refusal arrives and 0 after
+  it, and DROPPED is set.
 * ROP and L2 links. Nothing changes. The core keeps its configuration and its
   work, and tiles flow on.

@@ -497,7 +497,9 @@ Ring reset alone
 ----------------
 
 * The ring node resets, register file and ring output included.
-* The core keeps its configuration and its work.
+* The core keeps its configuration and its work. A command that it runs
+  completes, and a COMMAND written after the release while it still runs is
+  refused and dropped, with DROPPED set.
 * After release the core copies its configuration back to the ring side, in
   index order from CONTROL to META_HI. Reads of the configuration registers
   return the core's values no later than 64 ring cycles after release. A
@@ -556,12 +558,31 @@ it needs no synchronizer. Every crossing path and asynchronous input is bounded
 by a maximum delay of 1.0 ns (the limit ``max_delay_ns``) with hold checks
 removed.
 
-A transfer takes a few ring cycles, so the ring side cannot send one per ring
-write. It keeps a pending flag per configuration register and for COMMAND, and
-the channel carries the register's current value. Several writes to one register
-before it crosses therefore reach the core as the last value written. Pending
-configuration crosses ahead of a pending command, so that a command acts with
-the configuration written before it.
+A transfer takes several ring cycles, so the ring side cannot send one per
+ring write. It keeps a pending flag per configuration register and for COMMAND,
+and the channel carries the register's current value. Several writes to one
+register before it crosses therefore reach the core as the last value written.
+Pending configuration crosses ahead of a pending command, in index order, so
+that a command acts with the configuration written before it.
+
+In ``func`` a transfer from the ring to the core holds the channel for at most
+four ring cycles. The request toggle passes the synchronizer and the extra flop
+in core_clk, and the core takes the message and toggles its acknowledge one
+core cycle later, within about 6 ns of the request. The acknowledge then passes
+two synchronizer flops in ring_clk, and the next request leaves at the
+following edge. That is three ring cycles, and four when a synchronizer
+resolves a cycle late.
+
+This bounds the time a configuration write takes to reach the core. We count
+the ring cycle in which the write arrives on ``ring_in`` as the first. The node
+registers it at the end of cycle 2, and the channel can launch it at the end of
+cycle 3. At most five messages go ahead of it: one launched by the end of cycle
+2 and still on the channel, and the other four configuration registers, because
+a command waits behind pending configuration. The write therefore leaves by the
+end of cycle 2 + 5 x 4 = 22 and reaches the core by the end of cycle 23. This
+holds while neither side is in reset and no other configuration register is
+written meanwhile, since a later write to a register of lower index crosses
+first. A command written after configuration reaches the core after it.
 
 
 Clocking
