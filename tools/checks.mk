@@ -156,3 +156,19 @@ check-reset-x-placed: scan-netlist
 	$(call reset_xcheck,$(SCAN_NETLIST),$(CHECK_DIR)/reset_placed)
 	@grep -E -v 'readmem' $(CHECK_DIR)/reset_placed/sim.log | head -24
 	@test "$$(cat $(CHECK_DIR)/reset_placed/exit)" = 0 && grep -q '^reset X check: PASS' $(CHECK_DIR)/reset_placed/sim.log
+
+# TOP-LEVEL BENCH IN FOUR STATES
+# Every run of design.json's bench in poppy, from X, with the macro models that read X
+# after a cycle without a read, so lost hold registers (R7) show as unknown sectors.
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-4state
+bench-4state:
+	@mkdir -p $(CHECK_DIR)/bench
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top ztc_tb \
+	    rtl/*.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv \
+	    tb/macros/ICGx1_ASAP7_75t_L.sv tb/ztc_tb.sv +test=$$run +period_ns=1 > $(CHECK_DIR)/bench/$$run.log 2>&1; \
+	  if [ "$$(tail -1 $(CHECK_DIR)/bench/$$run.log)" = "BENCH PASS" ]; then echo "four-state bench test=$$run: PASS"; \
+	  else echo "four-state bench test=$$run: FAIL (see $(CHECK_DIR)/bench/$$run.log)"; fail=1; fi; \
+	done; test $$fail -eq 0
