@@ -33,5 +33,5 @@ so each stays listed here rather than answered by a test:
 - 90: the freeze mask on the write enable of FIFO macro 2 stuck at 1. A
   frozen cycle repeats the held write of the same word at the same address.
 
-These are reasoned, not proved: the check's own proof gave no verdict on
-them within its time.
+These are reasoned, not proved: the check did not prove them equivalent,
+so they count as survivors.
