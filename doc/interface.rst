@@ -45,8 +45,8 @@ ring_out_data   out  48     ring_clk  the message
 scan_en         in   1      both      scan shift enable, 0 in func
 scan_in         in   17     both      chains 0 to 15 on core_clk, chain 16 on
                                       ring_clk
-scan_out        out  17     both      chain outputs, low until the chains are
-                                      stitched
+scan_out        out  17     both      chain outputs; tied low in the RTL, the
+                                      last flop of each chain once stitched
 ==============  ===  =====  ========  =============================================
 
 
@@ -195,7 +195,8 @@ Scan
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. Chains 0 to
 15 shift on core_clk and chain 16 on ring_clk, from ``scan_in[i]`` to
-``scan_out[i]``. In ``func`` mode ``scan_en`` is 0.
+``scan_out[i]``. In ``func`` mode ``scan_en`` is 0 and ``scan_out`` carries the
+last flop of each chain, which the chip ignores.
 
 
 Where requests meet

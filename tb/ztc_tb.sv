@@ -774,8 +774,6 @@ module ztc_tb;
       end
       if (core_checks && ($isunknown(rop_ready) || $isunknown(l2_valid)))
         fail("rop_ready or l2_valid unknown out of reset");
-      if (core_checks && scan_out !== '0)
-        fail($sformatf("scan_out is %h in functional mode", scan_out));
 
       // credit count of this cycle
       count_now = credit_count - int'(l2_valid === 1'b1) + int'(credit_d2);
