@@ -73,20 +73,24 @@ proc height_of {inst} {
 }
 
 # WEST COLUMN
-# Raw banks 1 and 0, mirrored so that their pins face the input stage
+# Raw banks 1 and 0, mirrored so that their pins face the input stage.
+# rd_out[0] sits 60 nm above a bank's lower edge, so the upper bank of each
+# column stands 1.08 um (7.5 M4 tracks) clear of the lower one; abutted, its
+# M4 wire broke spacing to the lower bank (route-1).
 set bank_w [width_of $raw_bank(0)]
 set bank_h [height_of $raw_bank(0)]
+set bank_gap 1.08
 place_macro -macro_name [$raw_bank(1) getName] -orientation MY \
   -location [list $core_x0 [expr {$core_y1 - $bank_h}]]
 place_macro -macro_name [$raw_bank(0) getName] -orientation MY \
-  -location [list $core_x0 [expr {$core_y1 - 2 * $bank_h}]]
+  -location [list $core_x0 [expr {$core_y1 - 2 * $bank_h - $bank_gap}]]
 
 # EAST COLUMN
 # Residual banks 1 and 0, pins toward the packer
 place_macro -macro_name [$res_bank(1) getName] -orientation R0 \
   -location [list [expr {$core_x1 - $bank_w}] [expr {$core_y1 - $bank_h}]]
 place_macro -macro_name [$res_bank(0) getName] -orientation R0 \
-  -location [list [expr {$core_x1 - $bank_w}] [expr {$core_y1 - 2 * $bank_h}]]
+  -location [list [expr {$core_x1 - $bank_w}] [expr {$core_y1 - 2 * $bank_h - $bank_gap}]]
 
 # METADATA SRAM
 # North centre, mirrored so that its pins face the coder and the formatter
