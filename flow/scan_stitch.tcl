@@ -207,11 +207,18 @@ proc sink_net {block port} {
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
     foreach out [[[lindex $loads 0] getInst] getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        return [$out getNet]
+        return [list [$out getNet] NULL]
       }
     }
   }
-  return $net
+  # An unread port got no buffer from buffer_ports: give it one, so that
+  # every switching port meets a buffer before the chain's first flop.
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  set out_net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  return [list $out_net $buffer]
 }
 
 # Removes the tie behind an output port; returns the pin or port to drive
@@ -260,7 +267,11 @@ set scan_enable [$block findNet scan_en]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain_index 0
 foreach chain $chains {
-  set previous [sink_net $block "scan_in\[$chain_index\]"]
+  lassign [sink_net $block "scan_in\[$chain_index\]"] previous in_buffer
+  if {$in_buffer ne "NULL"} {
+    $in_buffer setLocation {*}[[lindex $chain 0] getLocation]
+    $in_buffer setPlacementStatus PLACED
+  }
   set position 0
   set sum_x 0
   set sum_y 0
