@@ -50,11 +50,11 @@ flow-final: $(FLOW_RESULTS)/6_final.def
 flow-gds: $(FLOW_RESULTS)/6_final.gds
 
 # ECO
-# A scripted stage on the routed database: parasitics per corner from
-# ECO_SPEF_DIR (slow.spef and fast.spef, such as the sign-off's), repair and an
-# incremental route. Its database becomes 6_1_fill.odb of the variant eco, so
-# the final report and the GDS follow with FLOW_VARIANT=eco.
-ECO_SPEF_DIR ?= $(FLOW_RESULTS)/parasitics
+# A scripted stage on the routed database: the sign-off's parasitics of each
+# corner, repair and an incremental route. Its database becomes 6_1_fill.odb
+# of the variant eco, so the final report and the GDS follow with
+# FLOW_VARIANT=eco.
+ECO_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 
 .PHONY: flow-eco
 flow-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
@@ -72,23 +72,24 @@ $(FLOW_ROOT)/runs/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/pict
 flow-layout-picture: $(FLOW_ROOT)/runs/layout.png
 
 # SIGN-OFF
-# The run reads the committed configuration with the files of this work
-# folder. The project's own checks run on the same layout first; each failure
-# is reported and the sign-off still runs, and any of them fails the target.
+# The committed configuration names the files of build/flow. Another work
+# folder gets a copy of it that names its own files, as ztc.toml so that the
+# level keeps its name. The project's own checks run on the same layout first;
+# each failure is reported, the sign-off still runs, and any of them fails the
+# target.
 SIGNOFF_FULL   ?= $(BUILD)/signoff/full
 SIGNOFF_IR     ?= $(BUILD)/signoff/ir
-SIGNOFF_CONFIG  = $(FLOW_WORK)/signoff.toml
-SIGNOFF_FILES   = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_RESULTS))
+SIGNOFF_WORK    = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_WORK))
+SIGNOFF_CONFIG  = $(if $(filter build/flow,$(SIGNOFF_WORK)),signoff/ztc.toml,$(FLOW_WORK)/ztc.toml)
 SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-scan check-reset-x-placed equiv-flow
 SIGNOFF_CHECK_ARGS = SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
   FLOW_FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-.PHONY: $(SIGNOFF_CONFIG)
-$(SIGNOFF_CONFIG):
+$(FLOW_WORK)/ztc.toml: signoff/ztc.toml signoff/layout.toml FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\n' 'name = "ztc"' 'include = ["signoff/ztc.toml", "signoff/timing.toml"]' 'patience = 2' \
-	  '[files]' 'synth = "$(patsubst $(FLOW_ROOT)/%,%,$(abspath $(FLOW_NETLIST)))"' \
-	  'def = "$(SIGNOFF_FILES)/6_final.def"' 'gds = "$(SIGNOFF_FILES)/6_final.gds"' > $@
+	@{ sed -e 's|, *"signoff/layout.toml"||' signoff/ztc.toml; \
+	  sed -e 's|"build/flow/|"$(SIGNOFF_WORK)/|' signoff/layout.toml; } > $@
+	@! grep -q 'layout.toml\|build/flow/' $@ || { echo "$@ still names build/flow"; exit 1; }
 
 # Synthesis names the netlist by a relative path and the flow by an absolute
 # one, so a clean checkout needs the link between the two.

@@ -3,10 +3,10 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-# The extracted parasitics of each corner, such as the sign-off's, so that
-# the repair sees the slack that the sign-off reports.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+# The sign-off's extraction of each corner, so that the repair sees the slack
+# that the sign-off reports.
+foreach {corner spef} {slow SS.spef fast FF.spef} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef
 }
 set_propagated_clock [all_clocks]
 report_worst_slack -max
