@@ -14,10 +14,11 @@ names in ``model/test_model.py``, unit testbenches by their files in
 RTL of commit 592a8d8 the sign-off's bench group passed all ten bench runs, the
 57 model tests passed and every unit testbench run of ``make unit`` passed,
 including the runs that must fail on a corrupted input or a faulty copy of the
-RTL. The bench runs in a two-state simulator. The sign-off's mutation check
-stands open in ``tb/pending``, and no result of it is recorded. A row marked
-open below has a case that no test covers, or a rule that the RTL does not
-meet.
+RTL. The bench runs in the two-state simulator that the sign-off uses and,
+through ``make bench-4state``, in a four-state simulator from X. The
+sign-off's mutation check catches 28 of 30 mutants over all modules and 19 of
+20 in control logic (run mutants-1). A row marked open below has a case that
+no test covers, or a rule that the RTL does not meet.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +108,9 @@ meet.
        freeze.
      - ``+test=last_credit`` with two or more sectors queued, ``ztc_sram_tb``
        (random freezes against a reference memory, and a copy of the wrapper
-       without the hold register must fail). Open: the bench has not run in
-       four-state simulation, where the macro models' X after a cycle without
-       a read would show.
+       without the hold register must fail), and ``+test=last_credit`` in
+       four-state simulation (``make bench-4state``), where the macro models
+       read X after a cycle without a read.
    * - R8
      - Element c of lane r waits about 3r + 3c cycles, so the row stores, hold
        registers and adders take the block past 16,000 flops and 9,500 um2,
@@ -233,7 +234,8 @@ meet.
      - serious
      - Configuration written before a command crosses to the core before the
        command.
-     - Open. ``+test=metadata`` writes META_LO and META_HI before a flush,
-       but each crosses before the next write, so the failing case is not
-       run. The RTL as built sends a pending command ahead of pending
-       configuration, so the rule is not met.
+     - ``+test=metadata`` writes META_LO, META_HI and a flush in
+       consecutive ring cycles, with the pipeline empty and with tiles in
+       flight, and checks that the metadata goes to the new base. The ring
+       side sent a waiting command first until commit 1e71422, and the check
+       fails on that RTL.
