@@ -578,6 +578,36 @@ if {[llength $core_lengths] == $core_chains && [lindex $core_lengths end] - [lin
   finding "core_clk chains are not balanced: [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
 }
 
+# VT MIX
+# SLVT on at most 35% of the standard cells; fill, decap and taps left out
+set slvt_limit 0.35
+set standard_cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} {
+    continue
+  }
+  set master_name [$master getName]
+  if {![string match *_ASAP7_75t_* $master_name] || [string match TAPCELL* $master_name]
+      || [string match DECAP* $master_name]} {
+    continue
+  }
+  incr standard_cells
+  if {[string match *_ASAP7_75t_SL $master_name]} {
+    incr slvt_cells
+  }
+}
+if {$standard_cells == 0} {
+  finding "no standard cells found for the Vt mix"
+} else {
+  set slvt_share [expr {double($slvt_cells) / $standard_cells}]
+  puts [format "Vt mix: %d of %d standard cells SLVT (%.1f%%)" $slvt_cells $standard_cells [expr {100 * $slvt_share}]]
+  if {$slvt_share > $slvt_limit} {
+    finding [format "SLVT on %.1f%% of the standard cells, more than %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+  }
+}
+
 # VERDICT
 if {$findings > 0} {
   puts "floorplan check: FAIL, $findings findings"

@@ -49,4 +49,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# two cells in five swapped for their SLVT twins
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_L $name] && ![string match TAPCELL* $name] && ![string match DECAP* $name]} {
+    set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+    if {$twin ne "NULL" && $count % 5 < 2} {
+      $inst swapMaster $twin
+    }
+    incr count
+  }
+}
+
 write_db $::env(CHECK_DB)

@@ -115,7 +115,7 @@ flow-floorplan-check-selftest: $(FLOW_RESULTS)/3_place.odb
 	  RUN_LOG_NAME_STEM=floorplan_faults run
 	! $(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl \
 	  RUN_LOG_NAME_STEM=floorplan_check_selftest run
-	for finding in 'faces west with' 'the table says' 'within the halo' 'on no chain' 'full, more than'; do \
+	for finding in 'faces west with' 'the table says' 'within the halo' 'on no chain' 'full, more than' 'SLVT on'; do \
 	  grep -q "$$finding" $(FLOW_LOGS)/floorplan_check_selftest.log || { echo "not found: $$finding"; exit 1; }; \
 	done
 	@echo "floorplan check self-test: every planted fault found"
