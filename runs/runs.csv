@@ -18,3 +18,13 @@ place-1,6aed5c1,placement,-3485,-67411952,-11.1,0.098,,19897.2,71553,"scan_en's 
 place-1/scan-en-setup-free,c5f5df6,placement (trial),35,0,-4.9,0.098,,19407.1,67601,"constraints copied with a setup-only false path from scan_en; +109 ps and hold +1.6 ps after the flow's timing repair; SLVT 1.6%; area and cells with the macros"
 place-2,a868196,placement,-3489,-67299863,-11.0,0.097,,19625.2,70457,"FIFO macros with their own M5 straps and M7 every 10.8 um: static drop estimate 1.53% VDD, 1.64% VSS (was 4.60%); functional -70.0 ps and -515 ps; SLVT 8.4%; area and cells with the macros"
 place-3,f9df4aa,placement,-23.1,-98.0,-2.5,0.098,,19440,67952,"scan_en setup-only false path in the layout's constraints; worst path lane 3's recurrence; ideal clocks, no repair after placement; SLVT 1.3%; area with the macros"
+cts-1/nearest-leaf,ae7718e,clock tree (trial),7,0,-75.0,,,,,"SRAM clock pins on the nearest leaf net, 55 to 102 um from its driver at the banks; hold margin 15 ps; hold repair stopped at its cap of 14874 buffers; not kept; placement parasitics"
+cts-1,ae7718e,clock tree,41,0,7.7,,,20844.8,82171,"placement copy of c5f5df6 with the interim two-port grid; each SRAM on a BUFx12f of its own; 14211 hold buffers; scan_en setup check dropped in a build copy of the constraints; placement parasitics; area and cells with the macros"
+route-1/grt-m4-20,ae7718e,global route (trial),46,0,10.0,83,,,,"M4 to M7 adjustment 0.20; gcell edges over adjusted capacity after repair, none over real tracks; not kept"
+route-1/grt,ae7718e,global route,46,0,9.8,49,,21100.1,84914,"M4 adjustment 0.10, M5 to M7 0.15; gcell edges one track over adjusted capacity, none over real tracks; 2695 hold buffers"
+route-1,ae7718e,detailed route,53,0,6.2,,4,21303.0,86062,"flow's extraction at both corners; 4 router violations where the stacked banks abut; drop estimate 29.5% at the interim two-port grid's macro pins"
+cts-2,ae7718e,clock tree,36,0,6.1,,,20776.9,83241,"same scripts on the placement of ca7530a (committed grid); 13368 hold buffers; placement parasitics"
+route-2/grt,ae7718e,global route,31,0,9.9,11,,20974.4,85367,"gcell edges one track over adjusted capacity, none over real tracks; 2086 hold buffers"
+route-2,ae7718e,detailed route,37,0,4.0,,4,21064.1,85891,"flow's extraction at both corners; the same 4 router violations at the bank junctions; drop estimate 1.84% VDD, 1.76% VSS over all M9 straps at default activity"
+signoff-1/a,ae7718e,sign-off,57.7,0,3.8,,4,21100.1,84905,"route-1's layout; FAIL: gatesim, rtl, routing, power, ir, electrical; power and drop not run (the workload failed on scan_out); area and cells by the sign-off, area with the macros"
+signoff-1/b,ae7718e,sign-off,48.3,0,1.6,,4,20974.4,85358,"route-2's layout; FAIL: gatesim, and power and ir on stale pending rows only; open: rtl, routing, electrical; static drop 1.20%; power 89.1 mW at TT; area and cells by the sign-off, area with the macros"
