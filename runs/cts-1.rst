@@ -13,9 +13,8 @@ The stage reads ``constraints/ztc.sdc`` with one line added, in a copy under
 scan_en's 4.0 ns ring_clk input delay fails all 20,179 scan enables by about
 3.5 ns at 1 GHz, as place-1 found, and the repair after the tree would chase
 ends it cannot close. The sign-off holds scan_en constant in both modes, so
-the line only drops a check that the sign-off never makes. Every figure in
-this record and in route-1 rests on that copy until the committed constraints
-carry the exception.
+the line only drops a check that the sign-off never makes. 1f8e2b5 has since
+put the same exception into the committed constraints.
 
 Trees
 -----
