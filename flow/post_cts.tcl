@@ -143,6 +143,27 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
+# PORT BUFFERS
+# The sign-off wants a buffer at every input port that switches. The repair
+# below takes out buffers where it sees no gain, and took ring_rst_n's, so a
+# buffer that stands alone behind an input port is kept as it is.
+set kept_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept_port_buffers
+    }
+  }
+}
+puts "port buffers kept: $kept_port_buffers"
+
 # TIMING AND HOLD REPAIR
 repair_timing_helper
 
