@@ -20,7 +20,13 @@ Verdicts::
     B: SIGNOFF FAIL ztc (not signed off): 22 passed; failed: gatesim, power, ir; open: rtl, routing, electrical
 
 Run B's power and ir fail only on the pending rows that run A's misses had
-put there, which nothing failed under any more. Both rows are removed.
+put there, which nothing failed under any more. Both rows are removed, and
+``signoff run --only power,ir`` on the same layout then passed in 19 minutes::
+
+    PASS  power        4 of 4 items passed, 675 s
+    PASS  ir           2 of 2 items passed, 1112 s
+    drop/VDD 1.1956 % (at most 3), 8.37 mV at u_sector_fifo.u_fifo_ram2.u_macro (160.394, 26.112)
+    drop/VSS 1.2019 % (at most 3), 8.41 mV at u_sector_fifo.u_fifo_ram2.u_macro (160.394, 26.112)
 
 Figures
 -------
