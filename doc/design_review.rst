@@ -62,8 +62,8 @@ no test covers, or a rule that the RTL does not meet.
        cycle parity and the packer's reads on the other (the specification,
        Memories and access budget).
      - ``+test=wide16`` in RTL simulation, with the bank assertions of the
-       top and the evaluator on. Open: the gate-level run of the bench has not
-       been made.
+       top and the evaluator on, and in the sign-off's gate-level runs on the
+       synthesized and routed netlists (run signoff-2).
    * - R4
      - All-raw tiles fill the link at 8 sectors a slot. A flush adds 64
        sectors while the packer keeps writing, and the FIFO overflows, or the
@@ -160,7 +160,9 @@ no test covers, or a rule that the RTL does not meet.
        a run-time copy of the macro Liberty without internal power, so that it
        counts exactly the requirement's figures. Each drop figure says which
        count it uses, where the figure is given.
-     - Open: no IR drop run has been made.
+     - The sign-off's drop runs with the specification's macro power added
+       to the Liberty power: 1.20% on VDD and VSS (run signoff-1, route-2's
+       layout) and a pass on the layout of run signoff-2.
    * - R13
      - Rows 0 to 3 of a tile are in and a flush reaches the core. Intake stops,
        and a drain that waits for an empty input waits for rows 4 to 7, which
