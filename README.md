@@ -10,30 +10,37 @@ ASAP7 hard macro, `ztc`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C),
 with nine SRAM macros and a daisy-chained register ring on its own 100 MHz
 clock.
 
-![Placement of ztc, run place-3](runs/placement.png)
+![Routed layout of ztc, run signoff-2](runs/layout.png)
 
-The picture is the placed design of run place-3 (see `runs/place-3.rst`): raw
-banks in the west column, residual banks in the east column, the four FIFO
-macros south-east, the metadata SRAM north-centre, the eight lanes in two
-rows across the middle and north.
+The picture is the routed layout of run signoff-2 (`runs/signoff-2.rst`),
+cells coloured by unit: raw banks in the west column, residual banks in the
+east column, the four FIFO macros south-east, the metadata SRAM north-centre,
+the eight lanes in two rows across the middle and north, input and fitter
+south-west, packer and formatter south-east.
 
 ## Targets and results
 
+The block is **not signed off**. The last whole sign-off run, signoff-2 on
+commit fa861d8, ended `SIGNOFF FAIL` on one item, the port buffer of
+`ring_rst_n`; all other 26 checks and the project's own checks passed.
 Figures name the run that made them (records in `runs/`, table in
-`runs/runs.csv`). Figures that cross the SRAM macros rest on their
-typical-only views and are estimates.
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Figures that cross
+the SRAM macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| tile interval (sustained run) | at most 8 cycles | 8.000 cycles | bench `+test=workload`, 592a8d8 |
-| credit starved in the sustained run | at least 20% of cycles | 31.424% | bench `+test=workload`, 592a8d8 |
-| sectors against the model | bit for bit | every sector of ten runs | bench, 592a8d8 |
-| clock | 1.0 ns at SS | placed WNS -23.1 ps, TNS -98 ps, ideal clocks, no repair yet | place-3, f9df4aa |
-| cells | 50,000 planned (ceiling 100,000) | 62,338 synthesized, 67,952 placed with scan | place-3, f9df4aa |
-| SLVT share | at most 35% of cells | 4.2% synthesized, 1.3% placed | place-3, f9df4aa |
-| outline | about 1.6:1, 54% of the area left after macros and halos | 219.0 x 137.2 um core, 54.1% | place-1, 6aed5c1 |
-| static IR drop | at most 3% per rail | 1.53% VDD, 1.64% VSS (estimate at placement, grid fed over all M9 straps) | place-3, f9df4aa |
-| sign-off | SIGNOFF PASS | not run yet on a routed layout | |
+| tile interval (sustained run) | at most 8 cycles | 8.000 cycles | signoff-2, fa861d8 |
+| credit starved in the sustained run | at least 20% of cycles | 31.424% | signoff-2, fa861d8 |
+| sectors against the model | bit for bit | every sector of ten runs, RTL and gate level | signoff-2, fa861d8 |
+| setup at 1.0 ns, SS, 5% OCV | slack not negative | +81.7 ps (func), +484.2 ps (shift) | signoff-2, fa861d8 |
+| hold at SS, TT and FF | slack not negative | +2.3 ps (FF) | signoff-2, fa861d8 |
+| skew of port registers | within 30 ps of the mean | 22.1 ps | signoff-2, fa861d8 |
+| cells | 50,000 planned (ceiling 100,000) | 62,338 synthesized, 85,614 placed and routed | signoff-2, fa861d8 |
+| SLVT share | at most 35% of cells | 4.2% synthesized, 1.4% placed | place-3, f9df4aa |
+| outline | about 1.6:1, 54% of the area left after macros and halos | 219.0 x 137.2 um core, 54.1% at the floorplan | place-1, 6aed5c1 |
+| static IR drop | at most 3% per rail | 1.20% on VDD and VSS, with the macro power added | signoff-2, fa861d8 |
+| DRC, LVS, routing | clean | pass, 0 router markers | signoff-2, fa861d8 |
+| port buffers | a buffer at every switching port | `ring_rst_n` bare | signoff-2, fa861d8 |
 
 ## What is closed and open
 
@@ -42,16 +49,17 @@ Closed:
 - Specification, interface, review table and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the vectors it writes (`model/`, `tests/cases/`).
 - RTL of every unit and the top, with unit benches (`rtl/`, `tb/unit/`).
-- Top-level testbench, ten runs, passing the sign-off's design and bench checks (`tb/`).
-- Mutation check: 28 of 30 mutants caught over all modules and 17 of 20 in control logic.
-- Constraints for both modes, synthesis, equivalence of the synthesized and placed netlists to the RTL.
-- Floorplan, pins from the committed pin table, power grid to M9, scan swap and 17 chains, placement.
+- Top-level testbench, ten runs, in the two-state and the four-state simulator; mutation check (28 of 30 and 19 of 20 caught, `runs/mutants-1.rst`) and coverage (99.5% of lines, 98.2% of branches) in CI.
+- Constraints for both modes, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
+- Floorplan, pins from the committed pin table, power grid to M9, scan swap and 17 chains, placement, clock trees, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan and Vt mix, scan shift, reset X, equivalence).
 
 Open:
 
-- Routing, GDS and a whole sign-off run (`make signoff`).
-- The mutants that survive (listed by the mutation check) still want better tests.
-- Coverage is not yet part of CI.
+- `ring_rst_n`'s port buffer: commit aba141b keeps the lone buffer behind every input port through the repair after the clock tree; its rebuild has the buffer, and a whole sign-off run on it has not been made yet.
+- Three surviving mutants that change nothing at the ports (`runs/mutants-1.rst`).
+- RTL freeze is not declared, and the outline from the measured scan-swapped cell area is not yet fixed.
+- No own script yet measures clock insertion at the port registers beyond the sign-off's clocks check.
+- The hold margin is thin (+2.3 ps at FF) and about 15,000 hold buffers are added, many on scan-enable pins that the sign-off never times.
 
 ## Using it
 
@@ -59,16 +67,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the unit benches, the sign-off's lock, design and
-bench checks with mutants, synthesis and the layout flow through placement
-with its checks, equivalence of the last netlist to the RTL, the sign-off's
-early check on the placed layout, and the floorplan check.
+It runs the model's tests, the unit benches, the sign-off's lock, design,
+bench, coverage and mutation checks, the bench in the four-state simulator,
+synthesis and the layout flow through placement with its checks and their
+self-tests, equivalence of the synthesized and placed netlists to the RTL, the
+sign-off's early check on the placed layout, and the scan and reset checks.
+`make signoff` rebuilds the routed layout and the GDS and runs the whole
+sign-off with the project's own checks (over an hour).
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, Verilator, Python 3 with pytest, and the team's synthesis,
-place-and-route, simulation and equivalence tools, whose versions, make rules
-and settings are in `tools/` (see `tools/README.rst`).
+`$FLOW_HOME`, OpenROAD and KLayout, Verilator, Python 3 with pytest, and the
+team's synthesis, place-and-route, simulation and equivalence tools, whose
+versions, make rules and settings are in `tools/` (see `tools/README.rst`).
 
 `build/` holds every result and is never committed; every result is rebuilt
 from the committed files by make.
