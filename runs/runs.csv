@@ -29,3 +29,4 @@ route-2,ae7718e,detailed route,37,0,4.0,,4,21064.1,85891,"flow's extraction at b
 signoff-1/a,ae7718e,sign-off,57.7,0,3.8,,4,21100.1,84905,"route-1's layout; FAIL: gatesim, rtl, routing, power, ir, electrical; power and drop not run (the workload failed on scan_out); area and cells by the sign-off, area with the macros"
 signoff-1/b,ae7718e,sign-off,48.3,0,1.6,,4,20974.4,85358,"route-2's layout; FAIL: gatesim, and power and ir on stale pending rows only; open: rtl, routing, electrical; static drop 1.20%; power 89.1 mW at TT; area and cells by the sign-off, area with the macros"
 signoff-2,fa861d8,sign-off (whole),81.7,0,2.3,0,0,21008,85614,"SIGNOFF FAIL on electrical alone (ring_rst_n without a port buffer); 26 checks pass; power 88.5 mW, drop 1.20%; area with the macros"
+signoff-3,aba141b,sign-off (electrical and slack only),45.3,0,1.9,,0,,,"port_buffers passes with the input port buffers kept through the repair after the clock tree; no whole run"

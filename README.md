@@ -22,7 +22,9 @@ south-west, packer and formatter south-east.
 
 The block is **not signed off**. The last whole sign-off run, signoff-2 on
 commit fa861d8, ended `SIGNOFF FAIL` on one item, the port buffer of
-`ring_rst_n`; all other 26 checks and the project's own checks passed.
+`ring_rst_n`; all other 26 checks and the project's own checks passed. Commit
+aba141b fixes that item: on its rebuild the electrical and slack checks pass
+(run signoff-3, those two checks only), but no whole run has been made on it.
 Figures name the run that made them (records in `runs/`, table in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Figures that cross
 the SRAM macros rest on their typical-only views and are estimates.
@@ -40,7 +42,7 @@ the SRAM macros rest on their typical-only views and are estimates.
 | outline | about 1.6:1, 54% of the area left after macros and halos | 219.0 x 137.2 um core, 54.1% at the floorplan | place-1, 6aed5c1 |
 | static IR drop | at most 3% per rail | 1.20% on VDD and VSS, with the macro power added | signoff-2, fa861d8 |
 | DRC, LVS, routing | clean | pass, 0 router markers | signoff-2, fa861d8 |
-| port buffers | a buffer at every switching port | `ring_rst_n` bare | signoff-2, fa861d8 |
+| port buffers | a buffer at every switching port | `ring_rst_n` bare; pass after the fix (+45.3 ps setup, +1.9 ps hold) | signoff-2 fa861d8, signoff-3 aba141b |
 
 ## What is closed and open
 
@@ -55,7 +57,7 @@ Closed:
 
 Open:
 
-- `ring_rst_n`'s port buffer: commit aba141b keeps the lone buffer behind every input port through the repair after the clock tree; its rebuild has the buffer, and a whole sign-off run on it has not been made yet.
+- A whole sign-off run on commit aba141b, whose electrical and slack checks pass (signoff-3); until then the block is not signed off.
 - Three surviving mutants that change nothing at the ports (`runs/mutants-1.rst`).
 - RTL freeze is not declared, and the outline from the measured scan-swapped cell area is not yet fixed.
 - No own script yet measures clock insertion at the port registers beyond the sign-off's clocks check.
