@@ -37,7 +37,12 @@ module ztc #(
   logic core_reset_n;
   logic ring_reset_n;
 
-  ztc_reset_sync u_core_reset_sync (
+  // The core's reset is resampled by two plain flops, so rop_ready and l2_valid
+  // fall on a core_clk edge. The ring's keeps the synchronizer's release time,
+  // which the ring master's quiet window depends on.
+  ztc_reset_sync #(
+    .PLAIN_STAGES (2)
+  ) u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (core_reset_n)

@@ -23,6 +23,7 @@ module ztc_cdc_channel #(
   logic             acknowledge_seen;
   logic             request_seen;
   logic             request_stable;
+  logic             request_late;
   logic [WIDTH-1:0] held_data;
 
   // SENDER
@@ -54,8 +55,9 @@ module ztc_cdc_channel #(
   end
 
   // RECEIVER
-  // The extra stage lets the sender's reset level, which changes no later than
-  // the toggle, reach rx_blind before the toggle is acted on.
+  // Two extra stages let the sender's reset level, which changes no later than
+  // the toggle but may cross up to one core cycle later and resolve a cycle
+  // late, reach rx_blind before the toggle is acted on.
   ztc_sync u_request_sync (
     .clk (rx_clk),
     .d   (request),
@@ -64,10 +66,11 @@ module ztc_cdc_channel #(
 
   always_ff @(posedge rx_clk) begin
     request_stable <= request_seen;
-    acknowledge    <= request_stable;
+    request_late   <= request_stable;
+    acknowledge    <= request_late;
   end
 
-  assign rx_valid = (request_stable != acknowledge) && !rx_blind;
+  assign rx_valid = (request_late != acknowledge) && !rx_blind;
   assign rx_data  = held_data;
 
 endmodule

@@ -86,7 +86,7 @@ module ztc_formatter (
 
   assign send = pending && !freeze;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       l2_valid <= 1'b0;
     end else begin

@@ -275,7 +275,7 @@ module ztc_input (
     assign room = worst_index[3] ? ((phase_settled == 3'd6) && (sent_by_write == 4'd8))
                                  : (worst_index < sent_by_write);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             rop_ready <= 1'b0;
         end else begin

@@ -35,8 +35,10 @@ module ztc_reset_watch (
     tx_hold_q   <= tx_hold;
   end
 
-  assign rx_blind = !rst_n || down || watch || peer_in_reset;
-  assign tx_hold  = rx_blind || peer_saw_down;
+  // A receiver also waits while the other side still watches this side's
+  // reset, so a toggle launched before that side saw the reset is absorbed.
+  assign rx_blind = !rst_n || down || watch || peer_in_reset || peer_saw_down;
+  assign tx_hold  = rx_blind;
   assign link_up  = tx_hold_q && !tx_hold;
 
 endmodule

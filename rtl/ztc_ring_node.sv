@@ -76,8 +76,7 @@ module ztc_ring_node (
   end
 
   // OUTPUT EDGE
-  // Cleared as the ring reset asserts, so no message leaves inside the reset.
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin

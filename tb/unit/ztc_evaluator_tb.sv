@@ -385,16 +385,18 @@ module ztc_evaluator_tb;
         rop_data  = {8{32'hDEAD_BEEF}};
     endtask
 
-    // A core reset in the middle of a tile drops every tile in flight; rop_ready must fall with the reset.
+    // A core reset in the middle of a tile drops every tile in flight. The units see the synchronized reset, so
+    // rop_ready falls at the first edge of the reset, and a row taken at that edge is lost with its tile.
     task automatic core_reset();
         repeat ($urandom_range(3)) @(posedge clk);
         #0.3;
+        rst_n      = 1'b0;
+        configured = 1'b0;
+        @(posedge clk);
+        #0.05;
         dropped += sent_tiles.size() + launches - summaries - launched_dropped;
         launched_dropped = launches - summaries;
         sent_tiles.delete();
-        rst_n      = 1'b0;
-        configured = 1'b0;
-        #0.05;
         if (rop_ready !== 1'b0) begin
             $display("BENCH FAIL rop_ready still high in reset");
             errors++;
