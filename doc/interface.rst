@@ -251,14 +251,17 @@ Resets on the links
 
 A core reset in mid-transfer has these outcomes at the ports:
 
-* ROP link. ``rop_ready`` drops as ``core_rst_n`` asserts, so a row offered in
-  that cycle is not taken. After release ``rop_ready`` stays low until
+* ROP link. ``rop_ready`` falls on the third rising core_clk edge after
+  ``core_rst_n`` falls (the fourth when the synchronizer resolves late), as the
+  core logic enters reset. It changes only on rising edges, so the ROP samples
+  it as any other registered ready. A row taken at that edge is part of the
+  interrupted tile and is lost. After release ``rop_ready`` stays low until
   CORE_READY, so a row offered in the first cycle after release is not taken
   either. If the ROP then goes on with the rest of an interrupted tile, those
   rows are discarded and set FRAMING. The next row 0 starts a tile. The
   interrupted tile is lost.
-* L2 link. ``l2_valid`` drops as ``core_rst_n`` asserts, so only beats before
-  that edge are delivered. Sectors still in the block are lost. Credits during
+* L2 link. ``l2_valid`` falls at the same edge as ``rop_ready``, so beats up to
+  and including that edge are delivered. Sectors still in the block are lost. Credits during
   the reset are ignored, and the block starts again with 16. The L2 slice must
   reset its end of the link with the core.
 * Ring. CORE_READY reads 0 until the core holds its configuration again, and
@@ -271,7 +274,8 @@ A core reset in mid-transfer has these outcomes at the ports:
 A ring reset in mid-transfer has these outcomes:
 
 * Ring. Messages inside the node are lost, ``ring_in`` is ignored and
-  ``ring_out_valid`` is low. The ring master sends nothing from the assertion of
+  ``ring_out_valid`` is low from the first rising ring_clk edge after
+  ``ring_rst_n`` falls. The ring master sends nothing from the assertion of
   ``ring_rst_n`` until three ring cycles after its release (the quiet window), and
   a message sent inside the window may be lost. Counting the ring cycle in which
   ``ring_rst_n`` rises as the first, the master is quiet in the first three and

@@ -471,8 +471,23 @@ Resets
 a two-flop reset synchronizer in their own clock. Flops past the synchronizers
 use synchronous reset, because the ASAP7 scan flops have none, so each clock
 must run while its reset is low. The pipeline clock gates are enabled during
-reset for the same reason. ``rop_ready`` and ``l2_valid`` also clear
-asynchronously as the core reset asserts.
+reset for the same reason.
+
+The core's synchronizer is followed by two plain core_clk flops, which resample
+the assertion too. The core logic therefore enters and leaves reset on a clock
+edge, and no output, flop or SRAM enable follows the pin between edges.
+Counting the first rising edge after the pin falls as edge 1, the core logic is
+in reset from edge 3 (edge 4 when the first flop resolves late). After the pin
+rises it acts again from edge 5 (edge 6). ``rop_ready`` and ``l2_valid`` are
+ordinary registers of this logic and fall at the edge at which it enters reset.
+A row taken at that edge belongs to the interrupted tile and is lost, and a
+beat on ``l2_valid`` at that edge is delivered.
+
+The ring logic takes the synchronizer's output directly, because its release
+time is tied to the ring master's quiet window. The ring logic, ``ring_out_valid``
+included, is in reset from ring edge 1 and acts again from edge 3 after the pin
+rises (edge 4). A synchronous reset taken from an asynchronous assertion is
+safe here, because a flop sampling it has a whole 10 ns cycle to resolve.
 
 No port accepts a transfer while the logic behind it is in reset. ``rop_ready``
 is low during a core reset, ``l2_credit`` is ignored during a core reset,
@@ -517,7 +532,9 @@ its own reset level until the other side has seen it, because a core reset of a
 few core cycles can fall between two ring edges.
 
 * While the other side is in reset and for two cycles after, a receiver takes
-  the incoming toggle as its own without acting on it.
+  the incoming toggle as its own without acting on it. It also does so while
+  it sees the other side still watching its own reset, so that a toggle
+  launched before the other side saw the reset is never acted on.
 * A sender starts no transfer until the other side has stopped watching. The
   request toggle keeps its value through a reset of its own side and clears
   only when both sides are in reset, so a receiver never sees a change that
@@ -549,9 +566,13 @@ wrapper, and only toggles and reset levels cross through synchronizers.
   command acknowledges, fetch requests and the configuration copy after a ring
   reset.
 
-The receiver passes the request toggle through one more flop after its
-synchronizer before it acts, so that the sender's reset level, which changes
-no later than the toggle, is seen first.
+The receiver passes the request toggle through two more flops after its
+synchronizer before it acts. The sender's reset level changes no later than the
+toggle, but it crosses on its own path, which may be up to 1.0 ns slower, and
+its synchronizer may resolve a cycle late. Two flops cover both at core_clk, so
+the level is always seen first. A receiver acts on a request only if the
+other side's synchronized reset level is still inactive two cycles after the
+request was seen.
 
 The data word of a channel stays stable from its request to its acknowledge, so
 it needs no synchronizer. Every crossing path and asynchronous input is bounded
@@ -566,9 +587,9 @@ Pending configuration crosses ahead of a pending command, in index order, so
 that a command acts with the configuration written before it.
 
 In ``func`` a transfer from the ring to the core holds the channel for at most
-four ring cycles. The request toggle passes the synchronizer and the extra flop
-in core_clk, and the core takes the message and toggles its acknowledge one
-core cycle later, within about 6 ns of the request. The acknowledge then passes
+four ring cycles. The request toggle passes the synchronizer and the two extra
+flops in core_clk, and the core takes the message and toggles its acknowledge
+one core cycle later, within about 7 ns of the request. The acknowledge then passes
 two synchronizer flops in ring_clk, and the next request leaves at the
 following edge. That is three ring cycles, and four when a synchronizer
 resolves a cycle late.
