@@ -4,6 +4,8 @@ set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOO
 
 set target_utilization 0.54
 set utilization_tolerance 0.01
+set target_aspect 1.6
+set aspect_tolerance 0.02
 set halo $::env(MACRO_ROWS_HALO_X)
 set channel 14.0
 set core_chains 16
@@ -18,50 +20,23 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-# STARTING UTILIZATION
-# Standard cells of the scan-swapped netlist at the floorplan, taps left out,
-# over the core less each macro with its halo, clipped to the core.
+# STARTING UTILIZATION AND OUTLINE
+# Standard cells of the scan-swapped netlist at the floorplan over the core
+# less each macro with a full halo on every side, wherever the macro stands.
 proc free_area {block halo} {
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round($halo * $dbu)}]
-  set taken {}
+  set taken 0.0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
       continue
     }
-    set box [$inst getBBox]
-    lappend taken [list [expr {max([$box xMin] - $margin, [$core xMin])}] \
-      [expr {max([$box yMin] - $margin, [$core yMin])}] \
-      [expr {min([$box xMax] + $margin, [$core xMax])}] \
-      [expr {min([$box yMax] + $margin, [$core yMax])}]]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set taken [expr {$taken + ($width + 2 * $halo) * ($height + 2 * $halo)}]
   }
-
-  # union of the kept-out boxes on the grid of their own edges
-  set xs {}
-  set ys {}
-  foreach box $taken {
-    lappend xs [lindex $box 0] [lindex $box 2]
-    lappend ys [lindex $box 1] [lindex $box 3]
-  }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
-  set covered 0.0
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
-      set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
-      foreach box $taken {
-        lassign $box x0 y0 x1 y1
-        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
-          set covered [expr {$covered + double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) \
-            * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
-          break
-        }
-      }
-    }
-  }
-  return [expr {(double([$core dx]) * [$core dy] - $covered) / $dbu / $dbu}]
+  return [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $taken}]
 }
 
 proc cell_area {block} {
@@ -87,6 +62,12 @@ puts [format "utilization at the floorplan: %.0f um2 of cells in %.0f um2 free, 
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
   finding [format "starting utilization %.1f%% is not within 1 point of %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+set core [$block getCoreArea]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+puts [format "core outline: %.3f x %.3f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
+if {abs($aspect - $target_aspect) > $aspect_tolerance} {
+  finding [format "core aspect %.3f is not within %.2f of %.1f" $aspect $aspect_tolerance $target_aspect]
 }
 ord::clear
 

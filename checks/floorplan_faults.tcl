@@ -63,3 +63,16 @@ foreach inst [$block getInsts] {
 }
 
 write_db $::env(CHECK_DB)
+ord::clear
+
+# a floorplan carrying 3,000 more flops than the netlist, on a core cut to 1.5:1
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+set flop [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_L]
+for {set i 0} {$i < 3000} {incr i} {
+  odb::dbInst_create $block $flop planted_flop_$i
+}
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + round(1.5 * [$core dy])}] [$core yMax]]
+write_db $::env(CHECK_FLOORPLAN_DB)

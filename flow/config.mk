@@ -27,9 +27,10 @@ export GDS_ALLOW_EMPTY  = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # FLOORPLAN
-# Core 4056 sites by 508 rows (219.024 x 137.16 um), 2.16 um from the die edge.
-export DIE_AREA            = 0 0 223.344 141.48
-export CORE_AREA           = 2.16 2.16 221.184 139.32
+# Outline fixed at RTL freeze (runs/freeze.rst): core 4188 sites by 522 rows
+# (226.152 x 140.94 um), 2.16 um from the die edge.
+export DIE_AREA            = 0 0 230.472 145.26
+export CORE_AREA           = 2.16 2.16 228.312 143.1
 export MACRO_PLACEMENT_TCL = $(ZTC_FLOW_DIR)floorplan.tcl
 export MACRO_PLACE_HALO    = 3 3
 export MACRO_ROWS_HALO_X   = 3

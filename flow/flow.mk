@@ -111,11 +111,12 @@ flow-floorplan-check: $(FLOW_RESULTS)/3_place.odb
 
 flow-floorplan-check-selftest: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(FLOW_FAULTS)
-	$(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_faults.tcl \
-	  RUN_LOG_NAME_STEM=floorplan_faults run
-	! $(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl \
-	  RUN_LOG_NAME_STEM=floorplan_check_selftest run
-	for finding in 'faces west with' 'the table says' 'within the halo' 'on no chain' 'full, more than' 'SLVT on'; do \
+	$(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(FLOW_FAULTS)/2_floorplan.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults run
+	! $(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(FLOW_FAULTS)/2_floorplan.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_selftest run
+	for finding in 'starting utilization' 'core aspect' 'faces west with' 'the table says' 'within the halo' \
+	    'on no chain' 'full, more than' 'SLVT on'; do \
 	  grep -q "$$finding" $(FLOW_LOGS)/floorplan_check_selftest.log || { echo "not found: $$finding"; exit 1; }; \
 	done
 	@echo "floorplan check self-test: every planted fault found"

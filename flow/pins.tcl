@@ -109,6 +109,7 @@ foreach edge {south north} {
   }
   set step [expr {double([$core dx]) / $count}]
   set index 0
+  set last_x -1
   foreach row $pins {
     lassign $row pin edge order layer_name
     set layer [$tech findLayer $layer_name]
@@ -117,11 +118,16 @@ foreach edge {south north} {
     }
     set target [expr {[$core xMin] + ($index + 0.5) * $step}]
     set slot [nearest $tracks($layer_name) $target]
+    # Pins on alternate layers can snap past each other, so keep the order.
+    while {$slot < [llength $tracks($layer_name)] - 1 && [lindex $tracks($layer_name) $slot] <= $last_x} {
+      incr slot
+    }
     set x [lindex $tracks($layer_name) $slot]
-    if {abs($x - $target) > $step} {
+    if {abs($x - $target) > $step || $x <= $last_x} {
       error "no free $layer_name track near [expr {$target / $dbu}] um for $pin"
     }
     set tracks($layer_name) [lreplace $tracks($layer_name) $slot $slot]
+    set last_x $x
 
     if {$edge eq "south"} {
       set y [expr {[$die yMin] + $pin_depth / 2.0}]
