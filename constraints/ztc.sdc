@@ -67,10 +67,13 @@ set_output_delay {*}$core -max 400 $scan_out_core
 set_output_delay {*}$core -min 0 $scan_out_core
 set_output_delay {*}$ring -max 4000 $scan_out_ring
 set_output_delay {*}$ring -min 0 $scan_out_ring
+# The tester moves scan_en at least 1 ns after a rising edge of either clock (the
+# integration notes, Scan), so its early arrival is 1 ns. This spares the hold
+# buffers that a zero early arrival would put in front of every scan flop.
 set_input_delay {*}$core -max 400 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min 1000 [get_ports scan_en]
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 1000 -add_delay [get_ports scan_en]
 # scan_en is constant in every functional cycle and only changes with both clocks at 100 MHz,
 # so its setup against the 1.0 ns core_clk (and the ring_clk delay checked against a core edge)
 # is no real path; hold stays, so that the shift paths keep their repair. Layout only: the

@@ -96,6 +96,11 @@ The block has 17 scan chains. Chains 0 to 15 shift on core_clk and chain 16 on
 ring_clk, from ``scan_in[i]`` to ``scan_out[i]``. The chip links them into its
 own chains and holds ``scan_en`` at 0 in mission mode.
 
+``scan_en`` must change no earlier than 1 ns after a rising edge of either
+clock and settle before the next one. The layout is built for that early
+arrival, so the scan flops' enables carry no hold buffers. At the 100 MHz
+shift rate a tester meets it by moving ``scan_en`` in the middle of a cycle.
+
 
 Power
 =====
