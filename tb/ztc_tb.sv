@@ -345,9 +345,14 @@ module ztc_tb;
   endfunction
 
   // CORE RESET DRIVER AND WATCHDOG
+  // With a phase above 0 the pin changes that fraction of a period after the edge, between two edges.
   int core_cycle = 0;
   int core_reset_left = INITIAL_CORE_RESET;
   int core_reset_request = 0;
+  real core_reset_phase = 0.0;
+  bit core_pin_manual = 1'b0;                   // a test drives core_rst_n itself
+  logic core_pin_level = 1'b0;
+  event core_pin_event;
   int watchdog_limit = WATCHDOG_CYCLES;
 
   always @(posedge core_clk) begin
@@ -357,13 +362,79 @@ module ztc_tb;
       core_reset_request = 0;
     end
     if (core_reset_left > 0) begin
-      core_rst_n <= 1'b0;
+      core_pin_level = 1'b0;
       core_reset_left = core_reset_left - 1;
     end else begin
-      core_rst_n <= 1'b1;
+      core_pin_level = 1'b1;
+    end
+    if (!core_pin_manual) begin
+      if (core_reset_phase == 0.0)
+        core_rst_n <= core_pin_level;
+      else if (core_rst_n !== core_pin_level)
+        -> core_pin_event;
     end
     if (core_cycle > watchdog_limit)
       fail_now($sformatf("watchdog: test=%s still running after %0d core cycles", test_name, core_cycle));
+  end
+
+  initial forever begin
+    @(core_pin_event);
+    #(core_reset_phase * core_period);
+    core_rst_n = core_pin_level;
+  end
+
+  // RESETS AS THE LOGIC TAKES THEM
+  // The core's reset passes a two-flop synchronizer and two plain flops, so the core enters reset at core edge 3
+  // after the pin falls and acts again from edge 5 after it rises. The ring's passes the synchronizer alone.
+  logic [1:0] core_reset_sync = '0;
+  logic [2:0] core_reset_plain = '0;            // [1] low: a credit now is ignored, [2] low: the core is in reset
+  logic [1:0] ring_reset_sync = '0;
+  logic ring_reset_plain = 1'b0;                // low: the ring node is in reset
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_reset_sync <= '0;
+    else
+      core_reset_sync <= {core_reset_sync[0], 1'b1};
+  end
+
+  always @(posedge core_clk)
+    core_reset_plain <= {core_reset_plain[1:0], core_reset_sync[1]};
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      ring_reset_sync <= '0;
+    else
+      ring_reset_sync <= {ring_reset_sync[0], 1'b1};
+  end
+
+  always @(posedge ring_clk)
+    ring_reset_plain <= ring_reset_sync[1];
+
+  // OUTPUT EDGES
+  // rop_ready, l2_valid and ring_out_valid come from flops with synchronous reset.
+  realtime core_rise_time = 0.0;
+  realtime ring_rise_time = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  always @(posedge ring_clk)
+    ring_rise_time = $realtime;
+
+  always @(rop_ready) begin
+    if ($realtime > 0.0 && $realtime != core_rise_time)
+      fail($sformatf("rop_ready changed to %b between core_clk edges", rop_ready));
+  end
+
+  always @(l2_valid) begin
+    if ($realtime > 0.0 && $realtime != core_rise_time)
+      fail($sformatf("l2_valid changed to %b between core_clk edges", l2_valid));
+  end
+
+  always @(ring_out_valid) begin
+    if ($realtime > 0.0 && $realtime != ring_rise_time)
+      fail($sformatf("ring_out_valid changed to %b between ring_clk edges", ring_out_valid));
   end
 
   // CONFIGURATION AS THE CORE HOLDS IT
@@ -530,9 +601,9 @@ module ztc_tb;
         mirror_expected = 1;
       end
     end
-    // the reset also lands on a tile's sectors, so that l2_valid must drop as it asserts
+    // the reset also lands on a tile's sectors, so that l2_valid must drop as the core enters reset
     if (reset_after_row >= 0 && int'(rop_row) == reset_after_row && mirror_expected == reset_after_row + 1
-        && tile_active && tile_sectors - tile_next >= 3) begin
+        && tile_active && tile_sectors - tile_next >= 6) begin
       core_reset_request = CORE_RESET_CYCLES;
       reset_after_row = -1;
     end
@@ -750,11 +821,14 @@ module ztc_tb;
     int count_now;
 
     monitor_cycle++;
-    if (monitor_cycle == 3)
+    // The pin is low from time zero with no falling edge, so the core logic takes the initial reset at core edge
+    // 4, or 5 if the synchronizer resolves late.
+    if (monitor_cycle == 5)
       core_checks = 1'b1;
     transfer = rop_valid === 1'b1 && rop_ready === 1'b1;
 
-    if (core_rst_n !== 1'b1) begin
+    // Until the core takes its reset, rows and beats of this cycle still transfer and credits still count.
+    if (core_reset_plain[2] !== 1'b1) begin
       if (core_checks && rop_ready !== 1'b0)
         fail("rop_ready is not low during core reset");
       if (core_checks && l2_valid !== 1'b0)
@@ -766,7 +840,7 @@ module ztc_tb;
       credit_d1 = 1'b0;
       credit_d2 = 1'b0;
       frozen_prev = 1'b0;
-      l2_credit = l2_reset_pulses && core_reset_left > 6 ? 1'($urandom_range(1, 0)) : 1'b0;
+      l2_credit = l2_reset_pulses && core_reset_plain[1] !== 1'b1 ? 1'($urandom_range(1, 0)) : 1'b0;
     end else begin
       if (in_core_reset) begin
         in_core_reset = 1'b0;
@@ -847,6 +921,9 @@ module ztc_tb;
   int ring_reset_request = 0;
   int ring_reset_when_sent = 0;                 // reset right behind the queued messages
   int ring_quiet = 0;
+  real ring_reset_phase = 0.0;                  // as for the core's pin
+  logic ring_pin_level = 1'b0;
+  event ring_pin_event;
   logic [47:0] ring_send_queue[$];
   logic [47:0] ring_probe_queue[$];
 
@@ -865,7 +942,7 @@ module ztc_tb;
       ring_reset_request = 0;
     end
     if (ring_reset_left > 0) begin
-      ring_rst_n <= 1'b0;
+      ring_pin_level = 1'b0;
       ring_reset_left = ring_reset_left - 1;
       ring_quiet = 3;
       // messages into a node in reset must be ignored
@@ -874,7 +951,7 @@ module ztc_tb;
         message = ring_probe_queue.pop_front();
       end
     end else begin
-      ring_rst_n <= 1'b1;
+      ring_pin_level = 1'b1;
       if (ring_quiet > 0) begin
         ring_quiet = ring_quiet - 1;
       end else if (ring_send_queue.size() > 0) begin
@@ -882,16 +959,35 @@ module ztc_tb;
         message = ring_send_queue.pop_front();
       end
     end
+    if (ring_reset_phase == 0.0)
+      ring_rst_n <= ring_pin_level;
+    else if (ring_rst_n !== ring_pin_level)
+      -> ring_pin_event;
     ring_in_valid <= send;
     ring_in_data <= message;
   end
 
+  initial forever begin
+    @(ring_pin_event);
+    #(ring_reset_phase * RING_PERIOD);
+    ring_rst_n = ring_pin_level;
+  end
+
   // RING MONITOR
-  logic [47:0] ring_past [2];
-  bit ring_past_live [2];
+  // A message is in the node's input flop and then its output flop only if the node is out of reset at the edge
+  // that takes it, so the output after a reset edge is low and the one before it still leaves.
+  bit ring_node_live [2];
+  logic [47:0] ring_node_data [2];
   logic [47:0] ring_responses[$];
   event ring_response_event;
   int ring_monitor_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_node_live[1] <= ring_node_live[0] && ring_reset_sync[1];
+    ring_node_data[1] <= ring_node_data[0];
+    ring_node_live[0] <= ring_in_valid === 1'b1 && ring_reset_sync[1];
+    ring_node_data[0] <= ring_in_data;
+  end
 
   always @(negedge ring_clk) begin : ring_monitor
     logic [47:0] request;
@@ -899,16 +995,15 @@ module ztc_tb;
     bit live;
 
     ring_monitor_cycle++;
-    request = ring_past[1];
-    live = ring_past_live[1];
-    if (ring_rst_n !== 1'b1) begin
-      if (ring_monitor_cycle > 2 && ring_out_valid !== 1'b0)
-        fail("ring_out_valid is not low during ring reset");
-    end else if (ring_monitor_cycle > 2) begin
+    request = ring_node_data[1];
+    live = ring_node_live[1];
+    if (ring_monitor_cycle > 2) begin
       if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
         fail("ring output unknown");
       end else if (!live) begin
-        if (ring_out_valid === 1'b1)
+        if (ring_out_valid === 1'b1 && ring_reset_plain !== 1'b1)
+          fail("ring_out_valid is not low during ring reset");
+        else if (ring_out_valid === 1'b1)
           fail($sformatf("ring message %h with no message two cycles before", ring_out_data));
       end else if (ring_out_valid !== 1'b1) begin
         fail($sformatf("ring message %h sent two cycles before did not come out", request));
@@ -923,11 +1018,6 @@ module ztc_tb;
         -> ring_response_event;
       end
     end
-
-    ring_past[1] = ring_past[0];
-    ring_past_live[1] = ring_past_live[0] && ring_rst_n === 1'b1;
-    ring_past[0] = ring_in_data;
-    ring_past_live[0] = ring_in_valid === 1'b1 && ring_rst_n === 1'b1;
   end
 
   // RING ACCESS
@@ -1315,17 +1405,20 @@ module ztc_tb;
     wait_drained();
     command(COMMAND_FLUSH);
 
-    // reset between rows 3 and 4 while the ROP keeps offering; credit pulses during reset are ignored
+    // reset asserted between two edges after a row 0 while the ROP keeps offering, so the core takes up to three
+    // more rows before it enters reset and at least four are left; credit pulses during reset are ignored
     for (int i = 0; i < 120; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_tiles_completed(tiles_completed + 50);
     sync_core();
     l2_reset_pulses = 1'b1;
     l2_hold_after_reset = 1'b1;
-    reset_after_row = 3;
+    core_reset_phase = 0.4;
+    reset_after_row = 0;
     wait (core_rst_n === 1'b0);
     wait (core_rst_n === 1'b1);
     sync_core();
+    core_reset_phase = 0.0;
     l2_reset_pulses = 1'b0;
     l2_hold_after_reset = 1'b0;
 
@@ -1360,15 +1453,15 @@ module ztc_tb;
     check_write(REG_SURFACE_LO, surface[31:0], surface[31:0], '1, "SURFACE_LO");
     wait_ring(SETTLE_RING_CYCLES);
 
-    // reset with the ROP idle; a tile is offered from the first cycle after release, and a base written
-    // during the reset reaches the core with its configuration
+    // reset with the ROP idle; a tile is offered from the first cycle in reset on, and a base written during
+    // the reset reaches the core with its configuration
     for (int i = 0; i < 30; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_drained();
     sync_core();
     rop_pause = 1'b1;
     core_reset_request = 12 * CORE_RESET_CYCLES;
-    wait (core_rst_n === 1'b0);
+    wait (core_reset_plain[2] === 1'b0);
     sync_core();
     for (int i = 0; i < 60; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
@@ -1402,10 +1495,12 @@ module ztc_tb;
     check_write(REG_COMMAND, 32'h1, 32'h1, 32'h3, "COMMAND flush before core reset");
     wait_ring(8);
     sync_core();
+    core_reset_phase = 0.75;
     core_reset_request = CORE_RESET_CYCLES;
     wait (core_rst_n === 1'b0);
     set_l2_auto(700, 4, 60, 20);
     wait (core_rst_n === 1'b1);
+    core_reset_phase = 0.0;
     begin
       int start;
       start = ring_cycle;
@@ -1429,11 +1524,13 @@ module ztc_tb;
 
   // TEST: RING RESET
   // With probes, messages sent during the reset must be ignored; otherwise the reset asserts right behind
-  // three forwarded messages, which are lost inside the node.
-  task automatic ring_reset_with_probes(input bit probes);
+  // three forwarded messages, and those still inside the node are lost. The pin changes the given fraction of a
+  // ring period after the edge.
+  task automatic ring_reset_with_probes(input bit probes, input real phase);
     while (ring_send_queue.size() != 0)
       sync_ring();
     wait_ring(4);
+    ring_reset_phase = phase;
     if (probes) begin
       ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_CONTROL, 32'h1});
       ring_probe_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, 32'h3});
@@ -1448,6 +1545,7 @@ module ztc_tb;
     end
     wait (ring_rst_n === 1'b0);
     wait (ring_rst_n === 1'b1);
+    ring_reset_phase = 0.0;
     ring_probe_queue.delete();
   endtask
 
@@ -1466,7 +1564,7 @@ module ztc_tb;
     for (int i = 0; i < 300; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_tiles_completed(tiles_completed + 40);
-    ring_reset_with_probes(1'b1);
+    ring_reset_with_probes(1'b1, 0.43);
 
     // first access at the end of the quiet window, then a write that the returning copy must not undo
     check_read(REG_ID, ID_VALUE, '1, "first access after ring reset");
@@ -1502,7 +1600,7 @@ module ztc_tb;
     flush_then_clear = 1'b0;
     check_write(REG_COMMAND, 32'h1, 32'h1, 32'h3, "COMMAND flush before ring reset");
     wait_ring(10);
-    ring_reset_with_probes(1'b0);
+    ring_reset_with_probes(1'b0, 0.6);
     check_read(REG_COMMAND, 32'd0, 32'h3, "COMMAND after ring reset");
 
     // a clear written now meets the flush still running in the core, so it is dropped
@@ -1528,7 +1626,7 @@ module ztc_tb;
     command(COMMAND_FLUSH);
 
     // every configuration register written at the end of the quiet window keeps its value
-    ring_reset_with_probes(1'b0);
+    ring_reset_with_probes(1'b0, 0.0);
     surface = random_base();
     meta = random_base();
     write_configuration(1'b1, surface, meta);
@@ -1926,10 +2024,10 @@ module ztc_tb;
       freeze_starts[p] = 0;
       freeze_starts_loaded[p] = 0;
     end
-    ring_past[0] = '0;
-    ring_past[1] = '0;
-    ring_past_live[0] = 1'b0;
-    ring_past_live[1] = 1'b0;
+    ring_node_data[0] = '0;
+    ring_node_data[1] = '0;
+    ring_node_live[0] = 1'b0;
+    ring_node_live[1] = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     $display("INFO test=%s", test_name);
     case (test_name)
