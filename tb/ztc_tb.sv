@@ -15,6 +15,7 @@ module ztc_tb;
   localparam int FETCH_RING_CYCLES = 64;        // configuration fetched back after a ring reset
   localparam int FLUSH_BOUND_RING_CYCLES = 100; // flush under full credit, write to acknowledge
   localparam int COMMAND_BOUND_RING_CYCLES = 2000;
+  localparam int SHORT_RESET_RING_CYCLES = 40;  // short core reset, pin fall to rop_ready high
   localparam int DRAIN_BOUND_CYCLES = 40000;
   localparam int WATCHDOG_CYCLES = 400000;
 
@@ -924,6 +925,8 @@ module ztc_tb;
   real ring_reset_phase = 0.0;                  // as for the core's pin
   logic ring_pin_level = 1'b0;
   event ring_pin_event;
+  int ring_release_cycle = 0;                   // ring cycle in which the pin last rose
+  int ring_sent_cycle = 0;                      // ring cycle of the last message sent
   logic [47:0] ring_send_queue[$];
   logic [47:0] ring_probe_queue[$];
 
@@ -951,12 +954,15 @@ module ztc_tb;
         message = ring_probe_queue.pop_front();
       end
     end else begin
+      if (ring_pin_level !== 1'b1)
+        ring_release_cycle = ring_cycle;
       ring_pin_level = 1'b1;
       if (ring_quiet > 0) begin
         ring_quiet = ring_quiet - 1;
       end else if (ring_send_queue.size() > 0) begin
         send = 1'b1;
         message = ring_send_queue.pop_front();
+        ring_sent_cycle = ring_cycle;
       end
     end
     if (ring_reset_phase == 0.0)
@@ -1647,6 +1653,297 @@ module ztc_tb;
       fail("COMMAND pending after the flush");
   endtask
 
+  // TEST: SHORT RESET
+  // Core reset pulses of 4 ns and of one core cycle start 1 to 5 ns after a ring edge, so no ring edge may fall
+  // inside them. Random waits place them anywhere in the stream of status messages, with the request toggle at
+  // either value. The ring side must still see each one: CORE_READY reads 0 once it has, and the fetch that
+  // sets it again cannot have finished six ring cycles after the pin fell.
+  task automatic short_core_pulse(input real width);
+    @(posedge ring_clk);
+    #(1.0 + 0.001 * $urandom_range(4000, 0));
+    core_pin_manual = 1'b1;
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+    core_pin_manual = 1'b0;
+  endtask
+
+  task automatic test_short_reset();
+    realtime fall;
+    realtime took;
+    realtime longest;
+
+    start_run(1'b0, random_base(), random_base());
+    set_l2_auto(1024, 2, 0, 0);
+    longest = 0.0;
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      // every other pulse lands in tile traffic
+      if (pulse % 2 == 1) begin
+        for (int i = 0; i < 3; i++)
+          push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+        wait_core($urandom_range(60, 0));
+      end
+      wait_ring($urandom_range(7, 0));
+      fork
+        short_core_pulse(pulse < 12 ? 4.0 : core_period);
+      join_none
+      wait (core_rst_n === 1'b0);
+      fall = $realtime;
+      wait_ring(6);
+      check_status(32'd0, STATUS_CORE_READY, "six ring cycles after a short core reset");
+      while (rop_ready !== 1'b1) begin
+        sync_core();
+        if ($realtime - fall > SHORT_RESET_RING_CYCLES * RING_PERIOD)
+          fail_now($sformatf("rop_ready still low %0d ring cycles after a core reset pulse of %0.1f ns",
+                             SHORT_RESET_RING_CYCLES, pulse < 12 ? 4.0 : core_period));
+      end
+      took = $realtime - fall;
+      if (took > longest)
+        longest = took;
+      for (int i = 0; i < 2; i++)
+        push_tile(pick_record(1'(i)), random_tile(), -1, 0);
+      wait_drained();
+    end
+    $display("INFO rop_ready high at most %0.1f ns after the pin fell, bound %0d ring cycles", longest,
+             SHORT_RESET_RING_CYCLES);
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY, STATUS_CORE_READY, "after the short core resets");
+    check_configuration("configuration after the short core resets");
+    command(COMMAND_FLUSH);
+    check_counters("short_reset");
+  endtask
+
+  // TEST: RING BURST
+  // The messages of a burst leave in consecutive ring cycles, and their responses are collected after the last.
+  logic [47:0] burst_messages[$];
+  logic [31:0] burst_answers[$];
+
+  function automatic void burst_write(input logic [7:0] index, input logic [31:0] value, input logic [31:0] answer);
+    burst_messages.push_back({WRITE_REQUEST, 6'd0, index, value});
+    burst_answers.push_back(answer);
+  endfunction
+
+  task automatic send_burst(input string what);
+    logic [47:0] response;
+    int count;
+    int start;
+
+    count = burst_messages.size();
+    sync_ring();
+    if (ring_send_queue.size() != 0)
+      fail_now("bench: a burst queued behind other messages");
+    start = ring_cycle;
+    foreach (burst_messages[i])
+      ring_send_queue.push_back(burst_messages[i]);
+    while (ring_responses.size() < count)
+      @(ring_response_event);
+    if (ring_sent_cycle != start + count - 1)
+      fail_now($sformatf("bench: %s took ring cycles %0d to %0d", what, start, ring_sent_cycle));
+    for (int i = 0; i < count; i++) begin
+      response = ring_responses.pop_front();
+      if (response[39:0] !== {burst_messages[i][39:32], burst_answers[i]})
+        fail($sformatf("%s: write %0d of %h answered %h, expected %h", what, i, burst_messages[i][39:0],
+                       response[39:0], burst_answers[i]));
+    end
+    burst_messages.delete();
+    burst_answers.delete();
+  endtask
+
+  task automatic wait_command_idle(input string what);
+    logic [31:0] result;
+    int start;
+    start = ring_cycle;
+    do begin
+      ring_read(REG_COMMAND, result);
+      if (ring_cycle - start > COMMAND_BOUND_RING_CYCLES)
+        fail_now($sformatf("%s: command not acknowledged within %0d ring cycles", what, COMMAND_BOUND_RING_CYCLES));
+    end while (result[1:0] != 2'b00);
+    sync_core();
+    if (flush_wanted != 0)
+      fail($sformatf("%s: flush acknowledged after %0d of its 64 metadata sectors", what, meta_next));
+  endtask
+
+  task automatic wait_frozen(input int cycles);
+    int frozen_run;
+    int waited;
+    frozen_run = 0;
+    waited = 0;
+    while (frozen_run < cycles) begin
+      sync_core();
+      frozen_run = credit_count == 0 ? frozen_run + 1 : 0;
+      waited++;
+      if (waited > DRAIN_BOUND_CYCLES)
+        fail_now("bench: the core did not freeze with the credit withheld");
+    end
+  endtask
+
+  task automatic test_ring_burst();
+    logic [34:0] surface;
+    logic [34:0] meta;
+    logic [31:0] value [3];
+    int active_mark;
+
+    start_run(1'b0, random_base(), random_base());
+    set_l2_auto(1024, 2, 0, 0);
+    for (int i = 0; i < 8; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+
+    // both bases and a flush in five consecutive ring cycles while the withheld credit freezes the core; tiles
+    // that have not launched may take either surface base
+    set_l2_policy(L2_HOLD);
+    for (int i = 0; i < 4; i++)
+      push_tile(pick_record(1'b1), random_tile(), -1, 0);
+    wait_rop_idle();
+    wait_frozen(50);
+    surface[31:0] = cfg_surface[31:0] ^ ($urandom | 32'h1);
+    surface[34:32] = cfg_surface[34:32] + 3'($urandom_range(7, 1));
+    meta[31:0] = cfg_meta[31:0] ^ ($urandom | 32'h1);
+    meta[34:32] = cfg_meta[34:32] + 3'($urandom_range(7, 1));
+    sync_core();
+    cfg_surface_old = cfg_surface;
+    cfg_surface = surface;
+    cfg_switched = 1'b0;
+    foreach (expect_queue[i])
+      expect_queue[i].surface_new = surface;
+    flush_wanted++;
+    flush_then_clear = 1'b0;
+    cfg_meta = meta;
+    active_mark = active_cycles;
+    burst_write(REG_SURFACE_LO, surface[31:0], surface[31:0]);
+    burst_write(REG_SURFACE_HI, {29'($urandom), surface[34:32]}, {29'd0, surface[34:32]});
+    burst_write(REG_META_LO, meta[31:0], meta[31:0]);
+    burst_write(REG_META_HI, {29'($urandom), meta[34:32]}, {29'd0, meta[34:32]});
+    burst_write(REG_COMMAND, {30'd0, COMMAND_FLUSH}, {30'd0, COMMAND_FLUSH});
+    send_burst("bases and flush while frozen");
+    wait_ring(SETTLE_RING_CYCLES);
+    check_read(REG_COMMAND, {30'd0, COMMAND_FLUSH}, 32'h3, "flush pending while the core is frozen");
+    if (active_cycles != active_mark)
+      fail_now("bench: the core left the freeze while the burst crossed");
+    set_l2_auto(1024, 2, 0, 0);
+    wait_command_idle("flush behind both bases");
+    wait_drained();
+    sync_core();
+    cfg_surface_old = surface;
+    for (int i = 0; i < 8; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+
+    // META_LO directly followed by a flush, first with the pipeline empty, then with tiles in flight
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        for (int i = 0; i < 30; i++)
+          push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+        wait_tiles_completed(tiles_completed + 8);
+      end
+      value[0] = cfg_meta[31:0] ^ ($urandom | 32'h1);
+      sync_core();
+      flush_wanted++;
+      flush_then_clear = 1'b0;
+      cfg_meta[31:0] = value[0];
+      burst_write(REG_META_LO, value[0], value[0]);
+      burst_write(REG_COMMAND, {30'd0, COMMAND_FLUSH}, {30'd0, COMMAND_FLUSH});
+      send_burst("META_LO and flush");
+      wait_command_idle("flush behind META_LO");
+      wait_drained();
+    end
+
+    // three writes to one register in consecutive cycles; the core takes the last
+    for (int i = 0; i < 3; i++)
+      value[i] = cfg_surface[31:0] ^ ($urandom | 32'h1);
+    for (int i = 0; i < 3; i++)
+      burst_write(REG_SURFACE_LO, value[i], value[i]);
+    send_burst("three writes to SURFACE_LO");
+    wait_ring(SETTLE_RING_CYCLES);
+    sync_core();
+    cfg_surface[31:0] = value[2];
+    cfg_surface_old = cfg_surface;
+    check_read(REG_SURFACE_LO, value[2], '1, "SURFACE_LO after three writes");
+    for (int i = 0; i < 8; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+
+    // and three to META_LO with a flush in the fourth cycle
+    for (int i = 0; i < 3; i++)
+      value[i] = cfg_meta[31:0] ^ ($urandom | 32'h1);
+    sync_core();
+    flush_wanted++;
+    flush_then_clear = 1'b0;
+    cfg_meta[31:0] = value[2];
+    for (int i = 0; i < 3; i++)
+      burst_write(REG_META_LO, value[i], value[i]);
+    burst_write(REG_COMMAND, {30'd0, COMMAND_FLUSH}, {30'd0, COMMAND_FLUSH});
+    send_burst("three writes to META_LO and flush");
+    wait_command_idle("flush behind three writes to META_LO");
+    check_configuration("configuration after the bursts");
+    check_counters("ring_burst");
+  endtask
+
+  // TEST: RING RESET WRITE
+  // The ring side alone is reset and SURFACE_LO is written in the first cycle after the quiet window; the
+  // returning copy must not undo it, and a later core reset fetches it.
+  task automatic test_ring_reset_write();
+    logic [34:0] surface;
+    logic [31:0] base_lo;
+    logic [47:0] response;
+    int released;
+
+    surface = random_base();
+    start_run(1'b0, surface, random_base());
+    set_l2_auto(800, 4, 30, 20);
+    for (int i = 0; i < 10; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+
+    base_lo = surface[31:0] ^ ($urandom | 32'h1);
+    while (ring_send_queue.size() != 0)
+      sync_ring();
+    wait_ring(4);
+    ring_reset_phase = 0.5;
+    ring_reset_request = RING_RESET_CYCLES;
+    wait (ring_rst_n === 1'b0);
+    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, base_lo});
+    while (ring_responses.size() == 0)
+      @(ring_response_event);
+    response = ring_responses.pop_front();
+    ring_reset_phase = 0.0;
+    released = ring_release_cycle;
+    if (ring_sent_cycle != released + 3)
+      fail_now($sformatf("bench: SURFACE_LO sent in ring cycle %0d after the release, not the fourth",
+                         ring_sent_cycle - released + 1));
+    if (response[39:0] !== {REG_SURFACE_LO, base_lo})
+      fail($sformatf("SURFACE_LO write at the end of the quiet window answered %h", response[39:0]));
+    cfg_surface[31:0] = base_lo;
+    cfg_surface_old = cfg_surface;
+
+    while (ring_cycle < released + FETCH_RING_CYCLES)
+      sync_ring();
+    check_configuration("configuration 64 ring cycles after the ring reset");
+    for (int i = 0; i < 10; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY, STATUS_CORE_READY, "after the ring reset");
+
+    // a core reset then fetches the written base
+    sync_core();
+    core_reset_phase = 0.3;
+    core_reset_request = CORE_RESET_CYCLES;
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    core_reset_phase = 0.0;
+    for (int i = 0; i < 10; i++)
+      push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
+    wait_drained();
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY, STATUS_CORE_READY, "after the core reset");
+    check_configuration("configuration after the core reset");
+    command(COMMAND_CLEAR);
+    command(COMMAND_FLUSH);
+    check_counters("ring_reset_write");
+  endtask
+
   // TEST: CORNERS
   task automatic test_corners();
     start_run(1'b0, random_base(), random_base());
@@ -2034,7 +2331,8 @@ module ztc_tb;
       "wide16": load_vectors("wide16.hex", first_record, record_total);
       "flush_nan": load_vectors("nan.hex", first_record, record_total);
       "corners": load_vectors("corners.hex", first_record, record_total);
-      "workload", "last_credit", "bubbles", "core_reset", "ring_reset", "registers", "metadata":
+      "workload", "last_credit", "bubbles", "core_reset", "ring_reset", "registers", "metadata", "short_reset",
+      "ring_burst", "ring_reset_write":
         load_vectors("workload.hex", first_record, record_total);
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
@@ -2119,6 +2417,30 @@ module ztc_tb;
     @(run_start);
     if (test_name == "metadata") begin
       test_metadata();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "short_reset") begin
+      test_short_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "ring_burst") begin
+      test_ring_burst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "ring_reset_write") begin
+      test_ring_reset_write();
       finish_run();
     end
   end
