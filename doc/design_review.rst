@@ -6,7 +6,8 @@ The plan was reviewed before any design work by working concrete cases through
 it. Each finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. R1 to
 R12 come from that review. R13 to R18 were found in the same way while the
-specification was written, and were fixed in it.
+specification was written, and were fixed in it. R19 to R23 come from a second
+review of the plan's resets and crossings, made once the RTL ran.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
@@ -94,11 +95,13 @@ no test covers, or a rule that the RTL does not meet.
        are framed with the next tile's rows, so every later tile is off by
        three rows.
      - serious
-     - ``rop_ready`` and ``l2_valid`` clear asynchronously with the reset. The
-       link carries ``rop_row``, and the input starts a tile only at row 0.
-     - ``+test=core_reset`` (reset after row 3 with the ROP driver running,
-       the rest of the tile discarded with FRAMING set, a tile offered from the
-       first cycle after release)
+     - The link carries ``rop_row``, and the input starts a tile only at row
+       0. ``rop_ready`` and ``l2_valid`` first cleared asynchronously with the
+       reset. R22 replaced that by a fully synchronous reset, and a row taken
+       at the edge where the core enters reset is lost with its tile.
+     - ``+test=core_reset`` (reset after row 0 with the ROP driver running,
+       so that at least four rows are discarded after release with FRAMING
+       set, and a tile offered from the first cycle of the reset)
    * - R7
      - The last credit goes in cycle 100 with a FIFO read. The data arrives in
        frozen cycle 101, nothing holds it, and the macro output is undefined
@@ -241,3 +244,82 @@ no test covers, or a rule that the RTL does not meet.
        flight, and checks that the metadata goes to the new base. The ring
        side sent a waiting command first until commit 1e71422, and the check
        fails on that RTL.
+   * - R19
+     - Only the core is reset, with ``core_rst_n`` low for 4 ns between two
+       ring edges while the core's request toggle is 1. If the core's reset
+       level were a plain synchronized level and its toggle cleared in its own
+       reset, the ring side would never see the reset, would absorb the fetch
+       and ``rop_ready`` would stay low for good.
+     - serious
+     - Already handled. The core holds its reset level until the ring side
+       has seen it, its toggle keeps its value through a reset of its own
+       side, and the fetch leaves only once the ring side has stopped
+       watching.
+     - ``+test=short_reset`` (4 ns and one-cycle pulses at several phases,
+       CORE_READY low after each, ``rop_ready`` back within 40 ring cycles,
+       tiles at the configured base). A copy whose reset level is not held
+       fails it.
+   * - R20
+     - Software writes the surface base and then the metadata base in
+       consecutive ring cycles, and a flush in the next, while a credit freeze
+       holds the core. With one holding register the second write is lost, and
+       a flush crossing on its own request overtakes the writes and sends the
+       metadata to the old base.
+     - serious
+     - Already handled (R17, R18). Each register has its own pending flag,
+       the channel carries the current value, and pending configuration
+       crosses ahead of a pending command.
+     - ``+test=ring_burst`` (four base writes and a flush in five consecutive
+       ring cycles on a frozen core, META_LO straight before a flush, three
+       writes to one register), ``+test=metadata``, ``+test=registers``. A
+       copy that grants a command before pending configuration fails it.
+   * - R21
+     - After an odd number of commands the ring side's toggle rests at 1.
+       Just after a short core reset, while the ring side still sees the core
+       in reset, ``ring_rst_n`` asserts and the toggle clears. The toggle and
+       the ring's reset level cross on separate paths bounded only by 1.0 ns.
+       With a level 1.0 ns late and a synchronizer resolving late, the core
+       saw the toggle change one cycle before the level and ran a false clear.
+     - serious
+     - Fixed. The receiver acts two flops after its synchronizer (was one),
+       and stays blind while it sees the other side still watching its own
+       reset.
+     - ``ztc_crossing_tb`` (both watches and both channels with delayed
+       levels and toggles and a synchronizer model that resolves near a
+       change at random; 2000 cleared toggles for each of four runs). The RTL
+       before the fix fails at 1.0 / 0.0 ns within 2 to 377 trials, the fixed
+       RTL passes, and a copy with both measures undone must fail. Either
+       measure alone passes these runs.
+   * - R22
+     - ``core_rst_n`` asserts late in a cycle during a row transfer.
+       ``rop_ready`` cleared asynchronously inside the ROP's setup window, so
+       its data pointer and row counter could disagree. An asynchronous clear
+       also sat outside full scan, and the core's synchronous resets and SRAM
+       enables followed the pin between edges.
+     - serious
+     - Fixed. Two plain core_clk flops follow the core's reset synchronizer,
+       and the core logic, ``rop_ready`` and ``l2_valid`` reset synchronously
+       from them, so they fall at core edge 3 after the pin. ``ring_out_valid``
+       resets synchronously with the ring logic. This replaces the asynchronous
+       clear of R6, whose framing by ``rop_row`` still drops the rest of the
+       interrupted tile.
+     - A bench-wide assertion that ``rop_ready`` and ``l2_valid`` change only
+       at rising core_clk edges and ``ring_out_valid`` only at ring_clk edges,
+       with ``+test=core_reset`` and ``+test=ring_reset`` asserting their pins
+       between edges. The RTL before the fix fails it in both runs.
+   * - R23
+     - The core holds surface base A and only the ring is reset. The master
+       writes base B three cycles after release. The core's returning copy of
+       A arrives later and overwrites B in the register file, while B reaches
+       the core. After the next core reset the core fetches A.
+     - serious
+     - Already handled (R16). A configuration register written since the
+       release keeps its value against the returning copy. No separate
+       restore-done bit was added, since the specification bounds the copy to
+       64 ring cycles.
+     - ``+test=ring_reset_write`` (SURFACE_LO written in the first cycle the
+       quiet window allows, read back after the copy, tiles at B before and
+       after a core reset), ``ztc_ring_tb``. Open: on SURFACE_LO the copy
+       leaves only after B has reached the core, so this run cannot tell a
+       missing guard on that register. CONTROL is where that race can occur,
+       and only ``ztc_ring_tb`` covers it.

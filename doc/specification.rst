@@ -485,9 +485,11 @@ beat on ``l2_valid`` at that edge is delivered.
 
 The ring logic takes the synchronizer's output directly, because its release
 time is tied to the ring master's quiet window. The ring logic, ``ring_out_valid``
-included, is in reset from ring edge 1 and acts again from edge 3 after the pin
-rises (edge 4). A synchronous reset taken from an asynchronous assertion is
-safe here, because a flop sampling it has a whole 10 ns cycle to resolve.
+included, is in reset from ring edge 1, or edge 2 for flops that miss an
+assertion close to edge 1, and acts again from edge 3 after the pin rises
+(edge 4). A flop that samples the assertion at an edge has a whole 10 ns cycle
+to resolve, so ``ring_out_valid`` is settled long before the next node samples
+it.
 
 No port accepts a transfer while the logic behind it is in reset. ``rop_ready``
 is low during a core reset, ``l2_credit`` is ignored during a core reset,
@@ -505,6 +507,11 @@ Core reset alone
 * The core then sends its fetch request, and the ring side answers with
   CONTROL, SURFACE_LO, SURFACE_HI, META_LO and META_HI in that order. The core
   raises ``rop_ready`` only once it holds all five.
+* With the ring side out of reset, a core reset shorter than a ring cycle ends
+  with ``rop_ready`` high again within 40 ring cycles of the fall of
+  ``core_rst_n``. About 11 go to each side seeing the other's reset level and
+  the watch clearing, 5 to the fetch, 1 to the pending bits and 20 to the five
+  configuration messages.
 * The L2 slice resets its end of the link with the core (the integration notes,
   L2 link).
 
@@ -572,7 +579,10 @@ toggle, but it crosses on its own path, which may be up to 1.0 ns slower, and
 its synchronizer may resolve a cycle late. Two flops cover both at core_clk, so
 the level is always seen first. A receiver acts on a request only if the
 other side's synchronized reset level is still inactive two cycles after the
-request was seen.
+request was seen. The receiver's wait on the other side's watch (Handshakes
+across a one-sided reset) also covers a toggle cleared right after a short
+reset of the other side, so either measure alone closes that case, and the
+two flops remain for skew in general.
 
 The data word of a channel stays stable from its request to its acknowledge, so
 it needs no synchronizer. Every crossing path and asynchronous input is bounded
