@@ -18,7 +18,7 @@
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=last_credit", "+test=bubbles", "+test=wide16", "+test=flush_nan",
                  "+test=core_reset", "+test=ring_reset", "+test=corners", "+test=registers", "+test=metadata",
-                 "+test=short_reset", "+test=ring_burst", "+test=ring_reset_write"]
+                 "+test=short_reset", "+test=ring_burst"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ztc_model.py",

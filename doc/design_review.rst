@@ -317,9 +317,9 @@ no test covers, or a rule that the RTL does not meet.
        release keeps its value against the returning copy. No separate
        restore-done bit was added, since the specification bounds the copy to
        64 ring cycles.
-     - ``+test=ring_reset_write`` (SURFACE_LO written in the first cycle the
-       quiet window allows, read back after the copy, tiles at B before and
-       after a core reset), ``ztc_ring_tb``. Open: on SURFACE_LO the copy
+     - ``+test=ring_reset``, second part (SURFACE_LO written in the first
+       cycle the quiet window allows, read back after the copy, tiles at B
+       before and after a core reset), ``ztc_ring_tb``. Open: on SURFACE_LO the copy
        leaves only after B has reached the core, so this run cannot tell a
        missing guard on that register. CONTROL is where that race can occur,
        and only ``ztc_ring_tb`` covers it.

@@ -1881,8 +1881,9 @@ module ztc_tb;
   endtask
 
   // TEST: RING RESET WRITE
-  // The ring side alone is reset and SURFACE_LO is written in the first cycle after the quiet window; the
-  // returning copy must not undo it, and a later core reset fetches it.
+  // Second part of the ring_reset run, since the sign-off takes at most 12 runs. The ring side alone is reset and
+  // SURFACE_LO is written in the first cycle after the quiet window; the returning copy must not undo it, and a
+  // later core reset fetches it.
   task automatic test_ring_reset_write();
     logic [34:0] surface;
     logic [31:0] base_lo;
@@ -2332,7 +2333,7 @@ module ztc_tb;
       "flush_nan": load_vectors("nan.hex", first_record, record_total);
       "corners": load_vectors("corners.hex", first_record, record_total);
       "workload", "last_credit", "bubbles", "core_reset", "ring_reset", "registers", "metadata", "short_reset",
-      "ring_burst", "ring_reset_write":
+      "ring_burst":
         load_vectors("workload.hex", first_record, record_total);
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
@@ -2393,6 +2394,7 @@ module ztc_tb;
     @(run_start);
     if (test_name == "ring_reset") begin
       test_ring_reset();
+      test_ring_reset_write();
       finish_run();
     end
   end
@@ -2433,14 +2435,6 @@ module ztc_tb;
     @(run_start);
     if (test_name == "ring_burst") begin
       test_ring_burst();
-      finish_run();
-    end
-  end
-
-  initial begin
-    @(run_start);
-    if (test_name == "ring_reset_write") begin
-      test_ring_reset_write();
       finish_run();
     end
   end
