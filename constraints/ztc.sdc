@@ -60,9 +60,12 @@ set scan_in_core [delete_from_list [get_ports scan_in*] $scan_in_ring]
 set scan_out_ring [get_ports {scan_out[16]}]
 set scan_out_core [delete_from_list [get_ports scan_out*] $scan_out_ring]
 set_input_delay {*}$core -max 400 $scan_in_core
-set_input_delay {*}$core -min 0 $scan_in_core
+# Layout only: scan_in arrives 20 ps earlier than the sign-off assumes. Its
+# hold into the first scan flop was the block's worst at sign-off (+0.5 ps at
+# FF in the whole run on 7e16da1), and this keeps margin there.
+set_input_delay {*}$core -min -20 $scan_in_core
 set_input_delay {*}$ring -max 4000 $scan_in_ring
-set_input_delay {*}$ring -min 0 $scan_in_ring
+set_input_delay {*}$ring -min -20 $scan_in_ring
 set_output_delay {*}$core -max 400 $scan_out_core
 set_output_delay {*}$core -min 0 $scan_out_core
 set_output_delay {*}$ring -max 4000 $scan_out_ring
