@@ -30,3 +30,5 @@ signoff-1/a,ae7718e,sign-off,57.7,0,3.8,,4,21100.1,84905,"route-1's layout; FAIL
 signoff-1/b,ae7718e,sign-off,48.3,0,1.6,,4,20974.4,85358,"route-2's layout; FAIL: gatesim, and power and ir on stale pending rows only; open: rtl, routing, electrical; static drop 1.20%; power 89.1 mW at TT; area and cells by the sign-off, area with the macros"
 signoff-2,fa861d8,sign-off (whole),81.7,0,2.3,0,0,21008,85614,"SIGNOFF FAIL on electrical alone (ring_rst_n without a port buffer); 26 checks pass; power 88.5 mW, drop 1.20%; area with the macros"
 signoff-3,aba141b,sign-off (electrical and slack only),45.3,0,1.9,,0,,,"port_buffers passes with the input port buffers kept through the repair after the clock tree; no whole run"
+place-4,b160074,placement,71.4,0,-7.0,,,11547.7,67268,"frozen RTL (73a64bc) on the frozen outline, 226.152 x 140.94 um core at 54.0%; report read once a1f907d's scan_en early arrival was in the constraints; ideal clocks; SLVT 1.7%; area without the macros"
+signoff-4,7e16da1,sign-off (whole),87.6,0,0.5,,0,13035,83188,"SIGNOFF FAIL on design (13 bench runs, at most 12) and clocks (71.8 ps clock slew at TT, limit 60); 26 checks pass; power 89.0 mW, drop 1.33%; 12,762 hold buffers at the tree; area without the macros"
