@@ -11,14 +11,16 @@ review of the plan's resets and crossings, made once the RTL ran.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
-``tb/unit`` and synthesis and layout runs by their records in ``runs``. On the
-RTL of commit 592a8d8 the sign-off's bench group passed all ten bench runs, the
-57 model tests passed and every unit testbench run of ``make unit`` passed,
-including the runs that must fail on a corrupted input or a faulty copy of the
-RTL. The bench runs in the two-state simulator that the sign-off uses and,
-through ``make bench-4state``, in a four-state simulator from X. The
-sign-off's mutation check catches 28 of 30 mutants over all modules and 19 of
-20 in control logic (run mutants-1). A row marked open below has a case that
+``tb/unit`` and synthesis and layout runs by their records in ``runs``. In the
+whole sign-off run signoff-5 (commit ff767ee, RTL frozen at 73a64bc) the
+bench group passed all twelve bench runs, at RTL and on the synthesized and
+routed netlists, and ``make unit`` passed every unit testbench run, including
+the runs that must fail on a corrupted input or a faulty copy of the RTL. The
+57 model tests pass in CI. The bench runs in the two-state simulator that the
+sign-off uses and, through ``make bench-4state``, in a four-state simulator
+from X. The sign-off's mutation check catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic, two more being proved equivalent
+(signoff-5). A row marked open below has a case that
 no test covers, or a rule that the RTL does not meet.
 
 .. list-table::

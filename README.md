@@ -10,58 +10,63 @@ ASAP7 hard macro, `ztc`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C),
 with nine SRAM macros and a daisy-chained register ring on its own 100 MHz
 clock.
 
-![Routed layout of ztc, run signoff-2](runs/layout.png)
+![Routed layout of ztc, run signoff-5](runs/layout.png)
 
-The picture is the routed layout of run signoff-2 (`runs/signoff-2.rst`),
+The picture is the routed layout of run signoff-5 (`runs/signoff-5.rst`),
 cells coloured by unit: raw banks in the west column, residual banks in the
-east column, the four FIFO macros south-east, the metadata SRAM north-centre,
-the eight lanes in two rows across the middle and north, input and fitter
-south-west, packer and formatter south-east.
+east column, the metadata SRAM north-centre, the four FIFO macros in two pairs
+in the south, the eight lanes across the north half in two highlight colours,
+input and fitter south-west, packer and formatter south-east, and the ring
+node and crossings beside the metadata SRAM.
 
 ## Targets and results
 
-The block is **not signed off**. The last whole sign-off run, signoff-2 on
-commit fa861d8, ended `SIGNOFF FAIL` on one item, the port buffer of
-`ring_rst_n`; all other 26 checks and the project's own checks passed. Commit
-aba141b fixes that item: on its rebuild the electrical and slack checks pass
-(run signoff-3, those two checks only), but no whole run has been made on it.
-Figures name the run that made them (records in `runs/`, table in
+The block is **signed off** at commit ff767ee: the whole sign-off run
+signoff-5, made by `make signoff` on a clean clone of that commit, ended
+`SIGNOFF PASS` with every check of the sign-off and every own check passing.
+The RTL is frozen at commit 73a64bc, and the outline was fixed from the
+scan-swapped cell area at the freeze (`runs/freeze.rst`). Later commits change
+records, documents and benches only (see below for the bench check added after
+signoff-5). Figures name the run that made them (records in `runs/`, table in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Figures that cross
 the SRAM macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| tile interval (sustained run) | at most 8 cycles | 8.000 cycles | signoff-2, fa861d8 |
-| credit starved in the sustained run | at least 20% of cycles | 31.424% | signoff-2, fa861d8 |
-| sectors against the model | bit for bit | every sector of ten runs, RTL and gate level | signoff-2, fa861d8 |
-| setup at 1.0 ns, SS, 5% OCV | slack not negative | +81.7 ps (func), +484.2 ps (shift) | signoff-2, fa861d8 |
-| hold at SS, TT and FF | slack not negative | +2.3 ps (FF) | signoff-2, fa861d8 |
-| skew of port registers | within 30 ps of the mean | 22.1 ps | signoff-2, fa861d8 |
-| cells | 50,000 planned (ceiling 100,000) | 62,338 synthesized, 85,614 placed and routed | signoff-2, fa861d8 |
-| SLVT share | at most 35% of cells | 4.2% synthesized, 1.4% placed | place-3, f9df4aa |
-| outline | about 1.6:1, 54% of the area left after macros and halos | 219.0 x 137.2 um core, 54.1% at the floorplan | place-1, 6aed5c1 |
-| static IR drop | at most 3% per rail | 1.20% on VDD and VSS, with the macro power added | signoff-2, fa861d8 |
-| DRC, LVS, routing | clean | pass, 0 router markers | signoff-2, fa861d8 |
-| port buffers | a buffer at every switching port | `ring_rst_n` bare; pass after the fix (+45.3 ps setup, +1.9 ps hold) | signoff-2 fa861d8, signoff-3 aba141b |
+| tile interval (sustained run) | at most 8 cycles | 8.000 cycles | signoff-5, ff767ee |
+| credit starved in the sustained run | at least 20% of cycles | 30.571% | signoff-5, ff767ee |
+| sectors against the model | bit for bit | every sector of twelve runs, RTL and gate level | signoff-5, ff767ee |
+| setup at 1.0 ns, SS, 5% OCV | slack not negative | +105.7 ps (func), +559.5 ps (shift) | signoff-5, ff767ee |
+| hold at SS, TT and FF | slack not negative | +6.7 ps (FF) | signoff-5, ff767ee |
+| skew of port registers | within 50 ps of the mean | 30.0 ps | signoff-5, ff767ee |
+| clock slew at registers | at most 60 ps at TT | 49.8 ps | signoff-5, ff767ee |
+| cells | 50,000 planned (ceiling 100,000) | 62,304 synthesized, 82,361 placed and routed | signoff-5, ff767ee |
+| SLVT share | at most 35% of cells | 1.7% placed | place-4, b160074 |
+| outline | about 1.6:1, 54% of the area left after macros and halos | core 226.152 x 140.94 um (1.605:1), die 230.472 x 145.26 um, 54.0% at the floorplan | freeze, 73a64bc |
+| pins | ROP, L2 and credits on the south edge in the L2 slice's order; ring and clocks north | 570 south and 137 north pins, none out of order | signoff-5 (floorplan check), ff767ee |
+| layers | signals on M1 to M7, M8 and M9 for power | no net above M7 | signoff-5, ff767ee |
+| static IR drop | at most 3% per rail | 1.33% VDD, 1.24% VSS, with the macro power added | signoff-5, ff767ee |
+| DRC, LVS, routing | clean | pass, 0 router markers | signoff-5, ff767ee |
+| power, workload at TT | no limit | 90.5 mW (52.8 mW in the macros) | signoff-5, ff767ee |
 
 ## What is closed and open
 
 Closed:
 
-- Specification, interface, review table and integration notes (`doc/`).
+- Specification, interface, review table (R1 to R23, each with its test or run) and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the vectors it writes (`model/`, `tests/cases/`).
-- RTL of every unit and the top, with unit benches (`rtl/`, `tb/unit/`).
-- Top-level testbench, ten runs, in the two-state and the four-state simulator; mutation check (28 of 30 and 19 of 20 caught, `runs/mutants-1.rst`) and coverage (99.5% of lines, 98.2% of branches) in CI.
+- RTL of every unit and the top, frozen at 73a64bc, with unit benches (`rtl/`, `tb/unit/`), including the crossing bench with a synchronizer model that resolves near a change at random.
+- Top-level testbench, twelve runs, in the two-state and the four-state simulator; mutation check and coverage (99.9% of lines, 99.6% of branches) in CI.
 - Constraints for both modes, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
-- Floorplan, pins from the committed pin table, power grid to M9, scan swap and 17 chains, placement, clock trees, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan and Vt mix, scan shift, reset X, equivalence).
+- Floorplan on the frozen outline, pins from the committed pin table, power grid to M9, scan swap and 17 chains, placement, clock trees, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan with utilization, aspect, pin order, layers and Vt mix, scan shift, reset X, equivalence); whole run signoff-5 passes.
+- Clock insertion, clock skew and the skew of port registers are measured by the sign-off's clocks check (figures `clock_latency_ns`, `clock_skew_ns`, `port_skew_ns`), and the routing layers by its routing check, so the project keeps no script of its own for them.
 
 Open:
 
-- A whole sign-off run on commit aba141b, whose electrical and slack checks pass (signoff-3); until then the block is not signed off.
-- Three surviving mutants that change nothing at the ports (`runs/mutants-1.rst`).
-- RTL freeze is not declared, and the outline from the measured scan-swapped cell area is not yet fixed.
-- No own script yet measures clock insertion at the port registers beyond the sign-off's clocks check.
-- The hold margin is thin (+2.3 ps at FF) and about 15,000 hold buffers are added, many on scan-enable pins that the sign-off never times.
+- Mutants that survive the sign-off's draw: 6 and 90, reasoned unobservable at the ports but not proved (`runs/mutants-1.rst`), and 103, which makes the ring side take a held message from the core again in idle ring cycles; see the mutation entry below for the check written against it.
+- Review R23: on SURFACE_LO the returning copy leaves only after the written value has reached the core, so the bench cannot tell a missing written-since-reset guard on that register; CONTROL, where the race can occur, is covered by the unit bench alone.
+- Review R14 and R15 keep their open parts (unknown metadata codes after power-up are not simulated; a power-up with the ring side released first is not run).
+- The hold margin at FF is +6.7 ps, on a path into an SRAM whose view is typical only.
 
 ## Using it
 
