@@ -2026,6 +2026,111 @@ module ztc_tb;
     check_read(REG_COMMAND, 32'd0, '1, "COMMAND after a forwarded write");
   endtask
 
+  // COMMAND RIGHT AFTER AN ACKNOWLEDGE
+  // Each pass runs a flush, then sends COMMAND reads in consecutive ring cycles from its last metadata sector, a
+  // clear and more reads. The acknowledge reaches the ring side a few ring cycles after that sector, and the clear
+  // goes out behind 3 to 8 reads in turn, so it meets the acknowledge in each of the cycles around its arrival. A
+  // clear runs for 257 core cycles, so every read behind an accepted one must still show it pending.
+  localparam int LEAD_LEAST = 3;
+  localparam int LEAD_SPREAD = 6;
+  localparam int COMMAND_PASSES = 30;
+  localparam int TRAIL_READS = 6;
+
+  task automatic command_after_acknowledge();
+    logic [47:0] response;
+    logic [31:0] result;
+    logic [1:0] pending;
+    int acknowledged;                           // first lead read of 0, -1 if none
+    int close;                                  // clears taken within two ring cycles of the acknowledge
+    int waited;
+    string what;
+
+    close = 0;
+    for (int pass = 0; pass < COMMAND_PASSES; pass++) begin
+      int lead;
+      lead = LEAD_LEAST + pass % LEAD_SPREAD;
+      what = $sformatf("clear behind %0d reads after a flush", lead);
+
+      // flush to its last sector
+      sync_core();
+      flush_wanted++;
+      flush_then_clear = 1'b0;
+      ring_write(REG_COMMAND, {30'd0, COMMAND_FLUSH}, result);
+      if (result[1:0] !== COMMAND_FLUSH)
+        fail($sformatf("%s: COMMAND flush answered pending %b", what, result[1:0]));
+      waited = 0;
+      while (flush_wanted != 0) begin
+        sync_core();
+        waited++;
+        if (waited > DRAIN_BOUND_CYCLES)
+          fail_now($sformatf("%s: flush not sent within %0d cycles", what, DRAIN_BOUND_CYCLES));
+      end
+
+      // reads, the clear, reads
+      sync_ring();
+      if (ring_send_queue.size() != 0)
+        fail_now("bench: the reads around the clear queued behind other messages");
+      repeat (lead)
+        ring_send_queue.push_back({READ_REQUEST, 6'd0, REG_COMMAND, 32'($urandom)});
+      ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_COMMAND, {30'($urandom), COMMAND_CLEAR}});
+      repeat (TRAIL_READS)
+        ring_send_queue.push_back({READ_REQUEST, 6'd0, REG_COMMAND, 32'($urandom)});
+      while (ring_responses.size() < lead + 1 + TRAIL_READS)
+        @(ring_response_event);
+
+      acknowledged = -1;
+      for (int i = 0; i < lead; i++) begin
+        response = ring_responses.pop_front();
+        pending = response[1:0];
+        if (response[31:2] !== '0 || (pending !== 2'b00 && pending !== COMMAND_FLUSH)
+            || (acknowledged >= 0 && pending !== 2'b00))
+          fail($sformatf("%s: read %0d of COMMAND gave %h while a flush ran", what, i, response[31:0]));
+        else if (acknowledged < 0 && pending === 2'b00)
+          acknowledged = i;
+      end
+
+      response = ring_responses.pop_front();
+      if (response[31:0] === {30'd0, COMMAND_FLUSH}) begin
+        // the flush still pending, so the clear is dropped
+        if (acknowledged >= 0)
+          fail($sformatf("%s: clear dropped %0d reads after COMMAND read 0", what, lead - acknowledged));
+        for (int i = 0; i < TRAIL_READS; i++)
+          void'(ring_responses.pop_front());
+        waited = 0;
+        do begin
+          ring_read(REG_COMMAND, result);
+          waited++;
+          if (waited > 200)
+            fail_now($sformatf("%s: flush not acknowledged", what));
+        end while (result[1:0] != 2'b00);
+        check_status(STATUS_DROPPED, STATUS_DROPPED, {what, ", dropped"});
+        check_write(REG_STATUS, STATUS_DROPPED, 32'd0, STATUS_DROPPED, {what, ": STATUS write one to clear"});
+      end else if (response[31:0] === {30'd0, COMMAND_CLEAR}) begin
+        model_clear();
+        if (acknowledged < 0 || lead - acknowledged <= 2)
+          close++;
+        for (int i = 0; i < TRAIL_READS; i++) begin
+          response = ring_responses.pop_front();
+          if (response[31:0] !== {30'd0, COMMAND_CLEAR})
+            fail($sformatf("%s: read %0d behind the taken clear gave COMMAND %h", what, i + 1, response[31:0]));
+        end
+        waited = 0;
+        do begin
+          ring_read(REG_COMMAND, result);
+          waited++;
+          if (waited > 200)
+            fail_now($sformatf("%s: clear not acknowledged", what));
+        end while (result[1:0] != 2'b00);
+        check_status(32'd0, STATUS_DROPPED, {what, ", taken"});
+      end else begin
+        fail_now($sformatf("%s: COMMAND write of %b answered %h", what, COMMAND_CLEAR, response[31:0]));
+      end
+    end
+    $display("INFO %0d of %0d clears taken within two ring cycles of an acknowledge", close, COMMAND_PASSES);
+    if (close < 8)
+      fail($sformatf("bench: only %0d clears were taken within two ring cycles of an acknowledge", close));
+  endtask
+
   task automatic test_registers();
     logic [34:0] surface;
     logic [34:0] meta;
@@ -2159,6 +2264,10 @@ module ztc_tb;
     check_counters("after FORCE_RAW");
     if (raw_since_reset < 40)
       fail($sformatf("only %0d raw tiles while FORCE_RAW was set", raw_since_reset));
+
+    // a command written right after an acknowledge
+    command_after_acknowledge();
+    check_counters("after the commands");
   endtask
 
   // TEST: METADATA
