@@ -19,8 +19,8 @@ the runs that must fail on a corrupted input or a faulty copy of the RTL. The
 57 model tests pass in CI. The bench runs in the two-state simulator that the
 sign-off uses and, through ``make bench-4state``, in a four-state simulator
 from X. The sign-off's mutation check catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic, two more being proved equivalent
-(signoff-5). A row marked open below has a case that
+modules and 19 of 20 in control logic, two more being proved equivalent
+(signoff-6, with the check that commit 14fd113 added to ``+test=registers``). A row marked open below has a case that
 no test covers, or a rule that the RTL does not meet.
 
 .. list-table::

@@ -33,3 +33,4 @@ signoff-3,aba141b,sign-off (electrical and slack only),45.3,0,1.9,,0,,,"port_buf
 place-4,b160074,placement,71.4,0,-7.0,,,11547.7,67268,"frozen RTL (73a64bc) on the frozen outline, 226.152 x 140.94 um core at 54.0%; report read once a1f907d's scan_en early arrival was in the constraints; ideal clocks; SLVT 1.7%; area without the macros"
 signoff-4,7e16da1,sign-off (whole),87.6,0,0.5,,0,13035,83188,"SIGNOFF FAIL on design (13 bench runs, at most 12) and clocks (71.8 ps clock slew at TT, limit 60); 26 checks pass; power 89.0 mW, drop 1.33%; 12,762 hold buffers at the tree; area without the macros"
 signoff-5,ff767ee,sign-off (whole),105.7,0,6.7,0,0,13030,82361,"SIGNOFF PASS; own checks pass; clock slew 49.8 ps at TT, port skew 30.0 ps; power 90.5 mW, drop 1.33%; 11,647 + 2,405 hold buffers; global route 114 tracks over adjusted capacity, none over real tracks; area without the macros"
+signoff-6,14fd113,sign-off (bench groups only),,,,,,,,"lock, design, bench, coverage, gatesim and mutants pass; mutant 103 now caught (19 of 20 in control, 29 of 30 over all); gate-level runs on a local build of signoff-5's layout inputs"

@@ -26,8 +26,8 @@ signoff-5, made by `make signoff` on a clean clone of that commit, ended
 `SIGNOFF PASS` with every check of the sign-off and every own check passing.
 The RTL is frozen at commit 73a64bc, and the outline was fixed from the
 scan-swapped cell area at the freeze (`runs/freeze.rst`). Later commits change
-records, documents and benches only (see below for the bench check added after
-signoff-5). Figures name the run that made them (records in `runs/`, table in
+records, documents and one bench check (commit 14fd113, run signoff-6, whose
+bench, coverage, gate-level and mutation groups pass). Figures name the run that made them (records in `runs/`, table in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Figures that cross
 the SRAM macros rest on their typical-only views and are estimates.
 
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- Mutants that survive the sign-off's draw: 6 and 90, reasoned unobservable at the ports but not proved (`runs/mutants-1.rst`), and 103, which makes the ring side take a held message from the core again in idle ring cycles; see the mutation entry below for the check written against it.
+- Mutants that survive the sign-off's draw: 6 and 90, reasoned unobservable at the ports but not proved (`runs/mutants-1.rst`). Mutant 103, which survived signoff-5, is caught since commit 14fd113 by a check in the `registers` run (run signoff-6, the bench groups alone: 29 of 30 and 19 of 20 caught). That commit is the only change to benches after signoff-5, and no whole run has been made on it.
 - Review R23: on SURFACE_LO the returning copy leaves only after the written value has reached the core, so the bench cannot tell a missing written-since-reset guard on that register; CONTROL, where the race can occur, is covered by the unit bench alone.
 - Review R14 and R15 keep their open parts (unknown metadata codes after power-up are not simulated; a power-up with the ring side released first is not run).
 - The hold margin at FF is +6.7 ps, on a path into an SRAM whose view is typical only.
