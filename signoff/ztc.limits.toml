@@ -88,3 +88,10 @@ max = 8.0
 [[goal]]
 figure = "bench_credit_starved_pct"
 min = 20.0
+
+# OUTLINE
+# Fixed at RTL freeze: core at 54% of the area left after the macros and their
+# halos, about 1.6:1, plus the die margin (230.472 x 145.26 um).
+[[goal]]
+figure = "die_area_um2"
+max = 33480.0
