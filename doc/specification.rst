@@ -11,8 +11,8 @@ fit goes out raw. The block takes one tile every 8 cycles at 1.0 GHz, which is
 
 We harden the block flat, as one ASAP7 macro named ``ztc`` with a single
 sign-off level. A partition boundary would cut the two paths that decide the
-design (the three-cycle lane recurrence and the freeze net), and at about 50,000
-cells a flat run takes minutes.
+design (the three-cycle lane recurrence and the freeze net), and at about 62,000
+cells after synthesis (Floorplan, Sizes) a flat run takes minutes.
 
 
 Units
@@ -378,6 +378,25 @@ the wrapper captures the data into a hold register and serves it after the
 freeze, because the macro output is undefined after a cycle without a read.
 This holds for the two-port FIFO macros too.
 
+No macro reads or writes in a frozen cycle. The table gives each macro's
+enables in such a cycle, sampled at the rising core_clk edge that ends it.
+The address, write data and mask inputs are not sampled while the enables are
+low, so they need not hold. An access that a freeze interrupts takes place in
+the first unfrozen cycle, with the address and data it would have had.
+
+==========================================  =========================  ============
+macros                                      enables                    frozen cycle
+==========================================  =========================  ============
+``u_raw_bank0``, ``u_raw_bank1``,           ``ce_in``, ``we_in``       both low
+``u_res_bank0``, ``u_res_bank1``
+``u_metadata.u_meta_ram``                   ``ce_in``, ``we_in``       both low
+``u_sector_fifo.u_fifo_ram0`` to ``3``      ``wen_in``, ``ren_in``     both low
+==========================================  =========================  ============
+
+A frozen cycle is the one that the port formula above gives, so the
+testbench checks every macro's enables against it without looking inside the
+design.
+
 
 Metadata, flush and clear
 =========================
@@ -687,21 +706,38 @@ fakeregfile_64x64          4       8.36 x 28.0   936          1,953
 all                        9                     7,863        11,333
 =========================  ======  ============  ===========  =================
 
-The sizes are those of the macros' LEF abstracts. We estimate about 16,000
-flops, of which the lane shift stores take 6,656 and the staging 2,048, and
-50,000 to 55,000 cells. With scan flops that is 9,500 to 10,000 um2 of cell area.
-At 54% utilization of the area left after the macros and their halos, the core
-comes to 28,900 to 29,900 um2, about 219 x 137 um at 1.6:1. The outline is
-fixed at RTL freeze from the cell area of the scan-swapped netlist, and until
-then the cell count is an estimate.
+The sizes are those of the macros' LEF abstracts.
 
-The unit synthesis run (units-1) joined the units in one synthesis and gave
-61,959 cells, 20,185 registers and 9,579 um2 of standard cells before the scan
-swap. The cell area is on the estimate, while the cell count is above it
-because of output inverters and hold multiplexers. A scan flop (SDFHx1, 0.365
-um2) is 0.073 um2 larger than the flop it replaces (DFFHQNx1), so the swap may
-add about 1,500 um2. At 54% that would make the core about 31,800 um2, or about
-225 x 141 um, which the outline at RTL freeze must confirm or correct.
+The planned size of the logic is 62,300 cells after synthesis, with LANES at
+8, the only value that gives one tile every 8 cycles. The first estimate of
+50,000 counted flops and logic but not the cells that the library and the
+register policy add around them. The frozen RTL (commit 73a64bc) gives:
+
+==========================================================  ======
+part                                                        cells
+==========================================================  ======
+flip-flops (DFFHQNx1, swapped for SDFHx1 after the          20,080
+floorplan)
+inverters, most of them on the QN outputs of the flops      18,131
+load-enable multiplexers (AO32x1, one per flop whose        11,087
+enable is not a clock gate)
+other logic, clock gates and synchronizers                  13,006
+synthesized netlist                                         62,304
+==========================================================  ======
+
+The library's flops at this size have only a QN output, and synthesis keeps
+each register's polarity for the sign-off's register compare, so most flops
+carry an inverter. Layout then adds the clock tree, the timing repair and
+above all hold buffers after the tree (11,647 in the repair after the tree and
+2,405 at global route in the whole run signoff-5), which brought the routed
+block to 82,361 cells.
+
+The outline was fixed at RTL freeze from the scan-swapped cell area of 11,090
+um2 (62,285 cells). At 54% of the area left after the macros and their full 3
+um halos (3,470 um2) the core needs 31,869 um2, and on the site and row grid
+we take 226.152 x 140.94 um (1.605:1). With a 2.16 um margin the die is
+230.472 x 145.26 um, or 33,478 um2, which the specification's outline goal
+bounds at 33,480 um2.
 
 Placement
 ---------
