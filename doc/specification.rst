@@ -279,6 +279,10 @@ makes the tile raw, so its clamped value is never packed.
 
 Every single-port macro serves one access per cycle, which gives 8 per slot.
 
+Macros are accessed only for tiles and commands. From the release of a core
+reset until the input takes the first row of a tile or a flush or clear
+starts, every macro enable stays low.
+
 ==================  ====================================  ===========================
 memory              accesses per slot                     how they avoid each other
 ==================  ====================================  ===========================
