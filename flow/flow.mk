@@ -69,6 +69,13 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place $(FLOW_RESULTS)/3_3_place_gp.odb
 $(FLOW_WORK)/ztc_placed.def $(FLOW_WORK)/ztc_placed.v &: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/write_def.tcl
 	$(FLOW_ROUTER) $(FLOW_ROOT)/flow/write_def.tcl
 
+# FAULT BUILDS
+# A planted fault in the crossings or the structure needs only a netlist, so
+# the synthesized netlist is written as the final DEF that the sign-off reads.
+.PHONY: fault-def
+fault-def: $(FLOW_RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/netlist_def.tcl
+	$(FLOW_ROUTER) $(FLOW_ROOT)/flow/netlist_def.tcl
+
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-def
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb

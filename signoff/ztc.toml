@@ -20,3 +20,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# FAULTS
+# Each patch plants one of the block's own hazards in a copy of the project.
+[[fault]]
+patch = "tests/faults/late_freeze.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_17.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_wrong_tile.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/one_flop_sync.patch"
+build = "make fault-def"
+fails = "crossings"
