@@ -484,6 +484,9 @@ module ztc_tb;
   bit clear_outstanding = 1'b0;
   bit flush_may_drop = 1'b0;                    // a core reset drops the pending flush
   int clear_barrier = 0;                        // tiles completed before the clear was written
+  logic unset_bit;                              // X only in a four-state simulator
+  bit unknown_codes_x = 1'b0;                   // codes not yet written must read X
+  int unknown_codes_seen = 0;
 
   // counts since the last core reset
   int tiles_since_reset = 0;
@@ -580,6 +583,7 @@ module ztc_tb;
   endfunction
 
   function automatic void accept_row();
+    macros_quiet = 1'b0;
     if (meta_next > 0)
       fail($sformatf("row %0d accepted while the metadata flush was being sent (sector %0d)", rop_row, meta_next));
     if (int'(rop_row) == mirror_expected) begin
@@ -695,6 +699,14 @@ module ztc_tb;
                        meta_code[tile]));
         break;
       end
+      if (!meta_known[tile] && unknown_codes_x) begin
+        if (!$isunknown(nibble)) begin
+          fail($sformatf("metadata sector %0d: tile %0d reads code %h before any clear, expected X", meta_next, tile,
+                         nibble));
+          break;
+        end
+        unknown_codes_seen++;
+      end
     end
     meta_next++;
     if (meta_next == 64) begin
@@ -723,6 +735,7 @@ module ztc_tb;
   // A tile writes its code before its first sector leaves, so only the codes of tiles with no sector out
   // become unknown.
   function automatic void enter_core_reset();
+    forget_rows();
     foreach (expect_queue[i])
       meta_known[expect_queue[i].tile] = 1'b0;
     expect_queue.delete();
@@ -813,6 +826,153 @@ module ztc_tb;
     return credit;
   endfunction
 
+  // MACRO PORTS
+  // The macro models report their ports at every core_clk edge, and the reports are judged in the middle of the next
+  // cycle against the cycle that the edge ended. Every enable is low in a frozen cycle and from a core reset's
+  // release to the first row or command. Row r of a tile launched at L goes to a raw bank at L + r and to a residual
+  // bank at L + 27 + 3r, in active cycles, which each raw write leaves as a due residual write.
+  localparam int MACROS = 9;
+  localparam int RES_BANK0 = 2;
+  localparam int META_RAM = 4;
+  localparam int ROW_HISTORY = 64;
+
+  int macro_of_report[$];                       // macro of each reporting model, -1 for none
+  int macro_models [MACROS];
+  int macro_frozen [MACROS];                    // frozen cycles checked
+  int macro_enabled [MACROS];                   // of which with an enable high
+  bit macro_frozen_before [MACROS];
+  int macro_held [MACROS];                      // frozen cycles after a frozen cycle
+  int macro_address_moved [MACROS];
+  int macro_data_moved [MACROS];
+  int macro_thaws [MACROS];                     // first unfrozen cycles after a freeze
+  int macro_address_thawed [MACROS];
+  int macro_data_thawed [MACROS];
+  bit macros_quiet = 1'b0;
+  int quiet_edges = 0;
+  bit edge_live = 1'b0;                         // the cycle that the next edge ends
+  bit edge_frozen = 1'b0;
+  bit edge_quiet = 1'b0;
+  int active_count = 0;
+  int due_cycle [ROW_HISTORY];
+  bit [7:0] due_rows [ROW_HISTORY];
+  int rows_matched = 0;
+
+  function automatic string macro_name(input int id);
+    case (id)
+      0: return "u_raw_bank0";
+      1: return "u_raw_bank1";
+      2: return "u_res_bank0";
+      3: return "u_res_bank1";
+      4: return "u_meta_ram";
+      default: return $sformatf("u_fifo_ram%0d", id - 5);
+    endcase
+  endfunction
+
+  function automatic int macro_named(input string path);
+    string name;
+    for (int id = 0; id < MACROS; id++) begin
+      name = macro_name(id);
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name)
+          return id;
+    end
+    return -1;
+  endfunction
+
+  function automatic void forget_rows();
+    for (int i = 0; i < ROW_HISTORY; i++) begin
+      due_cycle[i] = -1;
+      due_rows[i] = '0;
+    end
+  endfunction
+
+  function automatic void raw_written(input int row);
+    int due;
+    due = active_count + 27 + 2 * row;
+    if (due_cycle[due % ROW_HISTORY] != due) begin
+      due_cycle[due % ROW_HISTORY] = due;
+      due_rows[due % ROW_HISTORY] = '0;
+    end
+    due_rows[due % ROW_HISTORY][row] = 1'b1;
+  endfunction
+
+  function automatic void residual_written(input int bank, input logic [5:0] address);
+    int row;
+    int slot;
+    row = 2 * int'(address[1:0]) + bank;
+    slot = active_count % ROW_HISTORY;
+    if (due_cycle[slot] == active_count && due_rows[slot][row]) begin
+      due_rows[slot][row] = 1'b0;
+      rows_matched++;
+    end else begin
+      fail($sformatf("residual bank %0d written with row %0d (address %h) in active cycle %0d, with no raw write of that row %0d active cycles before",
+                     bank, row, address, active_count, 27 + 2 * row));
+    end
+  endfunction
+
+  function automatic void rows_due(input int cycle);
+    if (due_cycle[cycle % ROW_HISTORY] == cycle && due_rows[cycle % ROW_HISTORY] != '0) begin
+      fail($sformatf("rows %b written to a raw bank were not written to the residual banks in active cycle %0d",
+                     due_rows[cycle % ROW_HISTORY], cycle));
+      due_rows[cycle % ROW_HISTORY] = '0;
+    end
+  endfunction
+
+  function automatic void take_macro_reports();
+    ztc_macro_watch::report_t report;
+    int id;
+
+    while (macro_of_report.size() < ztc_macro_watch::names.size()) begin
+      id = macro_named(ztc_macro_watch::names[macro_of_report.size()]);
+      if (id < 0)
+        fail($sformatf("bench: the macro model %s is none of the nine macros",
+                       ztc_macro_watch::names[macro_of_report.size()]));
+      else
+        macro_models[id]++;
+      macro_of_report.push_back(id);
+    end
+    quiet_edges += int'(edge_live && edge_quiet);
+
+    while (ztc_macro_watch::reports.size() > 0) begin
+      report = ztc_macro_watch::reports.pop_front();
+      id = report.macro < macro_of_report.size() ? macro_of_report[report.macro] : -1;
+      if (id < 0)
+        continue;
+
+      // frozen cycles, and the inputs inside a freeze and at its end
+      if (edge_frozen) begin
+        macro_frozen[id]++;
+        if (report.enables !== 2'b00) begin
+          macro_enabled[id]++;
+          if (macro_enabled[id] <= 2)
+            fail($sformatf("%s has enables %b in a frozen cycle after active cycle %0d", macro_name(id),
+                           report.enables, active_count));
+        end
+        if (macro_frozen_before[id]) begin
+          macro_held[id]++;
+          macro_address_moved[id] += int'(!report.address_held);
+          macro_data_moved[id] += int'(!report.data_held);
+        end
+      end else if (macro_frozen_before[id]) begin
+        macro_thaws[id]++;
+        macro_address_thawed[id] += int'(!report.address_held);
+        macro_data_thawed[id] += int'(!report.data_held);
+      end
+      macro_frozen_before[id] = edge_frozen;
+
+      if (edge_live && edge_quiet && report.enables !== 2'b00)
+        fail($sformatf("%s has enables %b after a core reset, before any row or command", macro_name(id),
+                       report.enables));
+
+      if (edge_live && !edge_frozen && report.write === 1'b1) begin
+        if (id < RES_BANK0)
+          raw_written(int'(report.write_address[2:0]));
+        else if (id < META_RAM)
+          residual_written(id - RES_BANK0, report.write_address);
+      end
+    end
+  endfunction
+
   // CORE MONITOR
   // Sampled mid-cycle, so every value is the one of the current cycle; l2_credit is driven from here.
   always @(negedge core_clk) begin : core_monitor
@@ -822,6 +982,7 @@ module ztc_tb;
     int count_now;
 
     monitor_cycle++;
+    take_macro_reports();
     // The pin is low from time zero with no falling edge, so the core logic takes the initial reset at core edge
     // 4, or 5 if the synchronizer resolves late.
     if (monitor_cycle == 5)
@@ -837,6 +998,9 @@ module ztc_tb;
       if (!in_core_reset)
         enter_core_reset();
       in_core_reset = 1'b1;
+      edge_live = 1'b0;
+      edge_frozen = 1'b0;
+      edge_quiet = 1'b0;
       credit_count = 16;
       credit_d1 = 1'b0;
       credit_d2 = 1'b0;
@@ -846,6 +1010,7 @@ module ztc_tb;
       if (in_core_reset) begin
         in_core_reset = 1'b0;
         release_cycle = monitor_cycle;
+        macros_quiet = 1'b1;
       end
       if (core_checks && ($isunknown(rop_ready) || $isunknown(l2_valid)))
         fail("rop_ready or l2_valid unknown out of reset");
@@ -866,6 +1031,13 @@ module ztc_tb;
 
       if (transfer)
         accept_row();
+      edge_live = 1'b1;
+      edge_frozen = frozen_now;
+      edge_quiet = macros_quiet;
+      if (!frozen_now) begin
+        rows_due(active_count);
+        active_count++;
+      end
       if (l2_valid === 1'b1) begin
         l2_beats++;
         l2_owed.push_back(monitor_cycle);
@@ -963,6 +1135,8 @@ module ztc_tb;
         send = 1'b1;
         message = ring_send_queue.pop_front();
         ring_sent_cycle = ring_cycle;
+        if (message[47:40] == {WRITE_REQUEST, 6'd0} && message[39:32] == REG_COMMAND && message[1:0] != 2'b00)
+          macros_quiet = 1'b0;
       end
     end
     if (ring_reset_phase == 0.0)
@@ -1397,6 +1571,55 @@ module ztc_tb;
   endtask
 
   // TEST: CORE RESET
+  // At power-up the ring side leaves reset first and takes the configuration, with FORCE_RAW set, while the core
+  // is still in reset. The core must fetch it after its release without a drop.
+  task automatic start_ring_first(input logic [34:0] surface, input logic [34:0] meta);
+    realtime released;
+    int ring_lead;
+
+    // the core stays in reset until released below
+    core_reset_left = WATCHDOG_CYCLES;
+    check_read(REG_ID, ID_VALUE, '1, "first access with the core in reset");
+    write_configuration(1'b1, surface, meta);
+    wait_ring(SETTLE_RING_CYCLES);
+    check_status(32'd0, STATUS_CORE_READY | STATUS_DROPPED, "ring side alone out of reset");
+    if (core_rst_n !== 1'b0)
+      fail_now("bench: the core left reset before the configuration was written");
+
+    sync_core();
+    core_reset_left = 0;
+    wait (core_rst_n === 1'b1);
+    released = $realtime;
+    ring_lead = ring_cycle - ring_release_cycle;
+    while (rop_ready !== 1'b1) begin
+      sync_core();
+      if ($realtime - released > SHORT_RESET_RING_CYCLES * RING_PERIOD)
+        fail_now($sformatf("rop_ready still low %0d ring cycles after the core left its power-up reset",
+                           SHORT_RESET_RING_CYCLES));
+    end
+    $display("INFO core released %0d ring cycles after the ring side: rop_ready high %0.1f ns later", ring_lead,
+             $realtime - released);
+    cfg_raw = 1'b1;
+    cfg_raw_old = 1'b1;
+    cfg_surface = surface;
+    cfg_surface_old = surface;
+    cfg_meta = meta;
+    wait_ring(SNAPSHOT_RING_CYCLES);
+    check_status(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_DROPPED, "core released after the ring side");
+    check_configuration("configuration written before the core's release");
+
+    // forced raw tiles and a flush to the written bases, then compressed tiles again
+    command(COMMAND_CLEAR);
+    for (int i = 0; i < 8; i++)
+      push_tile(pick_record(1'b0), random_tile(), -1, 0);
+    wait_drained();
+    command(COMMAND_FLUSH);
+    if (raw_since_reset != 8)
+      fail($sformatf("bench: %0d of 8 tiles raw with FORCE_RAW written before the core's release", raw_since_reset));
+    configure(1'b0, surface, meta);
+    check_status(32'd0, STATUS_DROPPED, "after the first tiles");
+  endtask
+
   task automatic test_core_reset();
     logic [34:0] surface;
     logic [34:0] meta;
@@ -1404,7 +1627,7 @@ module ztc_tb;
 
     surface = random_base();
     meta = random_base();
-    start_run(1'b0, surface, meta);
+    start_ring_first(surface, meta);
     set_l2_auto(700, 4, 60, 20);
     for (int i = 0; i < 40; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
@@ -1881,42 +2104,76 @@ module ztc_tb;
   endtask
 
   // TEST: RING RESET WRITE
-  // Second part of the ring_reset run, since the sign-off takes at most 12 runs. The ring side alone is reset and
-  // SURFACE_LO is written in the first cycle after the quiet window; the returning copy must not undo it, and a
-  // later core reset fetches it.
-  task automatic test_ring_reset_write();
-    logic [34:0] surface;
-    logic [31:0] base_lo;
+  // Later parts of the ring_reset run, since the sign-off takes at most 12 runs. The ring side alone is reset and
+  // configuration registers are written from the first cycle after the quiet window on. The returning copy must
+  // not undo them, the core must use them, and a later core reset fetches them. The copy leaves with CONTROL first,
+  // about two ring cycles after a CONTROL written alone has reached the core, so only a CONTROL write held behind
+  // another one is still in flight when its old value returns.
+  function automatic logic [31:0] written_value(input logic [7:0] index);
+    case (index)
+      REG_CONTROL: return {31'($urandom), !cfg_raw};
+      REG_SURFACE_LO: return cfg_surface[31:0] ^ ($urandom | 32'h1);
+      default: return cfg_meta[31:0] ^ ($urandom | 32'h1);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] read_value(input logic [7:0] index, input logic [31:0] value);
+    return index == REG_CONTROL ? {31'd0, value[0]} : value;
+  endfunction
+
+  function automatic void take_written(input logic [7:0] index, input logic [31:0] value);
+    case (index)
+      REG_CONTROL: begin
+        cfg_raw = value[0];
+        cfg_raw_old = value[0];
+      end
+      REG_SURFACE_LO: begin
+        cfg_surface[31:0] = value;
+        cfg_surface_old = cfg_surface;
+      end
+      default: cfg_meta[31:0] = value;
+    endcase
+  endfunction
+
+  task automatic test_ring_reset_write(input logic [7:0] first, input bit control_behind);
+    logic [7:0] index [2];
+    logic [31:0] value [2];
     logic [47:0] response;
+    int count;
     int released;
 
-    surface = random_base();
-    start_run(1'b0, surface, random_base());
+    start_run(1'b0, random_base(), random_base());
     set_l2_auto(800, 4, 30, 20);
     for (int i = 0; i < 10; i++)
       push_tile(pick_record(1'($urandom_range(1, 0))), random_tile(), -1, 0);
     wait_drained();
 
-    base_lo = surface[31:0] ^ ($urandom | 32'h1);
+    count = control_behind ? 2 : 1;
+    index[0] = first;
+    index[1] = REG_CONTROL;
+    for (int i = 0; i < count; i++)
+      value[i] = written_value(index[i]);
     while (ring_send_queue.size() != 0)
       sync_ring();
     wait_ring(4);
     ring_reset_phase = 0.5;
     ring_reset_request = RING_RESET_CYCLES;
     wait (ring_rst_n === 1'b0);
-    ring_send_queue.push_back({WRITE_REQUEST, 6'd0, REG_SURFACE_LO, base_lo});
-    while (ring_responses.size() == 0)
+    for (int i = 0; i < count; i++)
+      ring_send_queue.push_back({WRITE_REQUEST, 6'd0, index[i], value[i]});
+    while (ring_responses.size() < count)
       @(ring_response_event);
-    response = ring_responses.pop_front();
     ring_reset_phase = 0.0;
     released = ring_release_cycle;
-    if (ring_sent_cycle != released + 3)
-      fail_now($sformatf("bench: SURFACE_LO sent in ring cycle %0d after the release, not the fourth",
-                         ring_sent_cycle - released + 1));
-    if (response[39:0] !== {REG_SURFACE_LO, base_lo})
-      fail($sformatf("SURFACE_LO write at the end of the quiet window answered %h", response[39:0]));
-    cfg_surface[31:0] = base_lo;
-    cfg_surface_old = cfg_surface;
+    if (ring_sent_cycle != released + 2 + count)
+      fail_now($sformatf("bench: the writes after the ring reset ended in ring cycle %0d after the release, not the %0d",
+                         ring_sent_cycle - released + 1, 3 + count));
+    for (int i = 0; i < count; i++) begin
+      response = ring_responses.pop_front();
+      if (response[39:0] !== {index[i], read_value(index[i], value[i])})
+        fail($sformatf("write %0d of register 0x%02h after the quiet window answered %h", i, index[i], response[39:0]));
+      take_written(index[i], value[i]);
+    end
 
     while (ring_cycle < released + FETCH_RING_CYCLES)
       sync_ring();
@@ -1927,7 +2184,7 @@ module ztc_tb;
     wait_ring(SNAPSHOT_RING_CYCLES);
     check_status(STATUS_CORE_READY, STATUS_CORE_READY, "after the ring reset");
 
-    // a core reset then fetches the written base
+    // a core reset then fetches the written values
     sync_core();
     core_reset_phase = 0.3;
     core_reset_request = CORE_RESET_CYCLES;
@@ -2345,13 +2602,41 @@ module ztc_tb;
     wait_drained();
   endtask
 
+  // Tiles 0 to 3 and a flush before the first clear after power-up. Sector 0 then holds their four codes, and every
+  // other code is whatever the SRAM held, which only a four-state simulator can check as X.
+  task automatic flush_before_clear();
+    bit four_state;
+
+    four_state = $isunknown(unset_bit);
+    for (int t = 0; t < 4; t++)
+      push_tile(pick_record(t == 2), 12'(t), -1, 0);
+    wait_drained();
+    unknown_codes_x = four_state;
+    unknown_codes_seen = 0;
+    command(COMMAND_FLUSH);
+    unknown_codes_x = 1'b0;
+    for (int t = 0; t < 4; t++)
+      if (!meta_known[t])
+        fail($sformatf("bench: the code of tile %0d is not known before the first clear", t));
+    if (four_state && unknown_codes_seen != 4092)
+      fail($sformatf("bench: %0d of 4092 unwritten codes checked as X", unknown_codes_seen));
+    if (four_state)
+      $display("INFO flush before the first clear: codes of tiles 0 to 3 as sent, the other %0d codes X",
+               unknown_codes_seen);
+    else
+      $display("INFO flush before the first clear: codes of tiles 0 to 3 as sent, the other 4092 not checked in two states");
+  endtask
+
   task automatic test_metadata();
     logic [11:0] tile;
     int word;
 
     // bases close to the top of the address space, so addresses wrap
-    start_run(1'b0, 35'h7_FFFF_FF00, 35'h7_FFFF_FFF0);
+    check_read(REG_ID, ID_VALUE, '1, "first access after reset");
+    configure(1'b0, 35'h7_FFFF_FF00, 35'h7_FFFF_FFF0);
     set_l2_auto(1024, 2, 0, 0);
+    flush_before_clear();
+    command(COMMAND_CLEAR);
 
     // two tiles of one metadata word back to back, the same tile twice and three times
     for (int i = 0; i < 24; i++) begin
@@ -2412,8 +2697,41 @@ module ztc_tb;
   // MAIN
   event run_start;
 
+  // Each of the nine macros reports once, and every check has fired. The last frozen cycle may still wait for its
+  // edge.
+  task automatic check_macro_ports();
+    int least;
+    int most;
+
+    take_macro_reports();
+    least = frozen_cycles;
+    most = 0;
+    for (int id = 0; id < MACROS; id++) begin
+      if (macro_models[id] != 1)
+        fail($sformatf("bench: %0d models report as %s", macro_models[id], macro_name(id)));
+      if (macro_frozen[id] < least)
+        least = macro_frozen[id];
+      if (macro_frozen[id] > most)
+        most = macro_frozen[id];
+    end
+    if (frozen_cycles > 0 && (least == 0 || least < frozen_cycles - 1 || most > frozen_cycles))
+      fail($sformatf("bench: the macros saw %0d to %0d of the run's %0d frozen cycles", least, most, frozen_cycles));
+    if (rows_matched == 0)
+      fail("bench: no residual row was matched to its raw row");
+    if (quiet_edges == 0)
+      fail("bench: no cycle between a core reset's release and the first row or command");
+    $display("INFO macro ports: %0d of %0d frozen cycles checked at each of the nine macros, %0d residual rows matched, %0d cycles after a core reset with every enable low",
+             least, frozen_cycles, rows_matched, quiet_edges);
+    for (int id = 0; id < MACROS; id++)
+      if (macro_frozen[id] > 0)
+        $display("INFO %s: address and data changed in %0d and %0d of %0d frozen cycles after a frozen cycle, in %0d and %0d of %0d first cycles after a freeze",
+                 macro_name(id), macro_address_moved[id], macro_data_moved[id], macro_held[id],
+                 macro_address_thawed[id], macro_data_thawed[id], macro_thaws[id]);
+  endtask
+
   task automatic finish_run();
     wait_core(20);
+    check_macro_ports();
     if (errors != 0)
       finish_fail();
     $display("INFO test=%s: %0d tiles, %0d core cycles, %0d frozen", test_name, tiles_completed, monitor_cycle,
@@ -2435,6 +2753,8 @@ module ztc_tb;
     ring_node_data[1] = '0;
     ring_node_live[0] = 1'b0;
     ring_node_live[1] = 1'b0;
+    forget_rows();
+    ztc_macro_watch::listening = 1'b1;
     void'($value$plusargs("test=%s", test_name));
     $display("INFO test=%s", test_name);
     case (test_name)
@@ -2503,7 +2823,9 @@ module ztc_tb;
     @(run_start);
     if (test_name == "ring_reset") begin
       test_ring_reset();
-      test_ring_reset_write();
+      test_ring_reset_write(REG_SURFACE_LO, 1'b0);
+      test_ring_reset_write(REG_CONTROL, 1'b0);
+      test_ring_reset_write(REG_META_LO, 1'b1);
       finish_run();
     end
   end
