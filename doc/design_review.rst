@@ -7,7 +7,9 @@ it. Each finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. R1 to
 R12 come from that review. R13 to R18 were found in the same way while the
 specification was written, and were fixed in it. R19 to R23 come from a second
-review of the plan's resets and crossings, made once the RTL ran.
+review of the plan's resets and crossings, made once the RTL ran. R24 and R25
+come from the two mutants that survived signoff-5, each a change that only a
+macro's pins show.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
@@ -18,9 +20,9 @@ routed netlists, and ``make unit`` passed every unit testbench run, including
 the runs that must fail on a corrupted input or a faulty copy of the RTL. The
 57 model tests pass in CI. The bench runs in the two-state simulator that the
 sign-off uses and, through ``make bench-4state``, in a four-state simulator
-from X. The sign-off's mutation check catches 29 of 30 mutants over all
-modules and 19 of 20 in control logic, two more being proved equivalent
-(signoff-6, with the check that commit 14fd113 added to ``+test=registers``). A row marked open below has a case that
+from X. The sign-off's mutation check catches 30 of 30 mutants over all
+modules and 20 of 20 in control logic, two more being proved equivalent
+(mutants-2, with the macro checks of commit ed3bbac). A row marked open below has a case that
 no test covers, or a rule that the RTL does not meet.
 
 .. list-table::
@@ -190,10 +192,13 @@ no test covers, or a rule that the RTL does not meet.
        and lose codes that a core reset must keep. Software clears after
        power-up and after a core reset before relying on the metadata, and the
        bench and the model do the same.
-     - Every bench run clears the metadata before its first tile, and
-       ``+test=metadata`` checks clears and flushes. Open: the unknown codes
-       after power-up are not simulated, since the bench is two-state and the
-       gate-level reset check sends no flush.
+     - Every other bench run clears the metadata before its first tile.
+       ``+test=metadata`` first sends tiles 0 to 3 and a flush before any
+       clear. Sector 0 must carry their four codes, and in the four-state
+       simulator (``make bench-4state``) the other 4,092 codes must read X; a
+       metadata model that starts at zero fails it. The two-state runs check
+       the four codes and the sector's address and count only. The run then
+       checks clears and flushes.
    * - R15
      - At power-up ``core_rst_n`` is released before ``ring_rst_n``. The core
        asks the ring side for its configuration while the ring side is in
@@ -205,11 +210,15 @@ no test covers, or a rule that the RTL does not meet.
        one asks again each time the ring side leaves reset. The ring side
        fetches the core's copy only while the core holds one. Transfers of the
        configuration are not reported in DROPPED.
-     - Every bench run starts with both resets low and the core released
-       first, and ``+test=registers`` then checks DROPPED clear.
-       ``+test=core_reset`` and ``ztc_ring_tb`` release the core while the
-       ring side runs. Open: a power-up with the ring side released first is
-       not run.
+     - Every bench run but one starts with both resets low and the core
+       released first, and ``+test=registers`` then checks DROPPED clear.
+       ``+test=core_reset`` powers up with the ring side released first (94
+       ring cycles ahead), writes the configuration with FORCE_RAW while the
+       core is in reset, and requires ``rop_ready`` within 40 ring cycles of
+       the core's release (310 ns measured), raw tiles and a flush at the
+       written bases, and DROPPED clear; a ring side that drops a pending
+       configuration at a core reset fails it. That run and ``ztc_ring_tb``
+       also release the core while the ring side runs.
    * - R16
      - The master writes SURFACE_LO in the fourth ring cycle after a ring
        reset, just after the quiet window. The core's returning copy of the old
@@ -319,9 +328,42 @@ no test covers, or a rule that the RTL does not meet.
        release keeps its value against the returning copy. No separate
        restore-done bit was added, since the specification bounds the copy to
        64 ring cycles.
-     - ``+test=ring_reset``, second part (SURFACE_LO written in the first
-       cycle the quiet window allows, read back after the copy, tiles at B
-       before and after a core reset), ``ztc_ring_tb``. Open: on SURFACE_LO the copy
-       leaves only after B has reached the core, so this run cannot tell a
-       missing guard on that register. CONTROL is where that race can occur,
-       and only ``ztc_ring_tb`` covers it.
+     - ``+test=ring_reset``, later parts, each read back after the copy and
+       followed by tiles before and after a core reset: SURFACE_LO written in
+       the first cycle the quiet window allows, CONTROL written there alone,
+       and META_LO there with CONTROL in the next cycle. The copy leaves with
+       CONTROL first, about two ring cycles after a CONTROL written alone has
+       reached the core, so only the third part races. With the guard removed
+       from CONTROL it fails (CONTROL reads back the old value, and the tiles
+       after the core reset are no longer raw), while the first two parts
+       pass. ``ztc_ring_tb`` covers the race at the unit.
+   * - R24
+     - The credit freeze must hold every SRAM port. A wrapper whose freeze
+       mask is lost on one enable lets its macro read or write in a frozen
+       cycle. In a frozen cycle the macro's address and data hold, so such a
+       write stores what the first unfrozen cycle stores again, and no port
+       of the block shows it.
+     - serious
+     - No RTL change: the RTL keeps the rule. The specification now gives each
+       macro's enables in a frozen cycle (Credit and freeze) and defines the
+       frozen cycle from the ports alone.
+     - Every run: the macro models report their enables to the testbench,
+       which checks them in every frozen cycle that it computes from
+       ``l2_valid`` and ``l2_credit``, and fails a freezing run in which a
+       macro saw none. A copy without the mask on FIFO macro 2's write enable
+       fails all nine runs that freeze, one without it on raw bank 0's chip
+       enable fails seven. The sign-off's mutation check catches that mutant
+       (90), which survived signoff-5.
+   * - R25
+     - A lane that starts a thread without a tile writes a residual row. A
+       real tile overwrites the row before the packer reads it, so no port
+       shows the stray write, for example with the fitter's launch delay
+       resetting to a set bit.
+     - minor
+     - No RTL change: the RTL keeps the rule. The specification now states
+       that every macro enable stays low from a core reset's release to the
+       first row or command (Memories and access budget).
+     - Every run checks that rule at the macro models and pairs each
+       residual row write with the raw write of the same row 27 + 2r active
+       cycles earlier. The launch delay reset to 8 (the sign-off's mutant 6)
+       fails all twelve runs.
