@@ -48,3 +48,17 @@ outside 1.6 by more than 0.02 (its self-test plants a floorplan with 3,000
 more flops on a 1.5:1 core and sees both findings). The trial outline before
 it was 219.024 x 137.16 um, which gave 54.1% only because halos that overlap
 or leave the core were counted once or not at all.
+
+The specification's outline goal (die area at most 33,480 um2) was added to
+the limits after the freeze, and the whole runs on this outline meet it at
+33,478 um2.
+
+Rules added after the freeze
+----------------------------
+
+Two rules for the macros were written into the specification after the
+freeze: no macro reads or writes in a frozen cycle, and every macro enable
+stays low from a core reset's release to the first row or command (review R24
+and R25). The testbench checks both at the macro models in every run since
+commit ed3bbac, and the frozen RTL meets both, so ``rtl/`` is unchanged and
+the freeze stands.
