@@ -72,6 +72,8 @@ $(FLOW_ROOT)/runs/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/pict
 flow-layout-picture: $(FLOW_ROOT)/runs/layout.png
 
 # SIGN-OFF
+# The hand-off views are built from the routed database first, since the
+# sign-off compares them with the committed ones.
 # The committed configuration names the files of build/flow. Another work
 # folder gets a copy of it that names its own files, as ztc.toml so that the
 # level keeps its name. The project's own checks run on the same layout first;
@@ -102,6 +104,7 @@ endif
 .PHONY: signoff signoff-checks signoff-ir
 signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIG)
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j 4 || status=1; \
 	exit $$status

@@ -39,3 +39,18 @@ fails = "bench"
 patch = "tests/faults/one_flop_sync.patch"
 build = "make fault-def"
 fails = "crossings"
+
+# VIEWS
+# make views writes them from the routed database, and make views-update
+# copies them here.
+[[rebuilt]]
+committed = "views/ztc.lef"
+built = "build/views/ztc.lef"
+
+[[rebuilt]]
+committed = "views/ztc_ss.lib"
+built = "build/views/ztc_ss.lib"
+
+[[rebuilt]]
+committed = "views/ztc_ff.lib"
+built = "build/views/ztc_ff.lib"
