@@ -5,8 +5,22 @@ Etampes-ZTC integration notes
 The block is the hard macro ``ztc``, one for each of the GPU's 16 memory
 partitions. It sits between the partition's ROP and its L2 slice. The ROP and
 L2 links leave on the south edge, and the clocks, resets, register ring and scan
-ports enter on the north edge. The outline is about 219 x 137 um until it is
-fixed at RTL freeze (the specification, Floorplan).
+ports enter on the north edge.
+
+The outline was fixed at RTL freeze (the specification, Floorplan, Sizes):
+
+===========================  ==========================================
+figure                       value
+===========================  ==========================================
+die                          230.472 x 145.26 um (33,478 um2), origin
+                             at the lower left corner
+core                         226.152 x 140.94 um, 2.16 um in from each
+                             edge
+signal layers                M1 to M7, all blocked over the outline
+supply                       VDD and VSS straps on M8 and M9
+pins                         707, on M5 and M7 at the north and south
+                             edges
+===========================  ==========================================
 
 
 Clocks and resets
@@ -28,6 +42,26 @@ Either reset may be pulsed alone at any time, and both are asserted at
 power-up. The two releases may come in either order. After a core reset the
 block raises ``rop_ready`` only once the core has fetched its configuration from
 the ring side (the specification, Resets).
+
+The chip's clock trees must balance against the block's insertion delay, which
+the Liberty views carry on their clock pins. The figures are those of the
+routed block with its extracted parasitics and derates, as timed for the view
+comparison in run views-1:
+
+=========  ======  =================  ===============================
+clock      corner  insertion (ps)     mean at the port registers (ps)
+                   early / late
+=========  ======  =================  ===============================
+core_clk   SS      208 / 313          260
+core_clk   FF      126 / 207          160
+ring_clk   SS      61 / 100           93
+ring_clk   FF      38 / 71            59
+=========  ======  =================  ===============================
+
+The port registers of core_clk lie within 30 ps of their mean arrival at SS.
+The Liberty views give each reset pin a recovery check against its clock. The
+block's own bound of 1 ns from the reset pins to the reset synchronizers (the
+specification, Clocking) is met inside the block and is not in the views.
 
 
 ROP link
@@ -78,11 +112,44 @@ and the scan ports.
 The pin order is the committed pin-order table (``flow/pin_order.csv``), which
 the flow's generator script writes from the L2 owner's bus order and the flow's
 pin placement reads. It gives every one of the 707 pins with its edge, its
-position from west to east on that edge and its layer. Neighbouring pins
+order from west to east on that edge and its layer. Neighbouring pins
 alternate between the vertical layers M5 and M7. On the north edge the clocks
 and resets sit in the middle beside the ring node, with the scan ports of chains
 0 to 7 at the west end and those of chains 8 to 16 at the east end. A change of
 the L2 bus order is made in the generator, which then writes the table again.
+
+The table handed to the L2 owner is ``build/views/ztc_pins.csv``, written
+from the routed block with each pin's position. The positions below are the
+centres of the first and last pin of each group, from the west edge of the die.
+
+==========  ===================  =====  ===================
+edge        pins                 count  position (um)
+==========  ===================  =====  ===================
+south       ``rop_valid``        1      2.316
+south       ``rop_row``          3      2.768 to 3.536
+south       ``rop_tile``         12     3.948 to 8.336
+south       ``rop_data``         256    8.700 to 109.904
+south       ``rop_ready``        1      110.268
+south       ``l2_data``          256    110.672 to 211.836
+south       ``l2_addr``          35     212.240 to 225.744
+south       ``l2_count``         4      226.140 to 227.344
+south       ``l2_valid``         1      227.724
+south       ``l2_credit``        1      228.112
+north       ``scan_in``          17     2.988 to 225.808
+north       ``scan_out``         17     4.624 to 227.484
+north       ``ring_in_valid``    1      29.292
+north       ``ring_in_data``     48     31.056 to 108.636
+north       ``core_rst_n``       1      110.288
+north       ``core_clk``         1      111.948
+north       ``scan_en``          1      113.616
+north       ``ring_clk``         1      115.212
+north       ``ring_rst_n``       1      116.880
+north       ``ring_out_valid``   1      118.524
+north       ``ring_out_data``    48     120.144 to 197.772
+==========  ===================  =====  ===================
+
+Bits run from 0 in the west, and the 570 south pins sit 0.397 um apart on
+average, 0.8 um apart on each of the two layers.
 
 The chip's wiring to the pins must meet the port budgets in the specification,
 Clocking. The block's timing assumes that a BUFx2_ASAP7_75t_L drives each input
@@ -100,6 +167,9 @@ own chains and holds ``scan_en`` at 0 in mission mode.
 clock and settle before the next one. The layout is built for that early
 arrival, so the scan flops' enables carry no hold buffers. At the 100 MHz
 shift rate a tester meets it by moving ``scan_en`` in the middle of a cycle.
+The chains shift at 10 ns on both clocks, the mode that the shift constraints
+(``ztc_shift.sdc``) describe, and ``scan_en`` stays at 0 in the functional
+constraints.
 
 
 Power
@@ -114,24 +184,52 @@ figure. For the macros the analysis counts 2.5 mW per single-port and 1.0 mW
 per two-port instance (16.5 mW for the nine). A drop figure of the block says
 which macro power count it uses and names the run that made it.
 
+The block's own drop is 1.33% on VDD and 1.24% on VSS at 90.5 mW (workload
+at TT, macro power counted as above), measured from all its straps in the
+whole run signoff-5. That leaves the chip's grid 1.67% on VDD and 1.76% on
+VSS from its supply to the block's straps.
+
 
 Hand-off views
 ==============
 
-The block is handed over with these views, which the Makefile builds from a
-clean checkout:
+``make signoff`` builds the routed block and, before the sign-off, its views
+(``make views``), all into ``build/``. The LEF and the two Liberty views are
+also committed under ``views/``, and the sign-off checks that a fresh build
+gives the same files.
 
-=============================  ==============================================
-view                           use
-=============================  ==============================================
-GDS                            layout for the chip's merge
-LEF                            abstract for the chip's floorplan and router
-Liberty at SS and at FF        timing of the block's ports
-netlist (Verilog)              the chip's netlist and simulation
-SPEF                           parasitics of the block
-SDC                            the block's constraints by mode
-pin-order table                south edge pin order, agreed with the L2 owner
-=============================  ==============================================
+=================================  ==============================================
+file                               contents and use
+=================================  ==============================================
+``6_final.gds`` (flow results)     layout for the chip's merge
+``ztc.lef``                        abstract for the chip's floorplan and router:
+                                   outline, pins as placed, M1 to M7 blocked,
+                                   VDD and VSS on their M8 and M9 straps
+``ztc_ss.lib``                     port timing at SS (0.63 V, 100 C), for setup
+``ztc_ff.lib``                     port timing at FF (0.77 V, 0 C), for hold
+``ztc.v``                          routed netlist for the chip's netlist and
+                                   gate-level simulation
+``ztc_ss.spef``, ``ztc_ff.spef``   parasitics of the routed wires, for flat
+                                   timing of the chip
+``ztc_func.sdc``, ``ztc_shift.sdc``  the block's constraints in each mode, with
+                                   every number written out
+``ztc_pins.csv``                   pin-order table with positions, for the L2
+                                   owner
+=================================  ==============================================
 
-The kit's SRAM views are typical only, so the block's timing through the macros
-at SS and FF is an estimate.
+Each Liberty view is written in a session of its own with that corner's
+parasitics and the functional constraints without driving cells, so that no
+driver delay is counted into the arcs. The views carry the block's derates
+(5% on cells and nets, 10% on the macros), so the chip times the instance
+without a derate of its own. Every port class agrees with the routed block's
+own timing within 0.7 ps, apart from 20 ``rop_data`` hold arcs that the view
+gives up to 11.6 ps pessimistic (run views-1). The kit's extraction rules have
+one model, so both SPEF files come from the same extraction, which gives about
+9% more capacitance than the sign-off's.
+
+The kit's SRAM views are typical only. Every figure of a path through a macro
+is therefore an estimate at SS and FF: the setup and hold slack of the paths
+into and out of the nine macros, among them the block's worst hold path (+6.7
+ps at FF, into ``u_res_bank1``), and the macros' share of the power and of the
+drop, which the analysis takes from the requirements' fixed figures. The port
+arcs of the Liberty views pass through no macro.
