@@ -674,6 +674,51 @@ Every input goes straight into a flop, except the resets, which go to the reset
 synchronizers, and ``scan_en`` and ``scan_in``. Every output comes straight from
 a flop.
 
+Measured timing risks
+---------------------
+
+Two paths decide the timing of the block. Both are measured at SS with the
+extracted parasitics of the routed block of the whole runs on this RTL
+(``build/views/risks.txt`` from ``make views``, run views-1), with setup slack
+in ps.
+
+The credit compare feeds the 16 freeze copies, and each copy feeds its
+region's clock-gate and SRAM enables. From the credit counter to the copies
+the worst slack is +373. From the copies to the enables it is +493 to +746.
+
+=====  ===============  =======  ======  ============
+copy   region           enables  fanout  buffer depth
+=====  ===============  =======  ======  ============
+0      input            1        27      5
+1      fitter           2        2       2
+2..9   lanes            2        3       0 to 2
+10     raw banks        4        10      3
+11     residual banks   4        8       3
+12     coder, metadata  4        10      1
+13     packer           1        2       3
+14     sector FIFO      9        12      2
+15     formatter        1        3       2
+=====  ===============  =======  ======  ============
+
+The lane recurrence is the worst path of the block. Each lane's slack is
+given for the alignment, the add and the thread select of its step adder.
+
+====  =========  =====  ======
+lane  alignment  add    select
+====  =========  =====  ======
+0     107.9      119.8  215.9
+1     152.6      121.8  141.3
+2     110.9      114.0  189.4
+3     118.6      100.8  108.4
+4     158.4      127.9  160.2
+5     149.9      114.5  206.6
+6     126.8      114.2  196.0
+7     117.6      100.9  145.5
+====  =========  =====  ======
+
+Lane 3's add (+100.8) is within 5 ps of the block's worst setup slack at SS,
++105.7 in the sign-off's own extraction.
+
 Clock gates
 -----------
 
@@ -792,6 +837,20 @@ order. On 219 um that is one pin every 0.38 um, or 8 tracks of M5 (0.048 um
 pitch) and 6 tracks of M7 (0.064 um pitch), so the two layers carry them with
 room. The densest half, the L2 half, has one pin every 0.37 um. The north edge
 carries the clocks, the resets, the ring ports and the scan ports (137 pins).
+
+On the routed block the south pins span 225.8 um, 285 on M5 and 285 on M7,
+0.397 um apart on average and 0.79 um apart on each layer, with at least 0.48
+um between two M5 pins and 0.32 um between two M7 pins. Their port paths
+keep this slack at SS (run views-1), in ps:
+
+==============  =====  ====
+ports           setup  hold
+==============  =====  ====
+``rop_*`` in    303.0  21.7
+``rop_ready``   285.2  90.9
+``l2_*`` out    279.2  53.6
+``l2_credit``   311.6  28.6
+==============  =====  ====
 
 Layers and power
 ----------------
