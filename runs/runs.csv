@@ -34,3 +34,6 @@ place-4,b160074,placement,71.4,0,-7.0,,,11547.7,67268,"frozen RTL (73a64bc) on t
 signoff-4,7e16da1,sign-off (whole),87.6,0,0.5,,0,13035,83188,"SIGNOFF FAIL on design (13 bench runs, at most 12) and clocks (71.8 ps clock slew at TT, limit 60); 26 checks pass; power 89.0 mW, drop 1.33%; 12,762 hold buffers at the tree; area without the macros"
 signoff-5,ff767ee,sign-off (whole),105.7,0,6.7,0,0,13030,82361,"SIGNOFF PASS; own checks pass; clock slew 49.8 ps at TT, port skew 30.0 ps; power 90.5 mW, drop 1.33%; 11,647 + 2,405 hold buffers; global route 114 tracks over adjusted capacity, none over real tracks; area without the macros"
 signoff-6,14fd113,sign-off (bench groups only),,,,,,,,"lock, design, bench, coverage, gatesim and mutants pass; mutant 103 now caught (19 of 20 in control, 29 of 30 over all); gate-level runs on a local build of signoff-5's layout inputs"
+faults-1,772b3b6,sign-off (faults only),,,,,,,,"4 of 4 project faults caught in 403 s: late freeze and credit at 17 by the RTL's assertions in test=workload (and by the bench's link checks with assertions off), lane 5 on the neighbouring tile by BENCH FAIL, one-flop synchronizers by crossings"
+mutants-2,ed3bbac,sign-off (mutants only),,,,,,,,"30 of 30 and 20 of 20 caught; 6 and 90 caught by the macro checks at the models; 92 and 106 proved equivalent, 97 set aside by rule"
+views-1,7e86748,views,,,,,,33478,,"LEF, Liberty SS/FF, netlist, SPEF, SDC and pin table from the routed database in 1 min 44 s, byte-identical twice; each port class within 0.7 ps of the routed block after derating the writer's clock-to-output and clock-tree tables (728 misses before), 20 rop_data hold arcs up to 11.6 ps pessimistic"
