@@ -38,3 +38,4 @@ faults-1,772b3b6,sign-off (faults only),,,,,,,,"4 of 4 project faults caught in 
 mutants-2,ed3bbac,sign-off (mutants only),,,,,,,,"30 of 30 and 20 of 20 caught; 6 and 90 caught by the macro checks at the models; 92 and 106 proved equivalent, 97 set aside by rule"
 views-1,7e86748,views,,,,,,33478,,"LEF, Liberty SS/FF, netlist, SPEF, SDC and pin table from the routed database in 1 min 44 s, byte-identical twice; each port class within 0.7 ps of the routed block after derating the writer's clock-to-output and clock-tree tables (728 misses before), 20 rop_data hold arcs up to 11.6 ps pessimistic"
 signoff-7,81d6395,sign-off (whole),105.7,0,6.7,0,0,13030,82361,"SIGNOFF PASS, 30 checks (goals with die area 33,478 of 33,480 um2, rebuilt views, 4 project faults, mutants 30/30 and 20/20); own checks pass; layout byte-identical to signoff-5's inputs; 56 min"
+release-1.0,11dc75c,release (whole + views + --release),105.7,0,6.7,0,0,13030,82361,"make signoff SIGNOFF PASS (30) and signoff --release SIGNOFF PASS (31, record 17 of 17 equal); own checks pass; views byte-identical to views-1; no pending list"
