@@ -14,16 +14,17 @@ macro's pins show.
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
 ``tb/unit`` and synthesis and layout runs by their records in ``runs``. In the
-whole sign-off run signoff-5 (commit ff767ee, RTL frozen at 73a64bc) the
+release run release-1.0 (commit 11dc75c, RTL frozen at 73a64bc) the
 bench group passed all twelve bench runs, at RTL and on the synthesized and
-routed netlists, and ``make unit`` passed every unit testbench run, including
-the runs that must fail on a corrupted input or a faulty copy of the RTL. The
-57 model tests pass in CI. The bench runs in the two-state simulator that the
+routed netlists. In CI ``make unit`` passes every unit testbench run,
+including the runs that must fail on a corrupted input or a faulty copy of the
+RTL, and the 57 model tests pass. The bench runs in the two-state simulator that the
 sign-off uses and, through ``make bench-4state``, in a four-state simulator
 from X. The sign-off's mutation check catches 30 of 30 mutants over all
 modules and 20 of 20 in control logic, two more being proved equivalent
-(mutants-2, with the macro checks of commit ed3bbac). A row marked open below has a case that
-no test covers, or a rule that the RTL does not meet.
+(mutants-2, with the macro checks of commit ed3bbac, and again in
+release-1.0). A row marked open below has a case that no test covers, or a
+rule that the RTL does not meet.
 
 .. list-table::
    :header-rows: 1
