@@ -158,6 +158,13 @@ Commands
 
 $SS and $FF are the library lists VIEWS_LIBS_ss and VIEWS_LIBS_ff of flow/views.mk.
 
+Each check of ``make views`` was seen to fail once on a bad input: the
+Liberty check on a damaged copy of a view (8 findings), the SDC read on a
+functional SDC with a broken ``set_false_path`` line ("do not read cleanly"),
+the pin check of the abstract on a pin-order table with two pins swapped, the
+risk script on empty constraints ("no path"), and the comparison on the
+writer's own Liberty tables (728 findings).
+
 Not checked: the views in a chip's own floorplan, router or timing, the LEF
 against the GDS, and the SPEF against the sign-off's extraction net by net.
 The SRAM figures rest on their typical views, as everywhere in this block.
