@@ -27,8 +27,8 @@ limits beside it and no pending list, `make signoff` and the sign-off's
 release run (`signoff run signoff/ztc.toml --release`) both ended
 `SIGNOFF PASS`, with every own check of `make signoff` passing (run
 release-1.0, `runs/release-1.0.rst`). The RTL is frozen at commit 73a64bc
-(`runs/freeze.rst`). Later commits change only records, this README and the
-introduction of the review table.
+(`runs/freeze.rst`). Later commits change only records, this README, `tools/README.rst` and
+the introduction of the review table.
 Figures name the run that made them (records in `runs/`, table in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Figures that cross
 the SRAM macros rest on their typical-only views and are estimates.
