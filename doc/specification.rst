@@ -734,10 +734,13 @@ Scan
 
 The block has full scan. SDFHx* flops are swapped in after the floorplan and
 stitched by location after the first global placement, into 16 chains on
-core_clk (about 1,000 flops each) and one chain on ring_clk (chain 16).
-``scan_out`` is tied low in the RTL until the chains are stitched. The reset
-synchronizers stay off the chains, and no chain ends on the first flop of a
-synchronizer.
+core_clk (about 1,240 flops each) and one chain on ring_clk (chain 16).
+Once the clock tree is built, each chain keeps its flops but is stitched again
+leaf by leaf, taking the leaves from the latest clock arrival to the earliest,
+so that almost every link joins two flops of one leaf and no link between
+leaves runs to a later clock. ``scan_out`` is tied low in the RTL until the
+chains are stitched. The reset synchronizers stay off the chains, and no chain
+ends on the first flop of a synchronizer.
 
 
 Floorplan

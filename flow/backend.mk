@@ -120,3 +120,13 @@ signoff-checks:
 
 signoff-ir: $(SIGNOFF_CONFIG) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --record --out $(SIGNOFF_IR) -j 4
+
+# RECOVERY REPORT
+# Hold buffers by kind of end, hold ends without them, clock arrival by tree
+# depth and inverters by driver, for the tree's database (RECOVERY_STAGE=4_cts)
+# or another stage's.
+RECOVERY_STAGE ?= 4_cts
+.PHONY: flow-recovery
+flow-recovery: $(FLOW_RESULTS)/$(RECOVERY_STAGE).odb $(FLOW_ROOT)/flow/recovery.tcl
+	$(FLOW_ORFS) RECOVERY_STAGE=$(RECOVERY_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/recovery.tcl \
+	  RUN_LOG_NAME_STEM=recovery_$(RECOVERY_STAGE) run

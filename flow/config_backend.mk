@@ -28,3 +28,9 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(ZTC_FLOW_DIR)layer_rc.tcl
+
+# SRAM CLOCKS
+# Each SRAM's clock buffer hangs two tree levels above the register leaves
+# nearest to it, so the SRAM is clocked about 50 ps (SS) before the flops that
+# write it and its 50 ps of input hold costs few buffers (runs/recovery-1.rst).
+export SRAM_CLOCK_LEVELS_UP = 2

@@ -76,6 +76,16 @@ foreach entry $::macro_clock_pins {
   dict lappend macro_pins [list $inst_name $root_name] $pin_name
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set sram_levels_up $::env(SRAM_CLOCK_LEVELS_UP)
 set hung 0
 dict for {key pin_names} $macro_pins {
   lassign $key inst_name root_name
@@ -113,6 +123,17 @@ dict for {key pin_names} $macro_pins {
     }
   }
 
+  # The SRAM inputs need 50 ps of hold at every corner, so the buffer takes
+  # its clock from further up the tree and clocks the SRAM a stage or two
+  # before the flops that write it.
+  for {set level 0} {$level < $sram_levels_up} {incr level} {
+    set driver [driver_inst $best]
+    if {$driver eq "NULL" || ![is_repeater [$driver getMaster]]} {
+      break
+    }
+    set best [input_net $driver]
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$hung"]
   set net [odb::dbNet_create $block "clknet_macro_$hung"]
   $net setSigType CLOCK
@@ -136,6 +157,163 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so most
+# links joined flops on different leaves and needed hold buffers. Each chain
+# keeps its flops but is stitched again leaf by leaf, the leaves taken from
+# the latest clock arrival to the earliest, so that a link between leaves
+# never goes to a later clock. Inside a leaf the flops follow the shortest
+# next step.
+proc clock_arrival {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    error "no clock arrival at [$inst getName]/CLK"
+  }
+  return $arrival
+}
+
+proc chain_end_sink {block chain_index last} {
+  # the pin that the last flop's output feeds on its way to scan_out
+  set net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
+  set sink [list port [$block findBTerm "scan_out\[$chain_index\]"]]
+  while {1} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL"} {
+      error "scan_out\[$chain_index\] has no driver"
+    }
+    if {$driver eq $last} {
+      return $sink
+    }
+    if {![is_repeater [$driver getMaster]]} {
+      error "scan_out\[$chain_index\] is driven by [$driver getName], not by its chain"
+    }
+    set pin [$driver findITerm A]
+    set sink [list pin $pin]
+    set net [$pin getNet]
+  }
+}
+
+# the next scan input along a net, through buffers
+proc next_scan_input {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[is_repeater [$inst getMaster]] && ![string match INV* [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return NULL
+}
+
+set chain_flops [dict create]
+for {set chain_index 0} {[$block findBTerm "scan_in\[$chain_index\]"] ne "NULL"} {incr chain_index} {
+  set flop [next_scan_input [[$block findBTerm "scan_in\[$chain_index\]"] getNet]]
+  while {$flop ne "NULL"} {
+    dict lappend chain_flops $chain_index $flop
+    set flop [next_scan_input [[$flop findITerm QN] getNet]]
+  }
+}
+if {[dict size $chain_flops] != 17} {
+  error "found [dict size $chain_flops] scan chains, not 17"
+}
+
+set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set leaf_links 0
+set links 0
+dict for {chain_index flops} $chain_flops {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set head_net [[$first findITerm SI] getNet]
+  set tail [chain_end_sink $block $chain_index $last]
+
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set leaf_order {}
+  dict for {leaf members} $leaves {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [clock_arrival $flop]}]
+    }
+    lappend leaf_order [list $leaf [expr {$sum / [llength $members]}]]
+  }
+
+  set ordered {}
+  lassign [$first getLocation] x y
+  foreach entry [lsort -real -decreasing -index 1 $leaf_order] {
+    set members [dict get $leaves [lindex $entry 0]]
+    while {[llength $members] > 0} {
+      set best_index 0
+      set best_distance -1
+      set index 0
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_index $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $members $best_index]
+      set members [lreplace $members $best_index $best_index]
+      lappend ordered $flop
+      lassign [$flop getLocation] x y
+    }
+  }
+
+  # a chain never ends on a synchronizer's first stage
+  set position [expr {[llength $ordered] - 1}]
+  while {$position >= 0 && [regexp {(^|[./])u_[a-z_]*sync} [[lindex $ordered $position] getName]]} {
+    incr position -1
+  }
+  if {$position != [llength $ordered] - 1} {
+    set keep [lindex $ordered $position]
+    set ordered [concat [lreplace $ordered $position $position] [list $keep]]
+  }
+
+  set previous $head_net
+  set previous_leaf ""
+  set position 0
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$position > 0} {
+      incr links
+      if {$leaf eq $previous_leaf} {
+        incr leaf_links
+      }
+    }
+    set previous_leaf $leaf
+    set previous [[$flop findITerm QN] getNet]
+    puts $chain_file "$chain_index $position [$flop getName]"
+    incr position
+  }
+  lassign $tail kind sink
+  if {$kind eq "port"} {
+    error "scan_out\[$chain_index\] has no buffer before its port"
+  }
+  $sink disconnect
+  $sink connect $previous
+  puts "scan chain $chain_index: [llength $ordered] flops on [dict size $leaves] clock leaves"
+}
+close $chain_file
+puts "scan chains by leaf: $leaf_links of $links links within one leaf"
 estimate_parasitics -placement
 
 report_clock_skew -setup
