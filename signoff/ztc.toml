@@ -54,3 +54,19 @@ built = "build/views/ztc_ss.lib"
 [[rebuilt]]
 committed = "views/ztc_ff.lib"
 built = "build/views/ztc_ff.lib"
+
+# RELEASE 1.1 RECOVERY
+# Against release 1.0: 82,361 routed cells, 90.50 mW of workload power at TT,
+# of which 52.83 mW in the macros.
+[[goal]]
+figure = "placed_cells"
+max = 66000.0
+
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 31.0
