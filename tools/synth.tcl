@@ -13,8 +13,8 @@ set macros {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
 # DFFHQx4 has no scan twin, and scan flops are swapped in by the flow.
 # The xp sizes are allowed, because the flops have only QN and most inverting
 # gates come only in these sizes: with them the inversion is absorbed in the
-# logic. Their inverters, buffers and half adders stay out with the x1p sizes.
-set barred {DFFHQx4_* SDF* *x1p*_ASAP7* INVxp* BUFxp* HAxp*}
+# logic. Their inverters and half adders stay out with the x1p sizes.
+set barred {DFFHQx4_* SDF* *x1p*_ASAP7* INVxp* HAxp*}
 read_liberty -dont_use $barred {*}$libs
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
