@@ -83,7 +83,7 @@ SIGNOFF_FULL   ?= $(BUILD)/signoff/full
 SIGNOFF_IR     ?= $(BUILD)/signoff/ir
 SIGNOFF_WORK    = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_WORK))
 SIGNOFF_CONFIG  = $(if $(filter build/flow,$(SIGNOFF_WORK)),signoff/ztc.toml,$(FLOW_WORK)/ztc.toml)
-SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-scan check-reset-x-placed equiv-flow
+SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest check-scan check-reset-x-placed equiv-flow
 SIGNOFF_CHECK_ARGS = SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
   FLOW_FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
 
@@ -130,3 +130,26 @@ RECOVERY_STAGE ?= 4_cts
 flow-recovery: $(FLOW_RESULTS)/$(RECOVERY_STAGE).odb $(FLOW_ROOT)/flow/recovery.tcl
 	$(FLOW_ORFS) RECOVERY_STAGE=$(RECOVERY_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/recovery.tcl \
 	  RUN_LOG_NAME_STEM=recovery_$(RECOVERY_STAGE) run
+
+# VT MIX OF THE ROUTED BLOCK
+# SLVT on at most 35% of the standard cells of the routed DEF, fill and taps
+# left out. The self-test turns every LVT cell of a copy into its SLVT twin.
+VT_DEF ?= $(FLOW_RESULTS)/6_final.def
+define vt_mix
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_(L|SL)$$/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ { \
+	    cells++; if ($$3 ~ /_SL$$/) slvt++ } \
+	  END { if (cells == 0) { print "Vt mix: no standard cells read"; exit 1 } \
+	    share = 100 * slvt / cells; printf "Vt mix: %d of %d standard cells SLVT (%.1f%%)\n", slvt, cells, share; \
+	    exit (share > 35) }' $(1)
+endef
+
+.PHONY: check-vt-routed check-vt-routed-selftest
+check-vt-routed: $(VT_DEF)
+	$(call vt_mix,$(VT_DEF))
+
+check-vt-routed-selftest: $(VT_DEF)
+	mkdir -p $(FLOW_FAULTS)
+	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(VT_DEF) > $(FLOW_FAULTS)/vt_mix.def
+	! $(call vt_mix,$(FLOW_FAULTS)/vt_mix.def)
+	@echo "Vt mix self-test: the all-SLVT copy fails"

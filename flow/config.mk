@@ -27,7 +27,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 # The xp sizes are allowed, as in synthesis: their inverting gates take the
 # inversion behind the QN-only flops, and the hold repair gets the HB delay
 # cells. Both routed with no router markers (runs/recovery-1.rst).
-override export DONT_USE_CELLS = *x1p*_ASAP7* INVxp* BUFxp* HAxp* DFFHQx4*
+override export DONT_USE_CELLS = *x1p*_ASAP7* INVxp* HAxp* DFFHQx4*
 
 # FLOORPLAN
 # Outline fixed at RTL freeze (runs/freeze.rst): core 4188 sites by 522 rows

@@ -1,10 +1,11 @@
 # CLOCK TREE
-# The tree is built from the LVT BUFx12 alone, with the router's own options
-# in CTS_EXTRA_ARGS. Timing repair runs in the hooks after the tree, once the
+# The tree is built from LVT BUFx4f to BUFx12f, so that small leaves get small
+# drivers (runs/recovery-1.rst), with the router's own options in
+# CTS_EXTRA_ARGS. The SRAMs' own clock buffers are the largest of the list. Timing repair runs in the hooks after the tree, once the
 # constraints are read again. SDC_FILE is unset by then, so they are passed
 # under a name of their own.
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) $(CTS_EXTRA_ARGS)
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_EXTRA_ARGS)
 export PRE_CTS_TCL            = $(ZTC_FLOW_DIR)cts.tcl
 export POST_CTS_TCL           = $(ZTC_FLOW_DIR)post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -69,7 +69,7 @@ proc leaf_parents {root} {
 # tree level above the register leaves nearest to it, so it is clocked with
 # as many stages as the flops and a short wire of its own.
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
@@ -165,7 +165,8 @@ estimate_parasitics -placement
 # keeps its flops but is stitched again leaf by leaf, the leaves taken from
 # the latest clock arrival to the earliest, so that a link between leaves
 # never goes to a later clock. Inside a leaf the flops follow the shortest
-# next step.
+# next step. The first flop stays first: it is a port register, and one on a
+# late leaf broke the sign-off's port skew.
 proc clock_arrival {inst} {
   set pin [get_pins -quiet "[$inst getName]/CLK"]
   set arrival [get_property $pin arrival_max_rise]
@@ -239,7 +240,7 @@ dict for {chain_index flops} $chain_flops {
   set tail [chain_end_sink $block $chain_index $last]
 
   set leaves [dict create]
-  foreach flop $flops {
+  foreach flop [lrange $flops 1 end] {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set leaf_order {}
@@ -251,7 +252,7 @@ dict for {chain_index flops} $chain_flops {
     lappend leaf_order [list $leaf [expr {$sum / [llength $members]}]]
   }
 
-  set ordered {}
+  set ordered [list $first]
   lassign [$first getLocation] x y
   foreach entry [lsort -real -decreasing -index 1 $leaf_order] {
     set members [dict get $leaves [lindex $entry 0]]

@@ -169,6 +169,52 @@ foreach {scene property} {slow arrival_max_rise fast arrival_min_rise} {
   }
 }
 
+# PORT REGISTERS
+# Registers of core_clk that a data input reaches or that reach an output
+# port, scan ports included, with their late clock arrival against the mean;
+# the sign-off holds them within 50 ps of it. The resets and scan_en, which
+# are constant in functional mode, are left out.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_en|.*rst_n)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+  lappend port_registers [get_full_name $cell]
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  lappend port_registers [get_full_name $cell]
+}
+set arrivals_at_ports {}
+foreach name [lsort -unique $port_registers] {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {[llength $pin] == 1 && [get_property $pin is_register_clock]
+      && [lsearch -exact [get_full_name [get_property $pin clocks]] core_clk] >= 0} {
+    lappend arrivals_at_ports [list $name [get_property $pin arrival_max_rise]]
+  }
+}
+set sum 0.0
+foreach entry $arrivals_at_ports {
+  set sum [expr {$sum + [lindex $entry 1]}]
+}
+set mean [expr {$sum / max(1, [llength $arrivals_at_ports])}]
+set port_worst {"" 0.0}
+set over 0
+foreach entry $arrivals_at_ports {
+  set deviation [expr {abs([lindex $entry 1] - $mean)}]
+  if {$deviation > [lindex $port_worst 1]} {
+    set port_worst [list [lindex $entry 0] $deviation]
+  }
+  if {$deviation > 50.0} {
+    incr over
+  }
+}
+puts $out "\n## port registers at the slow corner"
+puts $out [format "  %d registers, mean arrival %.1f ps, worst %.1f ps from it (%s), %d over 50 ps" \
+  [llength $arrivals_at_ports] $mean [lindex $port_worst 1] [lindex $port_worst 0] $over]
+
 # INVERTERS BY DRIVER
 array set inverters {}
 foreach inst [$block getInsts] {
