@@ -59,8 +59,10 @@ set start_free [free_area $block $halo]
 set utilization [expr {$start_cells / $start_free}]
 puts [format "utilization at the floorplan: %.0f um2 of cells in %.0f um2 free, %.1f%%" \
   $start_cells $start_free [expr {100 * $utilization}]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  finding [format "starting utilization %.1f%% is not within 1 point of %.0f%%" \
+# The outline is release 1.0's, kept so that later releases drop in, so the
+# cells must fit it at no more than the planned start.
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  finding [format "starting utilization %.1f%% is more than 1 point over %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 set core [$block getCoreArea]

@@ -43,7 +43,7 @@ starting utilization                       54.0%
 =========================================  ========================
 
 ``flow/config.mk`` carries this outline from commit b160074 on, and the
-floorplan check fails a start outside 54% by more than one point or an aspect
+floorplan check failed a start outside 54% by more than one point or an aspect
 outside 1.6 by more than 0.02 (its self-test plants a floorplan with 3,000
 more flops on a 1.5:1 core and sees both findings). The trial outline before
 it was 219.024 x 137.16 um, which gave 54.1% only because halos that overlap
