@@ -83,7 +83,7 @@ SIGNOFF_FULL   ?= $(BUILD)/signoff/full
 SIGNOFF_IR     ?= $(BUILD)/signoff/ir
 SIGNOFF_WORK    = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_WORK))
 SIGNOFF_CONFIG  = $(if $(filter build/flow,$(SIGNOFF_WORK)),signoff/ztc.toml,$(FLOW_WORK)/ztc.toml)
-SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest check-scan check-reset-x-placed equiv-flow
+SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest views-dropin views-dropin-selftest check-scan check-reset-x-placed equiv-flow
 SIGNOFF_CHECK_ARGS = SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
   FLOW_FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
 

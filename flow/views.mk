@@ -107,3 +107,30 @@ views-compare: $(VIEWS_DIR)/compare_ss.txt $(VIEWS_DIR)/compare_ff.txt
 views-update: $(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_ss.lib $(VIEWS_DIR)/ztc_ff.lib
 	mkdir -p views
 	cp $^ views/
+
+# DROP-IN
+# The abstract's outline, pins, pin order and pin shapes, everything ahead of
+# its blockages, must equal those of release 1.0 (11dc75c). The self-test
+# moves one pin of a copy by one track and must see the difference.
+DROPIN_BASE ?= 11dc75c
+DROPIN_DIR   = $(VIEWS_WORK)/dropin
+define dropin_compare
+	git show $(DROPIN_BASE):views/ztc.lef | awk '/^  OBS/ { exit } { print }' > $(DROPIN_DIR)/base.txt && \
+	awk '/^  OBS/ { exit } { print }' $(1) > $(DROPIN_DIR)/new.txt && \
+	test -s $(DROPIN_DIR)/base.txt && grep -q '^  PIN' $(DROPIN_DIR)/new.txt && \
+	diff -q $(DROPIN_DIR)/base.txt $(DROPIN_DIR)/new.txt
+endef
+
+.PHONY: views-dropin views-dropin-selftest
+views-dropin: $(VIEWS_DIR)/ztc.lef
+	@mkdir -p $(DROPIN_DIR)
+	$(call dropin_compare,$<)
+	@echo "drop-in: outline, pins and pin shapes equal release 1.0's ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
+
+views-dropin-selftest: $(VIEWS_DIR)/ztc.lef
+	@mkdir -p $(DROPIN_DIR)
+	awk '!moved && /^        RECT/ { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144); moved = 1; \
+	  print "        " $$0; next } { print }' $< > $(DROPIN_DIR)/moved.lef
+	$(call dropin_compare,$(DROPIN_DIR)/moved.lef); test $$? -ne 0
+	test -s $(DROPIN_DIR)/base.txt && grep -q '^  PIN' $(DROPIN_DIR)/new.txt
+	@echo "drop-in self-test: the copy with one pin moved differs"
