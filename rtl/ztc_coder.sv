@@ -31,11 +31,14 @@ module ztc_coder (
   output logic            raw_tile
 );
 
+  logic pipe_enable;
   logic gated_clk;
+
+  assign pipe_enable = !freeze || !rst_n;
 
   ztc_clock_gate u_clock_gate (
     .clk       (core_clk),
-    .enable    (!freeze || !rst_n),
+    .enable    (pipe_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -87,6 +90,22 @@ module ztc_coder (
   // CODED TILE REGISTERS
   logic        start_delay;
   logic [34:0] coded_base;
+  logic        summary_clk;
+  logic        addr_clk;
+
+  ztc_clock_gate u_summary_gate (
+    .clk       (core_clk),
+    .enable    (summary_valid && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (summary_clk)
+  );
+
+  ztc_clock_gate u_addr_gate (
+    .clk       (core_clk),
+    .enable    (coded_valid && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (addr_clk)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -100,25 +119,21 @@ module ztc_coder (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (summary_valid) begin
-      coded_tile    <= summary_tile;
-      coded_code    <= tile_code;
-      coded_raw     <= tile_raw;
-      coded_class   <= tile_class;
-      coded_sectors <= tile_sectors;
-      coded_slot    <= summary_slot;
-      coded_base    <= summary_surface_base;
-      coded_header  <= {28'd0, tile_code, summary_dy, summary_dx, summary_anchor};
-    end
+  always_ff @(posedge summary_clk) begin
+    coded_tile    <= summary_tile;
+    coded_code    <= tile_code;
+    coded_raw     <= tile_raw;
+    coded_class   <= tile_class;
+    coded_sectors <= tile_sectors;
+    coded_slot    <= summary_slot;
+    coded_base    <= summary_surface_base;
+    coded_header  <= {28'd0, tile_code, summary_dy, summary_dx, summary_anchor};
   end
 
   // The base and tile are added a cycle after they are taken, so the 35-bit add has a cycle
   // of its own; the packer reads the address at L + 55.
-  always_ff @(posedge gated_clk) begin
-    if (coded_valid) begin
-      coded_addr <= coded_base + {20'd0, coded_tile, 3'd0};
-    end
+  always_ff @(posedge addr_clk) begin
+    coded_addr <= coded_base + {20'd0, coded_tile, 3'd0};
   end
 
   // One core cycle per raw tile, also when the coded cycle is stretched by a freeze.

@@ -132,16 +132,28 @@ module ztc_evaluator #(
         return (28 + 3 * row) / 8;
     endfunction
 
+    logic        pipe_enable;
     logic        pipe_clk;
+    logic        advance;
+    logic        advance_clk;
+
+    assign pipe_enable = !freeze_fitter || !rst_n;
+    assign advance     = (phase == 3'd0);
 
     ztc_clock_gate u_pipe_gate (
         .clk       (clk),
-        .enable    (!freeze_fitter || !rst_n),
+        .enable    (pipe_enable),
         .scan_en   (scan_en),
         .gated_clk (pipe_clk)
     );
 
-    logic              advance;
+    ztc_clock_gate u_advance_gate (
+        .clk       (clk),
+        .enable    (advance && pipe_enable),
+        .scan_en   (scan_en),
+        .gated_clk (advance_clk)
+    );
+
     logic              entry_valid [Entries];
     logic [3:0]        entry_slot [Entries];
     logic [11:0]       entry_tile [Entries];
@@ -151,8 +163,6 @@ module ztc_evaluator #(
     logic              entry_special [Entries];
     logic [31:0]       entry_dx [Entries];
     logic [31:0]       entry_dy [Entries];
-
-    assign advance = (phase == 3'd0);
 
     always_ff @(posedge pipe_clk) begin
         if (!rst_n) begin
@@ -167,28 +177,26 @@ module ztc_evaluator #(
         end
     end
 
-    always_ff @(posedge pipe_clk) begin
-        if (advance) begin
-            entry_slot[0]      <= launch_slot;
-            entry_tile[0]      <= launch_tile;
-            entry_base[0]      <= launch_surface_base;
-            entry_force_raw[0] <= launch_force_raw;
-            entry_anchor[0]    <= anchor;
-            entry_special[1]   <= tile_special;
-            entry_dx[1]        <= tile_dx;
-            entry_dy[1]        <= tile_dy;
-            for (int k = 1; k < Entries; k++) begin
-                entry_slot[k]      <= entry_slot[k - 1];
-                entry_tile[k]      <= entry_tile[k - 1];
-                entry_base[k]      <= entry_base[k - 1];
-                entry_force_raw[k] <= entry_force_raw[k - 1];
-                entry_anchor[k]    <= entry_anchor[k - 1];
-            end
-            for (int k = 2; k < Entries; k++) begin
-                entry_special[k] <= entry_special[k - 1];
-                entry_dx[k]      <= entry_dx[k - 1];
-                entry_dy[k]      <= entry_dy[k - 1];
-            end
+    always_ff @(posedge advance_clk) begin
+        entry_slot[0]      <= launch_slot;
+        entry_tile[0]      <= launch_tile;
+        entry_base[0]      <= launch_surface_base;
+        entry_force_raw[0] <= launch_force_raw;
+        entry_anchor[0]    <= anchor;
+        entry_special[1]   <= tile_special;
+        entry_dx[1]        <= tile_dx;
+        entry_dy[1]        <= tile_dy;
+        for (int k = 1; k < Entries; k++) begin
+            entry_slot[k]      <= entry_slot[k - 1];
+            entry_tile[k]      <= entry_tile[k - 1];
+            entry_base[k]      <= entry_base[k - 1];
+            entry_force_raw[k] <= entry_force_raw[k - 1];
+            entry_anchor[k]    <= entry_anchor[k - 1];
+        end
+        for (int k = 2; k < Entries; k++) begin
+            entry_special[k] <= entry_special[k - 1];
+            entry_dx[k]      <= entry_dx[k - 1];
+            entry_dy[k]      <= entry_dy[k - 1];
         end
     end
 
@@ -202,10 +210,11 @@ module ztc_evaluator #(
             if (class_valid[r]) begin
                 entry_class[First] <= class_value[r];
             end
-            for (int k = First + 1; k < Entries; k++) begin
-                if (advance) begin
-                    entry_class[k] <= entry_class[k - 1];
-                end
+        end
+
+        for (genvar k = First + 1; k < Entries; k++) begin : g_shift
+            always_ff @(posedge advance_clk) begin
+                entry_class[k] <= entry_class[k - 1];
             end
         end
 

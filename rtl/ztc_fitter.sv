@@ -19,11 +19,14 @@ module ztc_fitter (
 
     // CLOCK
 
+    logic pipe_enable;
     logic pipe_clk;
+
+    assign pipe_enable = !freeze || !rst_n;
 
     ztc_clock_gate u_pipe_gate (
         .clk       (clk),
-        .enable    (!freeze || !rst_n),
+        .enable    (pipe_enable),
         .scan_en   (scan_en),
         .gated_clk (pipe_clk)
     );
@@ -47,15 +50,30 @@ module ztc_fitter (
 
     logic [31:0] operand;
     logic [31:0] held_z01;
+    logic        sample_clk;
+    logic        operand_clk;
 
-    always_ff @(posedge pipe_clk) begin
-        if (launch_next) begin
-            operand  <= z10;
-            anchor   <= z00;
-            held_z01 <= z01;
-        end else if (launch) begin
-            operand <= held_z01;
-        end
+    ztc_clock_gate u_sample_gate (
+        .clk       (clk),
+        .enable    (launch_next && pipe_enable),
+        .scan_en   (scan_en),
+        .gated_clk (sample_clk)
+    );
+
+    ztc_clock_gate u_operand_gate (
+        .clk       (clk),
+        .enable    ((launch_next || launch) && pipe_enable),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        anchor   <= z00;
+        held_z01 <= z01;
+    end
+
+    always_ff @(posedge operand_clk) begin
+        operand <= launch_next ? z10 : held_z01;
     end
 
     // GRADIENTS
@@ -72,13 +90,29 @@ module ztc_fitter (
         .sum        (difference)
     );
 
-    always_ff @(posedge pipe_clk) begin
-        if (launch_delay[2]) begin
-            tile_dy <= difference;
-        end
-        if (launch_delay[3]) begin
-            tile_dx <= difference;
-        end
+    logic dy_clk;
+    logic dx_clk;
+
+    ztc_clock_gate u_dy_gate (
+        .clk       (clk),
+        .enable    (launch_delay[2] && pipe_enable),
+        .scan_en   (scan_en),
+        .gated_clk (dy_clk)
+    );
+
+    ztc_clock_gate u_dx_gate (
+        .clk       (clk),
+        .enable    (launch_delay[3] && pipe_enable),
+        .scan_en   (scan_en),
+        .gated_clk (dx_clk)
+    );
+
+    always_ff @(posedge dy_clk) begin
+        tile_dy <= difference;
+    end
+
+    always_ff @(posedge dx_clk) begin
+        tile_dx <= difference;
     end
 
     // THREAD RINGS

@@ -27,11 +27,14 @@ module ztc_formatter (
   output logic         link_empty
 );
 
+  logic pipe_enable;
   logic gated_clk;
+
+  assign pipe_enable = !freeze || !rst_n;
 
   ztc_clock_gate u_clock_gate (
     .clk       (core_clk),
-    .enable    (!freeze || !rst_n),
+    .enable    (pipe_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -48,6 +51,7 @@ module ztc_formatter (
   logic        pending;
   logic [34:0] pending_addr;
   logic [3:0]  pending_count;
+  logic        read_clk;
 
   assign tile_start = (read_left == 4'd0) && desc_valid;
   assign desc_pop   = tile_start;
@@ -69,13 +73,18 @@ module ztc_formatter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (rd_en) begin
-      read_addr     <= tile_start ? desc_addr + 35'd1 : read_addr + 35'd1;
-      read_count    <= next_count;
-      pending_addr  <= next_addr;
-      pending_count <= next_count;
-    end
+  ztc_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (rd_en && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr     <= tile_start ? desc_addr + 35'd1 : read_addr + 35'd1;
+    read_count    <= next_count;
+    pending_addr  <= next_addr;
+    pending_count <= next_count;
   end
 
   // SEND

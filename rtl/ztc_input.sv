@@ -36,11 +36,14 @@ module ztc_input (
 
     // CLOCK
 
+    logic pipe_enable;
     logic pipe_clk;
+
+    assign pipe_enable = !freeze || !rst_n;
 
     ztc_clock_gate u_pipe_gate (
         .clk       (clk),
-        .enable    (!freeze || !rst_n),
+        .enable    (pipe_enable),
         .scan_en   (scan_en),
         .gated_clk (pipe_clk)
     );
@@ -126,11 +129,22 @@ module ztc_input (
 
     // STAGING
 
-    logic [255:0] staging [8];
+    // Each row has a gate of its own. The gates take the free clock with the freeze in their enable,
+    // because a gate behind the pipe gate would add a second gate delay to the row's clock.
 
-    always_ff @(posedge pipe_clk) begin
-        if (stage_write) begin
-            staging[stage_index] <= edge_data;
+    logic [255:0] staging [8];
+    logic [7:0]   stage_clk;
+
+    for (genvar r = 0; r < 8; r++) begin : g_stage_row
+        ztc_clock_gate u_stage_gate (
+            .clk       (clk),
+            .enable    (stage_write && (stage_index == 3'(r)) && pipe_enable),
+            .scan_en   (scan_en),
+            .gated_clk (stage_clk[r])
+        );
+
+        always_ff @(posedge stage_clk[r]) begin
+            staging[r] <= edge_data;
         end
     end
 
@@ -187,12 +201,24 @@ module ztc_input (
         if (tile_complete) begin
             staged_tile <= edge_tile;
         end
-        if (launch_next) begin
-            launch_tile         <= staged_tile;
-            launch_slot         <= slot_next;
-            launch_surface_base <= surface_base;
-            launch_force_raw    <= force_raw;
-        end
+    end
+
+    // LAUNCH REGISTERS
+
+    logic launch_clk;
+
+    ztc_clock_gate u_launch_gate (
+        .clk       (clk),
+        .enable    (launch_next && pipe_enable),
+        .scan_en   (scan_en),
+        .gated_clk (launch_clk)
+    );
+
+    always_ff @(posedge launch_clk) begin
+        launch_tile         <= staged_tile;
+        launch_slot         <= slot_next;
+        launch_surface_base <= surface_base;
+        launch_force_raw    <= force_raw;
     end
 
     // ROW BUS

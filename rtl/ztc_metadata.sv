@@ -29,11 +29,14 @@ module ztc_metadata (
   output logic [34:0]  meta_addr
 );
 
+  logic pipe_enable;
   logic gated_clk;
+
+  assign pipe_enable = !freeze || !rst_n;
 
   ztc_clock_gate u_clock_gate (
     .clk       (core_clk),
-    .enable    (!freeze || !rst_n),
+    .enable    (pipe_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -151,6 +154,8 @@ module ztc_metadata (
   // FLUSH SECTORS
   // Word 4i + q of the flush lands in bits 64q + 63:64q of sector i.
   logic [63:0] ram_rdata;
+  logic [3:0]  quarter_clk;
+  logic        sector_addr_clk;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -166,17 +171,31 @@ module ztc_metadata (
     if (seq_read) begin
       read_quarter <= word_index[1:0];
     end
-    // One constant slice per quarter, because a variable part-select reads differently in some tools.
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      if (read_pending && read_quarter == 2'(quarter)) begin
-        meta_data[64*quarter +: 64] <= ram_rdata;
-      end
+  end
+
+  // One constant slice per quarter, because a variable part-select reads differently in some tools.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    ztc_clock_gate u_quarter_gate (
+      .clk       (core_clk),
+      .enable    (read_pending && (read_quarter == 2'(quarter)) && pipe_enable),
+      .scan_en   (scan_en),
+      .gated_clk (quarter_clk[quarter])
+    );
+
+    always_ff @(posedge quarter_clk[quarter]) begin
+      meta_data[64*quarter +: 64] <= ram_rdata;
     end
-    if (state == DRAIN) begin
-      sector_addr <= meta_base;
-    end else if (sector_ready) begin
-      sector_addr <= sector_addr + 35'd1;
-    end
+  end
+
+  ztc_clock_gate u_sector_addr_gate (
+    .clk       (core_clk),
+    .enable    (((state == DRAIN) || sector_ready) && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sector_addr_clk)
+  );
+
+  always_ff @(posedge sector_addr_clk) begin
+    sector_addr <= (state == DRAIN) ? meta_base : sector_addr + 35'd1;
   end
 
   assign meta_we   = sector_ready;
@@ -191,6 +210,8 @@ module ztc_metadata (
   logic [3:0]  update_nibble;
   logic [3:0]  update_code;
   logic [63:0] update_data;
+  logic        update_clk;
+  logic        merge_clk;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -202,16 +223,29 @@ module ztc_metadata (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (coded_valid) begin
-      update_word   <= coded_tile[11:4];
-      update_nibble <= coded_tile[3:0];
-      update_code   <= coded_code;
-    end
-    if (update_merge) begin
-      for (int m = 0; m < 16; m++) begin
-        update_data[4*m +: 4] <= (update_nibble == 4'(m)) ? update_code : ram_rdata[4*m +: 4];
-      end
+  ztc_clock_gate u_update_gate (
+    .clk       (core_clk),
+    .enable    (coded_valid && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  ztc_clock_gate u_merge_gate (
+    .clk       (core_clk),
+    .enable    (update_merge && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_word   <= coded_tile[11:4];
+    update_nibble <= coded_tile[3:0];
+    update_code   <= coded_code;
+  end
+
+  always_ff @(posedge merge_clk) begin
+    for (int m = 0; m < 16; m++) begin
+      update_data[4*m +: 4] <= (update_nibble == 4'(m)) ? update_code : ram_rdata[4*m +: 4];
     end
   end
 

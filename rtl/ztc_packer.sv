@@ -31,11 +31,14 @@ module ztc_packer (
   output logic                 tile_done
 );
 
+  logic pipe_enable;
   logic gated_clk;
+
+  assign pipe_enable = !freeze || !rst_n;
 
   ztc_clock_gate u_clock_gate (
     .clk       (core_clk),
-    .enable    (!freeze || !rst_n),
+    .enable    (pipe_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -49,6 +52,14 @@ module ztc_packer (
   logic [3:0]   read_slot;
   logic [34:0]  read_addr;
   logic [127:0] read_header;
+  logic         read_clk;
+
+  ztc_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (pack_start && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -63,15 +74,13 @@ module ztc_packer (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (pack_start) begin
-      read_raw     <= coded_raw;
-      read_class   <= coded_class;
-      read_sectors <= coded_sectors;
-      read_slot    <= coded_slot;
-      read_addr    <= coded_addr;
-      read_header  <= coded_header;
-    end
+  always_ff @(posedge read_clk) begin
+    read_raw     <= coded_raw;
+    read_class   <= coded_class;
+    read_sectors <= coded_sectors;
+    read_slot    <= coded_slot;
+    read_addr    <= coded_addr;
+    read_header  <= coded_header;
   end
 
   always_comb begin
@@ -93,6 +102,8 @@ module ztc_packer (
   logic         data_bank;
   logic [255:0] raw_row;
   logic [127:0] res_row;
+  logic         raw_row_clk;
+  logic         res_row_clk;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -106,12 +117,28 @@ module ztc_packer (
     data_row  <= read_row;
     data_raw  <= read_raw;
     data_bank <= read_slot[0];
-    if (data_valid && data_raw) begin
-      raw_row <= raw_rdata[data_bank];
-    end
-    if (data_valid && !data_raw) begin
-      res_row <= res_rdata[data_row[0]][127:0];
-    end
+  end
+
+  ztc_clock_gate u_raw_row_gate (
+    .clk       (core_clk),
+    .enable    (data_valid && data_raw && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (raw_row_clk)
+  );
+
+  ztc_clock_gate u_res_row_gate (
+    .clk       (core_clk),
+    .enable    (data_valid && !data_raw && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (res_row_clk)
+  );
+
+  always_ff @(posedge raw_row_clk) begin
+    raw_row <= raw_rdata[data_bank];
+  end
+
+  always_ff @(posedge res_row_clk) begin
+    res_row <= res_rdata[data_row[0]][127:0];
   end
 
   // Tile parameters move to the pack stage with row 0, because the next tile
@@ -123,6 +150,7 @@ module ztc_packer (
   logic [3:0]   pack_sectors;
   logic [34:0]  pack_addr;
   logic [127:0] pack_header;
+  logic         pack_clk;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -134,13 +162,21 @@ module ztc_packer (
 
   always_ff @(posedge gated_clk) begin
     pack_row <= data_row;
-    if (data_valid && data_row == 3'd0) begin
-      pack_raw     <= read_raw;
-      pack_class   <= read_class;
-      pack_sectors <= read_sectors;
-      pack_addr    <= read_addr;
-      pack_header  <= read_header;
-    end
+  end
+
+  ztc_clock_gate u_pack_gate (
+    .clk       (core_clk),
+    .enable    (data_valid && (data_row == 3'd0) && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack_raw     <= read_raw;
+    pack_class   <= read_class;
+    pack_sectors <= read_sectors;
+    pack_addr    <= read_addr;
+    pack_header  <= read_header;
   end
 
   // PACK STAGE (L + 58 + r)
@@ -205,6 +241,8 @@ module ztc_packer (
   logic       sector_valid;
   logic       sector_last;
   logic [3:0] sector_index;
+  logic       sector_clk;
+  logic       desc_clk;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -216,16 +254,29 @@ module ztc_packer (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (pack_valid) begin
-      sector_data <= pack_raw ? raw_row : merged[255:0];
-      acc         <= full ? {128'd0, merged[383:256]} : merged[255:0];
-      fill        <= fill_sum[3:0];
-    end
-    if (pack_valid && pack_row == 3'd7) begin
-      desc_addr  <= pack_addr;
-      desc_count <= pack_sectors;
-    end
+  ztc_clock_gate u_sector_gate (
+    .clk       (core_clk),
+    .enable    (pack_valid && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sector_clk)
+  );
+
+  ztc_clock_gate u_desc_gate (
+    .clk       (core_clk),
+    .enable    (pack_valid && (pack_row == 3'd7) && pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
+  always_ff @(posedge sector_clk) begin
+    sector_data <= pack_raw ? raw_row : merged[255:0];
+    acc         <= full ? {128'd0, merged[383:256]} : merged[255:0];
+    fill        <= fill_sum[3:0];
+  end
+
+  always_ff @(posedge desc_clk) begin
+    desc_addr  <= pack_addr;
+    desc_count <= pack_sectors;
   end
 
   assign sector_we = sector_valid;

@@ -31,11 +31,14 @@ module ztc_sector_fifo #(
 
   localparam int DESC_BITS = $clog2(DESC_DEPTH);
 
+  logic pipe_enable;
   logic gated_clk;
+
+  assign pipe_enable = !freeze || !rst_n;
 
   ztc_clock_gate u_clock_gate (
     .clk       (core_clk),
-    .enable    (!freeze || !rst_n),
+    .enable    (pipe_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -120,6 +123,7 @@ module ztc_sector_fifo #(
   logic [DESC_BITS:0]   desc_write_ptr;
   logic [DESC_BITS:0]   desc_read_ptr;
   logic [DESC_BITS:0]   desc_level;
+  logic [DESC_DEPTH-1:0] desc_clk;
 
   assign desc_push  = tile_desc_we || meta_we;
   assign desc_entry = meta_we ? {meta_addr, 4'd1} : {tile_desc_addr, tile_desc_count};
@@ -139,9 +143,16 @@ module ztc_sector_fifo #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (desc_push) begin
-      desc_mem[desc_write_ptr[DESC_BITS-1:0]] <= desc_entry;
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_desc_entry
+    ztc_clock_gate u_desc_gate (
+      .clk       (core_clk),
+      .enable    (desc_push && (desc_write_ptr[DESC_BITS-1:0] == DESC_BITS'(i)) && pipe_enable),
+      .scan_en   (scan_en),
+      .gated_clk (desc_clk[i])
+    );
+
+    always_ff @(posedge desc_clk[i]) begin
+      desc_mem[i] <= desc_entry;
     end
   end
 
