@@ -210,11 +210,10 @@ module ztc_evaluator #(
             if (class_valid[r]) begin
                 entry_class[First] <= class_value[r];
             end
-        end
-
-        for (genvar k = First + 1; k < Entries; k++) begin : g_shift
-            always_ff @(posedge advance_clk) begin
-                entry_class[k] <= entry_class[k - 1];
+            for (int k = First + 1; k < Entries; k++) begin
+                if (advance) begin
+                    entry_class[k] <= entry_class[k - 1];
+                end
             end
         end
 

@@ -223,10 +223,16 @@ module ztc_input (
 
     // ROW BUS
 
-    logic [2:0] bus_row;
+    // The bus reads a copy of the whole staging, so that tools keep the rows as registers and do not
+    // take them for one memory with eight write clocks.
+
+    logic [255:0] bus_rows [8];
+    logic [2:0]   bus_row;
+
+    assign bus_rows = staging;
 
     always_ff @(posedge pipe_clk) begin
-        raw_wdata <= staging[sent];
+        raw_wdata <= bus_rows[sent];
         raw_waddr <= {slot_next[3:1], sent};
         bus_row   <= sent;
     end

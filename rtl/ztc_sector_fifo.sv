@@ -124,6 +124,7 @@ module ztc_sector_fifo #(
   logic [DESC_BITS:0]   desc_read_ptr;
   logic [DESC_BITS:0]   desc_level;
   logic [DESC_DEPTH-1:0] desc_clk;
+  logic [38:0]          desc_out [DESC_DEPTH];
 
   assign desc_push  = tile_desc_we || meta_we;
   assign desc_entry = meta_we ? {meta_addr, 4'd1} : {tile_desc_addr, tile_desc_count};
@@ -156,8 +157,11 @@ module ztc_sector_fifo #(
     end
   end
 
+  // The read takes a copy of the whole array, so that tools keep the entries as registers and do not
+  // take them for one memory with a write clock per entry.
+  assign desc_out   = desc_mem;
   assign desc_valid = (desc_level != '0);
-  assign {desc_addr, desc_count} = desc_mem[desc_read_ptr[DESC_BITS-1:0]];
+  assign {desc_addr, desc_count} = desc_out[desc_read_ptr[DESC_BITS-1:0]];
   assign empty = (level == 7'd0) && !desc_valid;
 
   // CHECKS
