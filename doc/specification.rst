@@ -729,6 +729,30 @@ unfrozen cycle. The store holds data alone and needs no reset, so this gate
 stays closed in reset. The link-edge flops, the credit counter and the freeze
 copies run on the ungated clock.
 
+A register group of 16 bits or more that loads together under one condition
+has a load gate of its own in place of a load-enable multiplexer per flop. The
+gate takes core_clk directly and is enabled by the load condition and the
+stage gate's term, (not freeze) or (in reset), so no gate sits behind another.
+Every load condition comes from registers, none from an input port.
+
+==========  ==========================================================  =====
+unit        groups (gates)                                              bits
+==========  ==========================================================  =====
+input       staging rows (8), launch registers (1)                      2,100
+fitter      anchor and held sample, operand, dy, dx (4)                 160
+summary     tile summary entries, moved on in phase 0 (1)               978
+coder       coded tile, coded address (2)                               226
+packer      read stage, raw row, residual row, pack stage, sector and   1,285
+            accumulator, descriptor (6)
+metadata    flush sector quarters (4), update, merge, sector address    371
+            (3)
+FIFO        descriptor entries (4)                                      156
+formatter   read-ahead address and count (1)                            78
+==========  ==========================================================  =====
+
+The SRAM hold registers, the link-edge and output flops, the crossing data and
+the ring-side and core-side register files keep their multiplexers.
+
 Scan
 ----
 
