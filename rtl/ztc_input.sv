@@ -128,7 +128,6 @@ module ztc_input (
     end
 
     // STAGING
-
     // Each row has a gate of its own. The gates take the free clock with the freeze in their enable,
     // because a gate behind the pipe gate would add a second gate delay to the row's clock.
 
@@ -222,7 +221,6 @@ module ztc_input (
     end
 
     // ROW BUS
-
     // The bus reads a copy of the whole staging, so that tools keep the rows as registers and do not
     // take them for one memory with eight write clocks.
 
