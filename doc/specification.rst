@@ -784,29 +784,34 @@ all                        9                     7,863        11,333
 
 The sizes are those of the macros' LEF abstracts.
 
-The planned size of the logic is 62,300 cells after synthesis, with LANES at
-8, the only value that gives one tile every 8 cycles. The first estimate of
+The logic of release 1.1 is 55,085 cells after synthesis, with LANES at 8,
+the only value that gives one tile every 8 cycles. The first estimate of
 50,000 counted flops and logic but not the cells that the library and the
-register policy add around them. The frozen RTL (commit 73a64bc) gives:
+register policy add around them. The RTL with the load gates (merge f73fa0d)
+gives:
 
-==========================================================  ======
-part                                                        cells
-==========================================================  ======
-flip-flops (DFFHQNx1, swapped for SDFHx1 after the          20,080
+==========================================================  ======  ======
+part                                                        1.0     1.1
+==========================================================  ======  ======
+flip-flops (DFFHQNx*, swapped for SDFHx* after the          20,224  20,224
 floorplan)
-inverters, most of them on the QN outputs of the flops      18,131
-load-enable multiplexers (AO32x1, one per flop whose        11,087
-enable is not a clock gate)
-other logic, clock gates and synchronizers                  13,006
-synthesized netlist                                         62,304
-==========================================================  ======
+inverters, most of them on the QN outputs of the flops      18,131  14,048
+load-enable multiplexers and other AO32x1                   11,196  844
+clock gates                                                 24      58
+other logic, synchronizers and the nine SRAMs              12,738  19,911
+synthesized netlist                                         62,313  55,085
+==========================================================  ======  ======
 
 The library's flops at this size have only a QN output, and synthesis keeps
-each register's polarity for the sign-off's register compare, so most flops
-carry an inverter. Layout then adds the clock tree, the timing repair and
-above all hold buffers after the tree (11,647 in the repair after the tree and
-2,405 at global route in the whole run signoff-5), which brought the routed
-block to 82,361 cells.
+each register's polarity for the sign-off's register compare, so a flop that
+is read true needs an inverter unless the reading gate inverts. Release 1.1
+allows the library's xp sizes, in which most inverting gates come, and gives
+register groups of 16 bits or more a clock gate in place of their
+multiplexers (Clock gates). Layout then adds the clock tree, the timing repair
+and the hold cells after the tree. In release 1.0 these were 14,052 hold
+buffers, which brought the routed block to 82,361 cells; stitching the scan
+chains again by clock leaf, clocking the SRAMs two tree levels early and the
+HB delay cells cut them to about 2,600 (``runs/recovery-1.rst``).
 
 The outline was fixed at RTL freeze from the scan-swapped cell area of 11,090
 um2 (62,285 cells). At 54% of the area left after the macros and their full 3

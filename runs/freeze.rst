@@ -62,3 +62,38 @@ stays low from a core reset's release to the first row or command (review R24
 and R25). The testbench checks both at the macro models in every run since
 commit ed3bbac, and the frozen RTL meets both, so ``rtl/`` is unchanged and
 the freeze stands.
+
+Change for release 1.1: load gates
+----------------------------------
+
+The RTL was changed after the freeze for size and power, at merge f73fa0d
+(commits 7887fde to aaed54e). The specification's size table (Floorplan,
+Sizes) counted 11,087 load-enable multiplexers (AO32x1), one for each flop
+whose enable was not a clock gate, and each of those flops also carried an
+inverter on its feedback. In release 1.0's power breakdown at TT
+(``runs/recovery-1.rst``), the registers took 19.6 mW, the clock tree 9.4 mW,
+the multiplexers 1.0 mW and the inverters 2.3 mW of the 37.7 mW of logic and
+clock power, and wide registers that load rarely still took a clock edge in
+every active cycle.
+
+Each register group of 16 bits or more that loads under one condition now
+has a clock gate of its own in place of its multiplexers: 34 gates over 5,354
+bits (specification, Clock gates). A gate is enabled by the load condition
+and the stage's freeze and reset term, and none sits behind another.
+Registers keep their names, and the ports and macros keep their cycle-by-cycle
+behaviour. The locked testbench was not changed, and the unit benches, the
+bench with its macro checks in both simulators, coverage (99.9% of lines,
+99.5% of branches), the mutants (30 of 30, 20 of 20, no survivor) and the
+equivalence of the synthesized netlist to the RTL all pass on the new RTL.
+No proof ties the new RTL to the frozen one: a try ran out of its budget with
+290 registers unpaired, so the unchanged behaviour rests on the benches.
+
+With the synthesis script of release 1.0, the netlist went from 62,313 to
+54,323 cells (AO32x1 from 11,087 to 6,645, INVx1 from 17,104 to 14,369), with
+the same 20,224 registers. The SRAM hold registers, the link-edge and output
+flops, the crossing data and the two register files keep their multiplexers,
+because their units' benches or ports would have to change.
+
+The outline stays that of release 1.0, so that 1.1 drops in. The smaller
+netlist starts at 48.2% of the free core area instead of 54%, and the
+floorplan check now fails only a start more than one point over 54%.

@@ -130,7 +130,13 @@ xp sizes, tree from BUFx4f to BUFx12f                   2,298       clock 6.64 m
                                                                     7.71 (estimate)
 xp sizes, leaf clusters of 40 within 30 um              2,984       clock slew 107 ps at
                                                                     SS, dropped
+load gates, hold margin 15 ps in place of 10           12,954 after the tree alone,
+                                                       the tree     dropped
 ====================================================== ============ ==================
+
+A wider hold margin would have covered more of the gap between the repair's
+estimate and the sign-off at FF, but the links inside one leaf meet hold by 5
+to 15 ps, so a margin of 15 ps buffers thousands of them.
 
 With the chains stitched by leaf, 19,166 of the 20,201 links stay inside one
 leaf. The leaves of a chain run from the latest clock to the earliest, so a
