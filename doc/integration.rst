@@ -45,20 +45,21 @@ the ring side (the specification, Resets).
 
 The chip's clock trees must balance against the block's insertion delay, which
 the Liberty views carry on their clock pins. The figures are those of the
-routed block with its extracted parasitics and derates, as timed for the view
-comparison in run views-1:
+routed block of release 1.1 with its extracted parasitics and derates, as
+timed for the view comparison in run views-2, and the means are the
+sign-off's (run signoff-8):
 
 =========  ======  =================  ===============================
 clock      corner  insertion (ps)     mean at the port registers (ps)
                    early / late
 =========  ======  =================  ===============================
-core_clk   SS      208 / 313          260
-core_clk   FF      126 / 207          160
-ring_clk   SS      61 / 100           93
-ring_clk   FF      38 / 71            59
+core_clk   SS      170 / 303          261
+core_clk   FF      106 / 189          156
+ring_clk   SS      78 / 110           109
+ring_clk   FF      46 / 72            66
 =========  ======  =================  ===============================
 
-The port registers of core_clk lie within 30 ps of their mean arrival at SS.
+The port registers of core_clk lie within 27 ps of their mean arrival at SS.
 The Liberty views give each reset pin a recovery check against its clock. The
 block's own bound of 1 ns from the reset pins to the reset synchronizers (the
 specification, Clocking) is met inside the block and is not in the views.
@@ -184,9 +185,9 @@ figure. For the macros the analysis counts 2.5 mW per single-port and 1.0 mW
 per two-port instance (16.5 mW for the nine). A drop figure of the block says
 which macro power count it uses and names the run that made it.
 
-The block's own drop is 1.33% on VDD and 1.24% on VSS at 90.5 mW (workload
+The block's own drop is 1.32% on VDD and 1.23% on VSS at 79.1 mW (workload
 at TT, macro power counted as above), measured from all its straps in the
-whole run signoff-5. That leaves the chip's grid 1.67% on VDD and 1.76% on
+whole run signoff-8. That leaves the chip's grid 1.68% on VDD and 1.77% on
 VSS from its supply to the block's straps.
 
 
@@ -222,14 +223,35 @@ parasitics and the functional constraints without driving cells, so that no
 driver delay is counted into the arcs. The views carry the block's derates
 (5% on cells and nets, 10% on the macros), so the chip times the instance
 without a derate of its own. Every port class agrees with the routed block's
-own timing within 0.7 ps, apart from 20 ``rop_data`` hold arcs that the view
-gives up to 11.6 ps pessimistic (run views-1). The kit's extraction rules have
+own timing within 0.8 ps (run views-2). The kit's extraction rules have
 one model, so both SPEF files come from the same extraction, which gives about
 9% more capacitance than the sign-off's.
 
 The kit's SRAM views are typical only. Every figure of a path through a macro
 is therefore an estimate at SS and FF: the setup and hold slack of the paths
-into and out of the nine macros, among them the block's worst hold path (+6.7
-ps at FF, into ``u_res_bank1``), and the macros' share of the power and of the
+into and out of the nine macros, among them a hold path within 0.4 ps of the
+block's worst (+8.3 ps at FF, into ``u_sector_fifo.u_fifo_ram0``), and the
+macros' share of the power and of the
 drop, which the analysis takes from the requirements' fixed figures. The port
 arcs of the Liberty views pass through no macro.
+
+
+Release 1.1 against 1.0
+=======================
+
+Release 1.1 replaces release 1.0 (commit 11dc75c) in the same place. The LEF
+abstract is the same file, so the outline, the pins, their order, layers and
+shapes, the blockages and the supply straps do not change, and the ports
+behave the same in every cycle. For the chip, these change:
+
+* The Liberty views, with new arcs at every port (views-2).
+* The clock insertion (table above). core_clk arrives up to 38 ps earlier at
+  SS, and ring_clk 10 to 17 ps later, so the chip's trees are balanced again
+  against the new figures.
+* The workload power at TT, 79.1 mW instead of 90.5 mW, of which 26.4 mW
+  outside the macros instead of 37.7 mW, and the drop figures above.
+* The routed netlist, its SPEF and the GDS: 63,956 cells instead of 82,361,
+  with clock gates on 34 more register groups. A chip's gate-level simulation
+  and its scan patterns must be made again from the new netlist; the 17 scan
+  chains keep their ports and lengths but not their order.
+
