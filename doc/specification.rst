@@ -678,26 +678,27 @@ Measured timing risks
 ---------------------
 
 Two paths decide the timing of the block. Both are measured at SS with the
-extracted parasitics of the routed block of the whole runs on this RTL
-(``build/views/risks.txt`` from ``make views``, run views-1), with setup slack
-in ps.
+extracted parasitics of the routed block of release 1.1
+(``build/views/risks.txt`` from ``make views``, run signoff-8), with setup
+slack in ps.
 
 The credit compare feeds the 16 freeze copies, and each copy feeds its
-region's clock-gate and SRAM enables. From the credit counter to the copies
-the worst slack is +373. From the copies to the enables it is +493 to +746.
+region's clock-gate and SRAM enables, the load gates' among them. From the
+credit counter to the copies the worst slack is +422. From the copies to the
+enables it is +367 to +680.
 
 =====  ===============  =======  ======  ============
 copy   region           enables  fanout  buffer depth
 =====  ===============  =======  ======  ============
-0      input            1        27      5
-1      fitter           2        2       2
-2..9   lanes            2        3       0 to 2
-10     raw banks        4        10      3
-11     residual banks   4        8       3
-12     coder, metadata  4        10      1
-13     packer           1        2       3
-14     sector FIFO      9        12      2
-15     formatter        1        3       2
+0      input            10       26      4
+1      fitter           7        2       3
+2..9   lanes            2        3       0 to 1
+10     raw banks        4        9       2
+11     residual banks   4        11      1
+12     coder, metadata  13       8       0
+13     packer           7        2       1
+14     sector FIFO      13       12      2
+15     formatter        2        4       2
 =====  ===============  =======  ======  ============
 
 The lane recurrence is the worst path of the block. Each lane's slack is
@@ -706,18 +707,18 @@ given for the alignment, the add and the thread select of its step adder.
 ====  =========  =====  ======
 lane  alignment  add    select
 ====  =========  =====  ======
-0     107.9      119.8  215.9
-1     152.6      121.8  141.3
-2     110.9      114.0  189.4
-3     118.6      100.8  108.4
-4     158.4      127.9  160.2
-5     149.9      114.5  206.6
-6     126.8      114.2  196.0
-7     117.6      100.9  145.5
+0     111.0      125.8  143.0
+1     115.1      87.0   138.9
+2     146.7      124.0  164.1
+3     107.4      102.6  114.9
+4     134.9      99.8   110.6
+5     115.9      80.3   169.1
+6     128.2      103.5  84.6
+7     98.8       108.8  199.5
 ====  =========  =====  ======
 
-Lane 3's add (+100.8) is within 5 ps of the block's worst setup slack at SS,
-+105.7 in the sign-off's own extraction.
+Lane 5's add (+80.3) is within 9 ps of the block's worst setup slack at SS,
++89.2 in the sign-off's own extraction, which it finds in the same adder.
 
 Clock gates
 -----------
@@ -873,16 +874,16 @@ carries the clocks, the resets, the ring ports and the scan ports (137 pins).
 On the routed block the south pins span 225.8 um, 285 on M5 and 285 on M7,
 0.397 um apart on average and 0.79 um apart on each layer, with at least 0.48
 um between two M5 pins and 0.32 um between two M7 pins. Their port paths
-keep this slack at SS (run views-1), in ps:
+keep this slack at SS (release 1.1, run signoff-8), in ps:
 
-==============  =====  ====
+==============  =====  =====
 ports           setup  hold
-==============  =====  ====
-``rop_*`` in    303.0  21.7
-``rop_ready``   285.2  90.9
-``l2_*`` out    279.2  53.6
-``l2_credit``   311.6  28.6
-==============  =====  ====
+==============  =====  =====
+``rop_*`` in    277.1  44.4
+``rop_ready``   211.3  146.0
+``l2_*`` out    194.8  76.9
+``l2_credit``   263.6  61.3
+==============  =====  =====
 
 Layers and power
 ----------------

@@ -5,7 +5,10 @@ Each fix of ``runs/recovery-1.rst`` was judged first at the tree and global
 route, and then by some of the sign-off's checks on the routed trial, each
 with ``signoff run signoff/ztc.toml --only ...`` and its own ``--out``, before
 any whole run. The trials were built in scratch folders from the scripts of
-the commits named; none of these runs is a sign-off.
+the commits named; none of these runs is a sign-off. Cell counts of the
+trials, here and in recovery-1, are the routed DEF's instances less fill,
+taps and macros, decaps included (some 350 to 700 of them), where the
+sign-off's ``placed_cells`` leaves decaps out.
 
 ========= ================================= ======================= ==========================================
 run       layout                            checks                  result
