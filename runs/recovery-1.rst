@@ -5,8 +5,9 @@ Release 1.0 routes to 82,361 cells, and logic and clock take 37.7 mW of its
 90.5 mW of workload power at TT. We broke both figures down on release 1.0's
 own layout before changing anything, then tried one fix for each cause on that
 placement. This record gives the causes, the trials and the fix kept for each
-class. The layout was rebuilt from the committed files of 9d07f95 (release
-1.0's RTL and scripts), which gave release 1.0's routed DEF again.
+class. The breakdown reads the layout in the work folder that release 1.0's
+scripts had built; ``make flow-gds`` on 9d07f95 (release 1.0's RTL and
+scripts) found every stage's content key unchanged and rebuilt nothing.
 
 The breakdowns come from two scripts. ``make flow-recovery`` runs
 ``flow/recovery.tcl`` on a stage's database (``RECOVERY_STAGE=4_cts`` or
@@ -52,8 +53,9 @@ buffer tree has 1,053 buffers in 23 levels to 20,242 pins.
 Clock tree
 ----------
 
-The tree is the same on every trial below (the same placement and settings),
-so its figures stand for release 1.0. The router reports core_clk at 251.8 to
+The tree of the trials below is built from release 1.0's placement with
+release 1.0's settings, and its router report is the same as release 1.0's
+to the digit, so the trials' arrival figures stand for release 1.0. The router reports core_clk at 251.8 to
 338.1 ps of latency at SS and 86.2 ps of skew against its aim of 40 ps, and the
 timer with derates and the gated branches puts the registers 129.1 ps apart.
 By depth (late arrival at SS, early arrival at FF, in ps):

@@ -13,7 +13,7 @@ sign-off's ``placed_cells`` leaves decaps out.
 ========= ================================= ======================= ==========================================
 run       layout                            checks                  result
 ========= ================================= ======================= ==========================================
-power10   release 1.0, rebuilt (9d07f95)    power                   90.50 mW, 37.67 mW outside the macros
+power10   release 1.0 (9d07f95)             power                   90.50 mW, 37.67 mW outside the macros
 s1        chains by leaf, SRAMs two levels  slack, electrical,      slack and electrical pass (setup +115.0 ps
           up (5571da8)                      clocks                  at SS, hold +5.4 ps at FF); clocks fails
                                                                     on port skew, 54.9 ps against 50

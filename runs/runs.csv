@@ -40,7 +40,7 @@ views-1,7e86748,views,,,,,,33478,,"LEF, Liberty SS/FF, netlist, SPEF, SDC and pi
 signoff-7,81d6395,sign-off (whole),105.7,0,6.7,0,0,13030,82361,"SIGNOFF PASS, 30 checks (goals with die area 33,478 of 33,480 um2, rebuilt views, 4 project faults, mutants 30/30 and 20/20); own checks pass; layout byte-identical to signoff-5's inputs; 56 min"
 release-1.0,11dc75c,release (whole + views + --release),105.7,0,6.7,0,0,13030,82361,"make signoff SIGNOFF PASS (30) and signoff --release SIGNOFF PASS (31, record 17 of 17 equal); own checks pass; views byte-identical to views-1; no pending list"
 recovery-1,9d07f95,breakdown and trials at the tree and global route,,,,,,,82361,"release 1.0: 14,052 hold buffers (9,973 on scan links between leaves, 1,883 at SRAM inputs, 1,189 at data pins), 16,459 inverters behind QN, 37.67 mW outside the macros (registers 19.63, clock tree 9.43); trials: chains by leaf 5,302 hold buffers, SRAMs two levels up 3,308, tree repair 3,349 (dropped), HB cells 2,801, xp sizes 2,483, tree from BUFx4f 2,298, clusters of 40 (slew 107 ps, dropped), hold margin 15 ps 12,954 after the tree (dropped)"
-power10,9d07f95,sign-off (power only),,,,,,,82361,"release 1.0 rebuilt: 90.50 mW, 52.83 in the macros, 37.67 outside"
+power10,9d07f95,sign-off (power only),,,,,,,82361,"release 1.0's layout: 90.50 mW, 52.83 in the macros, 37.67 outside"
 s1,5571da8,sign-off (slack electrical clocks),115.0,0,5.4,,,,72129,"slack and electrical pass; clocks FAIL: port skew 54.9 ps, 3 of 601 port registers, because each chain began on a late leaf (fixed in 6e2a1d1); cells counted with decaps"
 drc1,9b50b10,sign-off (drc only),,,,,0,,68090,"xp sizes: DRC pass, 60,829 markers in stock-broken rules against 63,240 for release 1.0; 0 router markers; cells counted with decaps"
 power1,9b50b10,sign-off (power only),,,,,,,68090,"xp sizes: 86.82 mW, 34.03 outside the macros"
