@@ -251,7 +251,7 @@ behave the same in every cycle. For the chip, these change:
 * The workload power at TT, 79.1 mW instead of 90.5 mW, of which 26.4 mW
   outside the macros instead of 37.7 mW, and the drop figures above.
 * The routed netlist, its SPEF and the GDS: 63,956 cells instead of 82,361,
-  with clock gates on 34 more register groups. A chip's gate-level simulation
+  with 34 more clock gates on register groups. A chip's gate-level simulation
   and its scan patterns must be made again from the new netlist; the 17 scan
   chains keep their ports and lengths but not their order.
 

@@ -29,15 +29,14 @@ d5fc237, whose files differ from 1ab9662 only in `runs/` and the integration
 notes, ended `SIGNOFF PASS` with every own check passing (run signoff-8), and
 the sign-off's release run (`signoff run signoff/ztc.toml --release`) on that
 build at 1ab9662 ended `SIGNOFF PASS` with no pending list (run release-1.1,
-`runs/release-1.1.rst`). Later commits change only records, the READMEs and
-the specification's measured figures.
+`runs/release-1.1.rst`). Later commits change only records and documents.
 
 What changed against release 1.0, with the causes behind each fix, is in
 `runs/recovery-1.rst` and `runs/recovery-2.rst`: the scan chains are stitched
 again by clock leaf after the tree, the SRAMs are clocked two tree levels
 early, synthesis and layout use the library's xp sizes (inverting gates and
-the HB delay cells), the clock tree is built from BUFx4f to BUFx12f, and 34
-register groups of 16 bits or more got clock gates in place of their
+the HB delay cells), the clock tree is built from BUFx4f to BUFx12f, and
+register groups of 16 bits or more got 34 clock gates in place of their
 load-enable multiplexers, an RTL change after the freeze (`runs/freeze.rst`).
 
 Figures name the run that made them (records in `runs/`, table in
