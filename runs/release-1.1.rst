@@ -10,7 +10,11 @@ picture, the record of the trial sign-off runs and the integration notes, and
 changes no other file. The same clone, moved to 1ab9662 with its build kept,
 then ran ``signoff run signoff/ztc.toml --release --out build/signoff/release
 -j 4`` (38 minutes) and last ``make views`` again, which found every view
-up to date.
+up to date. A second clean clone, of 1ab9662 itself, then ran ``make signoff``
+again (45 minutes): the same routed DEF byte for byte, every own check
+passing, ``SIGNOFF PASS`` with 30 checks, and ``--record`` wrote
+``runs/signoff.csv`` with the same bytes, so the file of the release commit
+stands; ``make views`` after it found every view up to date.
 
 ::
 

@@ -49,3 +49,4 @@ power2,f73fa0d,sign-off (power only),,,,,,,62711,"80.41 mW, 27.60 outside the ma
 views-2,d5fc237,views,,,,,,33478,,"Liberty rebuilt, LEF equal to release 1.0's byte for byte; every port class within 0.78 ps of the block at SS and FF; core_clk insertion 170/303 ps at SS, 106/189 at FF"
 signoff-8,d5fc237,sign-off (whole),89.2,0,8.0,0,0,10732,63956,"SIGNOFF PASS, 30 checks, goals 6 of 6 (63,956 cells, 79.14 mW, 26.38 outside the macros), 2,423 hold cells, own checks pass; 48 min on a quiet machine"
 release-1.1,1ab9662,release (make signoff on d5fc237 + --release on 1ab9662 + views),89.2,0,8.0,0,0,10732,63956,"make signoff SIGNOFF PASS (30, signoff-8) and signoff --release SIGNOFF PASS (31, record 18 of 18 equal, rebuilt 3 of 3, goals 6 of 6, faults 4 of 4) in 38 min on the same build; make views up to date; no pending list"
+release-1.1b,1ab9662,sign-off (whole),89.2,0,8.0,0,0,10732,63956,"make signoff on a clean clone of 1ab9662: same routed DEF as signoff-8 byte for byte, own checks pass, SIGNOFF PASS (30), runs/signoff.csv rewritten with the same bytes; make views up to date; 45 min"

@@ -29,7 +29,8 @@ d5fc237, whose files differ from 1ab9662 only in `runs/` and the integration
 notes, ended `SIGNOFF PASS` with every own check passing (run signoff-8), and
 the sign-off's release run (`signoff run signoff/ztc.toml --release`) on that
 build at 1ab9662 ended `SIGNOFF PASS` with no pending list (run release-1.1,
-`runs/release-1.1.rst`). Later commits change only records and documents.
+`runs/release-1.1.rst`). `make signoff` on a clean clone of 1ab9662 itself
+then passed again with the same layout and figures. Later commits change only records and documents.
 
 What changed against release 1.0, with the causes behind each fix, is in
 `runs/recovery-1.rst` and `runs/recovery-2.rst`: the scan chains are stitched
