@@ -34,7 +34,8 @@ module ztc_ring_regs (
   localparam logic [7:0] SECTORS    = 8'h0A;
   localparam logic [7:0] FETCH      = 8'h0F;    // core asks for the configuration
 
-  localparam logic [31:0] BLOCK_ID  = 32'h5A7C_0100;
+  localparam logic [31:0] BLOCK_ID  = 32'h5A7C_0100;   // bits 7:0 come from the metal revision
+  localparam logic [7:0]  METAL_REVISION = 8'h00;    // follows the metal of u_metal_rev
 
   // REGISTERS
   logic        control;
@@ -76,6 +77,7 @@ module ztc_ring_regs (
   logic        clear_dropped;
   logic        drop;
   logic        launch;
+  logic [7:0]  revision;
 
   assign rx_index      = rx_data[39:32];
   assign rx_value      = rx_data[31:0];
@@ -253,10 +255,15 @@ module ztc_ring_regs (
     end
   end
 
+  // METAL REVISION
+  ztc_metal_rev #(.REVISION(METAL_REVISION)) u_metal_rev (
+    .revision (revision)
+  );
+
   // READ BACK
   always_comb begin
     case (index)
-      ID_VALUE:   rdata = BLOCK_ID;
+      ID_VALUE:   rdata = {BLOCK_ID[31:8], revision};
       CONTROL:    rdata = {31'd0, control_next};
       SURFACE_LO: rdata = surface_lo_next;
       SURFACE_HI: rdata = {29'd0, surface_hi_next};

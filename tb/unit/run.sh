@@ -94,7 +94,8 @@ expect_fail ztc_metadata_tb $B/rtl_b +corrupt=300
 
 # RING NODE, CROSSINGS AND CORE REGISTERS
 RING="rtl/ztc_sync.sv rtl/ztc_reset_sync.sv rtl/ztc_reset_watch.sv rtl/ztc_cdc_channel.sv rtl/ztc_ring_regs.sv
-      rtl/ztc_ring_node.sv rtl/ztc_core_regs.sv rtl/ztc_control.sv"
+      rtl/ztc_metal_rev.sv tb/cells/TIEHIx1_ASAP7_75t_L.sv tb/cells/TIELOx1_ASAP7_75t_L.sv rtl/ztc_ring_node.sv
+      rtl/ztc_core_regs.sv rtl/ztc_control.sv"
 build_bench ztc_ring_tb $B/rtl_c tb/unit/ztc_ring_tb.sv $RING
 run_bench ztc_ring_tb $B/rtl_c
 run_bench ztc_ring_tb $B/rtl_c +ring_half_ns=3.7
