@@ -168,7 +168,8 @@ bench-4state:
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top ztc_tb \
 	    rtl/*.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv \
-	    tb/macros/ICGx1_ASAP7_75t_L.sv tb/ztc_tb.sv +test=$$run +period_ns=1 > $(CHECK_DIR)/bench/$$run.log 2>&1; \
+	    tb/macros/ICGx1_ASAP7_75t_L.sv tb/cells/TIEHIx1_ASAP7_75t_L.sv tb/cells/TIELOx1_ASAP7_75t_L.sv \
+	    tb/ztc_tb.sv +test=$$run +period_ns=1 > $(CHECK_DIR)/bench/$$run.log 2>&1; \
 	  if [ "$$(tail -1 $(CHECK_DIR)/bench/$$run.log)" = "BENCH PASS" ]; then echo "four-state bench test=$$run: PASS"; \
 	  else echo "four-state bench test=$$run: FAIL (see $(CHECK_DIR)/bench/$$run.log)"; fail=1; fi; \
 	done; test $$fail -eq 0

@@ -37,6 +37,18 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $top -ignore_assertions {*}$sources
 
+# METAL REVISION
+# Both tie cells of each ID revision bit stay, the unused one unloaded, so a
+# metal-only change can flip the bit. The revision nets are kept as well, so the
+# ID read takes its low byte from the cells and never from a folded constant.
+set revision_cells [get_cells {u_control/u_ring_node/u_regs/u_metal_rev/g_bit*.u_*}]
+set revision_nets [get_nets {u_control/u_ring_node/u_regs/revision[*]}]
+if {[llength $revision_cells] != 16 || [llength $revision_nets] != 8} {
+  error "metal revision: [llength $revision_cells] tie cells and [llength $revision_nets] nets, not 16 and 8"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
+
 # CONSTRAINTS
 # The layout's derates come from the constraints. A further 5% derate and an aim
 # at 95% of the period leave the layout about 50 ps on the lanes' adders for

@@ -27,6 +27,15 @@ SYNTH_DIR := $(BUILD)/synth
 
 synth: $(SYNTH_DIR)/ztc.v $(SYNTH_DIR)/ztc.sdc
 
+# All 16 tie cells of the ID's metal revision must be in the netlist under their
+# own names, and the output of one of each pair must be read.
+define revision_cells
+perl -0ne '$$text = $$_; \
+  while (/TIE(?:HI|LO)x1_ASAP7_75t_L\s+\\u_control\.u_ring_node\.u_regs\.u_metal_rev\.g_bit\[\d\]\.u_(?:hi|lo)\s*\(\s*\.[HL]\((.*?)\s*\)/g) { \
+    $$cells++; $$net = quotemeta $$1; $$read++ if (() = $$text =~ /\.\w+\(\s*$$net\s*\)/g) > 1; } \
+  printf "metal revision: %d tie cells of 16, %d of them read\n", $$cells, $$read; exit !($$cells == 16 && $$read == 8)' $(1)
+endef
+
 $(SYNTH_DIR)/ztc.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages
@@ -36,6 +45,7 @@ $(SYNTH_DIR)/ztc.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 	@grep -E '\[FLOW-04[012]\]' $(SYNTH_DIR)/synth.log
 	@awk '$$1 ~ /_ASAP7_75t_[A-Z]+$$/ { total++; if ($$1 ~ /_SL$$/) slvt++ } \
 	  END { printf "standard cells %d, SLVT %d (%.1f%%)\n", total, slvt, 100 * slvt / total }' $@ | tee $(SYNTH_DIR)/vt_mix.txt
+	@$(call revision_cells,$@) || { rm -f $@; exit 1; }
 
 $(SYNTH_DIR)/ztc.sdc: constraints/ztc.sdc
 	@mkdir -p $(SYNTH_DIR)
