@@ -146,7 +146,8 @@ Registers
 ======  ==========  ==========  ==========  ===================================================
 index   name        access      reset       fields
 ======  ==========  ==========  ==========  ===================================================
-0x00    ID          R           0x5A7C0100  block identifier
+0x00    ID          R           0x5A7C0100  bits 31:8 block identifier 0x5A7C01, bits 7:0
+                                            metal revision
 0x01    CONTROL     RW          0           bit 0 FORCE_RAW, other bits read 0
 0x02    SURFACE_LO  RW          0           surface base, bits 31:0 (sector address)
 0x03    SURFACE_HI  RW          0           bits 2:0 are surface base bits 34:32, other bits
@@ -163,6 +164,11 @@ index   name        access      reset       fields
 0x0A    SECTORS     R           0           sectors sent since core reset, tile and metadata
 others              R           0           read 0, writes ignored
 ======  ==========  ==========  ==========  ===================================================
+
+ID bits 31:8 are fixed. Bits 7:0 are the metal revision, which reads 0x00 in
+this release. Each of its bits is driven by one of a tie-high and a tie-low
+cell that stand side by side, so only a metal-only change of these cells
+changes it, and a chip with such a change can be told apart by a ring read.
 
 STATUS holds these bits:
 

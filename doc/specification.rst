@@ -457,6 +457,15 @@ once and then crosses to the core, which keeps its own copy and applies it at
 a tile boundary (see Addresses). A write to COMMAND crosses as a request that
 the core acknowledges, and COMMAND reads back the pending bits until then.
 
+ID holds no flops. Its bits 31:8 are constants of the read logic, and bits 7:0
+are the metal revision, 0x00 in this release. Each revision bit has a tie-high
+and a tie-low cell side by side (``u_metal_rev`` in the ring register file),
+and a metal connection picks the one that drives the bit. Synthesis keeps both
+cells of every pair and reads the bit from the chosen cell's output, so a later
+metal-only change can give the chip a revision that a ring read tells apart,
+while the base layers stay as they are. The RTL carries the revision as a
+parameter of the register file, which such a change updates in the same step.
+
 Messages on the crossings carry a register index and a value. Besides the
 register indices, index 0x0F is used on the core-to-ring channel as the core's
 request for its configuration. It is not a register, and on the ring it reads

@@ -97,3 +97,72 @@ because their units' benches or ports would have to change.
 The outline stays that of release 1.0, so that 1.1 drops in. The smaller
 netlist starts at 48.2% of the free core area instead of 54%, and the
 floorplan check now fails only a start more than one point over 54%.
+
+Change after release 1.1: metal revision in ID
+----------------------------------------------
+
+The RTL was changed again after the freeze, at commit 74f1637, with the
+synthesis script following at b184ed8. ID was a constant of the read logic, so
+a chip built later with a change to the metal layers alone, such as a fix with
+spare cells, would have read the same ID as the chip before it. The base
+layers must let such a change be told apart in silicon, which needs cells
+whose output the metal alone chooses.
+
+Bits 7:0 of ID now come from eight pairs of a tie-high and a tie-low cell
+(``u_metal_rev`` in the ring register file), and the metal connects one cell
+of each pair to its bit (specification, Configuration and status). The
+revision is 0x00, so ID still reads 0x5A7C0100 and nothing changes at the
+ports. A metal-only change moves a bit's net from one cell of its pair to the
+other, and the RTL follows with one line, the register file's
+``METAL_REVISION``. Synthesis is told to keep the unread cell of every pair,
+which it otherwise drops (a build without that kept 8 of the 16), and each bit
+is read from its cell's output, not from a folded constant. A check in
+``make synth`` now deletes a netlist in which any of the 16 cells, or a reader
+of one cell of each pair, is missing.
+
+These ran on the new RTL at b184ed8 (run metal-rev-1), with the locked
+testbench unchanged:
+
+=================================================  ==========================================
+check                                              result
+=================================================  ==========================================
+unit benches                                       pass, every expected failure seen
+bench (lock, design, bench groups)                 pass, 16 of 16 bench items, tile interval
+                                                   8 cycles
+four-state bench                                   12 of 12 runs pass
+coverage                                           99.9% of lines (953 of 954), 99.5% of
+                                                   branches (413 of 415), the same points
+                                                   uncovered as before
+synthesized netlist equal to the RTL               equivalent; the copy with one gate
+                                                   changed is not, as it must be
+release 1.1's synthesized netlist (0fcc13d) equal  equivalent
+to the new RTL
+reset X check on the synthesized netlist           pass, ID read 0x5A7C0100; its self-test
+                                                   fails, as it must
+=================================================  ==========================================
+
+Two trials showed that the revision is really read from the cells. A copy of
+the synthesized netlist with one wire moved, so that bit 0 is read from its
+tie-high cell, is equivalent to the RTL with ``METAL_REVISION`` at 0x01 and
+differs from the RTL at 0x00 at ``ring_out_data[0]``. The RTL at 0x01 fails the
+register test of the four-state bench, which reads ``5a7c0101`` where it
+expects ``5a7c0100``.
+
+=======================================  ===================  ===================
+synthesized netlist                      release 1.1          metal revision
+=======================================  ===================  ===================
+cells                                    55,085               54,964
+area                                     16,105.9 um2         16,110.6 um2
+slack, by the layout estimate            54 ps                50 ps
+tie cells                                19                   35
+ring node and register file              867 cells,           939 cells,
+                                         133.2 um2            136.1 um2
+=======================================  ===================  ===================
+
+The cell total moves by a few hundred between builds of RTL that differs this
+little, so it does not measure the change. The same RTL synthesized without
+keeping the cells gave 54,758 cells, and with the cells kept but not the nets
+55,270. The read logic of the ring node is built in another form now that bits
+7:0 of ID are no longer constants, and takes 2.9 um2 more. The layout, the
+sign-off checks that read it, the mutants and the planted faults have not run
+on this RTL, and the layout must keep all 16 cells under their names.
