@@ -38,6 +38,7 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/backend.mk
 include flow/views.mk
+include checks/spares.mk
 
 # CI
 CI_STEPS ?= model-test unit bench bench-4state coverage mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest

@@ -493,9 +493,15 @@ proc first_stage {inst} {
   return 0
 }
 
+# Spare flops stay off the chains until a metal change takes them
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[is_scan_flop $inst]} {
+      incr spare_flops
+    }
+  } elseif {[is_scan_flop $inst]} {
     incr scan_flops
   } elseif {[regexp {^DFF} [[$inst getMaster] getName]]
             && ![regexp {reset_sync} [$inst getName]] && [[$inst getMaster] findMTerm RESETN] eq "NULL"} {
@@ -553,6 +559,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   lappend lengths $length
   puts "chain $chain: $length flops on $clock"
 }
+puts "$spare_flops spare flops left off the chains"
 if {[dict size $on_chain] != $scan_flops} {
   finding "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
 }

@@ -263,8 +263,12 @@ def main():
         parity = "inverted" if inversions % 2 else "true"
         print(f"chain {index:2}: {len(flops):5} flops, {inversions:5} inversions ({parity}), {CLOCKS[index]}")
 
-    # every scan flop on one chain
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if master.startswith("SDF")}
+    # every scan flop on one chain; spare flops stay off until a metal change takes them
+    scan_flops = {name for name, (master, _) in netlist.cells.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
+    spare_flops = [name for name, (master, _) in netlist.cells.items()
+                   if master.startswith("SDF") and name.startswith("spare_")]
+    print(f"{len(spare_flops)} spare flops left off the chains")
     on_chains = [name for traced in chains if traced for name in traced[0]]
     missing = scan_flops - set(on_chains)
     if len(on_chains) != len(set(on_chains)):

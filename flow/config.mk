@@ -34,13 +34,20 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* INVxp* HAxp* DFFHQx4*
 # (226.152 x 140.94 um), 2.16 um from the die edge.
 export DIE_AREA            = 0 0 230.472 145.26
 export CORE_AREA           = 2.16 2.16 228.312 143.1
+export PRE_FLOORPLAN_TCL   = $(ZTC_FLOW_DIR)metal_rev.tcl
 export MACRO_PLACEMENT_TCL = $(ZTC_FLOW_DIR)floorplan.tcl
 export MACRO_PLACE_HALO    = 3 3
 export MACRO_ROWS_HALO_X   = 3
 export MACRO_ROWS_HALO_Y   = 3
 export POST_FLOORPLAN_TCL  = $(ZTC_FLOW_DIR)scan_swap.tcl
 export PDN_TCL             = $(ZTC_FLOW_DIR)pdn.tcl
-export POST_PDN_TCL        = $(ZTC_FLOW_DIR)pins.tcl
+export POST_PDN_TCL        = $(ZTC_FLOW_DIR)post_pdn.tcl
+
+# SPARES
+# A 7 x 5 grid of islands, 32.3 x 28.2 um apart, so that no cell lies more
+# than 22 um from an island's point; the mix is in spares.csv.
+export SPARES_GRID = 7 5
+export SPARES_MIX  = $(ZTC_FLOW_DIR)spares.csv
 export PIN_ORDER_FILE      = $(ZTC_FLOW_DIR)pin_order.csv
 
 export MIN_ROUTING_LAYER     = M2
@@ -52,7 +59,9 @@ export IO_PLACER_V           = M5 M7
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(ZTC_FLOW_DIR)scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = $(ZTC_FLOW_DIR)release_strips.tcl
+export PRE_DETAIL_PLACE_TCL   = $(ZTC_FLOW_DIR)pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(ZTC_FLOW_DIR)post_detail_place.tcl
+
 export SKIP_REPORT_METRICS    = 1
 
 # CLOCK TREE TO FINAL VIEWS

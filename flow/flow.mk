@@ -30,10 +30,11 @@ define flow_key
 endef
 
 FLOW_STAGE_SYNTH     = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk
-FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl scan_swap.tcl \
-  pdn.tcl pins.tcl pin_order.csv)
+FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(addprefix $(FLOW_ROOT)/flow/,metal_rev.tcl floorplan.tcl scan_swap.tcl \
+  pdn.tcl post_pdn.tcl pins.tcl pin_order.csv spares.tcl spares.csv)
 FLOW_STAGE_GP        = $(FLOW_KEYS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl
-FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(FLOW_ROOT)/flow/release_strips.tcl
+FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(addprefix $(FLOW_ROOT)/flow/,pre_detail_place.tcl release_strips.tcl \
+  spare_clocks.tcl post_detail_place.tcl)
 
 $(FLOW_KEYS)/synth: $(FLOW_STAGE_SYNTH) FORCE
 	$(call flow_key,synth,$(FLOW_STAGE_SYNTH),$(OPENROAD_EXE))

@@ -11,14 +11,14 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 
 # LANES AND UNITS
-# Lanes alternate between two highlight colours; the other units take one each.
+# Lanes alternate between two highlight colours; the other units and the spares take one each.
 set group 0
 for {set lane 0} {$lane < 8} {incr lane} {
   set pattern "*g_lane?"
   append pattern {\[} $lane {?\]*}
   select -type Inst -name $pattern -highlight [expr {$lane % 2}]
 }
-foreach pattern {*u_input* *u_fitter* *u_packer* *u_formatter* *u_control*} group {2 3 4 5 6} {
+foreach pattern {*u_input* *u_fitter* *u_packer* *u_formatter* *u_control* spare_*} group {2 3 4 5 6 7} {
   select -type Inst -name $pattern -highlight $group
 }
 

@@ -96,11 +96,12 @@ proc feeds_own_stage {inst} {
 }
 
 # SCAN FLOPS BY CLOCK
+# Spare flops stay off the chains until a metal change takes them
 set core_flops {}
 set ring_flops {}
 set first_stages {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

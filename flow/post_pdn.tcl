@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] spares.tcl]
