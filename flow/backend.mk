@@ -62,6 +62,50 @@ flow-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# METAL-ONLY ECO
+# A change under eco/NAME: its RTL patch, its bench patch, its change script
+# and its sign-off configuration. The patched RTL is synthesized apart, for the
+# equivalence of the changed layout; the change script runs on the routed
+# database of this work folder, and its database becomes 6_1_fill.odb of the
+# variant eco-NAME, so the final report and the GDS follow there.
+ECO_NAME    ?= trial-1
+ECO_DIR      = eco/$(ECO_NAME)
+ECO_BUILD    = $(BUILD)/eco/$(ECO_NAME)
+ECO_VARIANT  = eco-$(ECO_NAME)
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ztc/$(ECO_VARIANT)
+ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/ztc/$(ECO_VARIANT)
+ECO_RTL      = $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
+
+$(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
+	cp tb/ztc_tb.sv $(ECO_BUILD)/tb/
+	patch -p1 -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
+	patch -p1 -d $(ECO_BUILD) < $(ECO_DIR)/tb.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); b = sys.argv[1]; \
+	  d["files"] = [b + "/rtl/*.sv"]; d["bench"]["files"] = [b + "/tb/ztc_tb.sv" if f == "tb/ztc_tb.sv" else f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(b + "/design.json", "w"), indent=2)' $(ECO_BUILD)
+	touch $@
+
+.PHONY: eco-rtl eco-synth flow-metal-eco eco-signoff eco
+eco-rtl: $(ECO_BUILD)/patched
+
+eco-synth: $(ECO_BUILD)/patched
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+flow-metal-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(ECO_DIR)/change.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	$(FLOW_ORFS) ECO_CHANGE=$(FLOW_ROOT)/$(ECO_DIR)/change.tcl ECO_RESULTS_DIR=$(ECO_RESULTS) \
+	  ECO_REPORTS_DIR=$(ECO_REPORTS) RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT) run
+	grep -q "^eco: base layers unchanged" $(FLOW_LOGS)/7_$(ECO_VARIANT).log && test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco-signoff:
+	$(SIGNOFF) run $(ECO_DIR)/ztc.toml --out $(BUILD)/signoff/$(ECO_VARIANT) -j 4
+
+eco: eco-synth flow-metal-eco eco-signoff
+
 # PICTURE
 $(FLOW_ROOT)/runs/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_PICTURE=$@ \
@@ -83,7 +127,7 @@ SIGNOFF_FULL   ?= $(BUILD)/signoff/full
 SIGNOFF_IR     ?= $(BUILD)/signoff/ir
 SIGNOFF_WORK    = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_WORK))
 SIGNOFF_CONFIG  = $(if $(filter build/flow,$(SIGNOFF_WORK)),signoff/ztc.toml,$(FLOW_WORK)/ztc.toml)
-SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest views-dropin views-dropin-selftest check-scan check-reset-x-placed equiv-flow
+SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest check-spares check-spares-selftest views-dropin views-dropin-selftest check-scan check-reset-x-placed equiv-flow
 SIGNOFF_CHECK_ARGS = SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
   FLOW_FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
 

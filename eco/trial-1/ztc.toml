@@ -1,0 +1,42 @@
+# TRIAL ECO 1
+# STATUS bit 4 EVER_DROPPED and metal revision 0x01, made in metal alone on
+# the routed database of the build. Not released: the RTL and bench of the
+# block stay as they are, and the change's own RTL and bench are patched
+# copies under build/eco/trial-1 (make eco-rtl).
+include = ["signoff/ztc.limits.toml", "signoff/timing.toml"]
+design = "build/eco/trial-1/design.json"
+
+[files]
+synth = "build/eco/trial-1/synth/ztc.v"
+def = "build/flow/results/asap7/ztc/eco-trial-1/6_final.def"
+gds = "build/flow/results/asap7/ztc/eco-trial-1/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# METAL ONLY
+# The routed DEF of the build is the start: no cell of the base layers may be
+# added, removed, resized or moved, and the pins and outline stay. Wires may
+# change from M1 to M7, the layers that the router uses; the grid on M8 and
+# M9 stays.
+[frozen]
+start = "build/flow/results/asap7/ztc/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]

@@ -1,0 +1,294 @@
+# METAL-ONLY ECO
+# A change made of spare cells and the metal revision's ties, on a released
+# routed database. The change script (ECO_CHANGE) takes spares with
+# eco_spare, rewires with eco_connect and eco_disconnect and moves revision
+# bits with eco_revision. No cell is added, removed, resized or moved; the
+# nets that the change touches lose their wires and are routed again, and
+# the router keeps every other wire unless it must make way.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BASE LAYERS BEFORE
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+set eco_before [eco_cells $block]
+
+# EDITS
+set ::eco_touched [dict create]
+set ::eco_used [dict create]
+
+proc eco_touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {name pin} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin on $name"
+  }
+  return $iterm
+}
+
+# A cell by its plain name: no escapes, no suffix of synthesis on registers
+proc eco_plain {name} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} $name] "" plain
+  return $plain
+}
+
+proc eco_find {plain} {
+  if {![info exists ::eco_names]} {
+    set ::eco_names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict lappend ::eco_names [eco_plain [$inst getName]] [$inst getName]
+    }
+  }
+  if {![dict exists $::eco_names $plain] || [llength [dict get $::eco_names $plain]] != 1} {
+    error "eco: no single cell named $plain"
+  }
+  return [lindex [dict get $::eco_names $plain] 0]
+}
+
+# The net on a pin, by cell and pin, for a change script that names no net
+proc eco_net_of {name pin} {
+  set net [[eco_iterm $name $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $name/$pin is on no net"
+  }
+  return [$net getName]
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: net $name exists"
+  }
+  set net [odb::dbNet_create $block $name]
+  dict set ::eco_touched $name $net
+  return $name
+}
+
+# Spare and revision cells and their tie nets are dont_touch until a change takes them
+proc eco_release {iterm} {
+  [$iterm getInst] setDoNotTouch 0
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [string match spare_*_tie [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
+proc eco_disconnect {name pin} {
+  set iterm [eco_iterm $name $pin]
+  eco_release $iterm
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+}
+
+proc eco_connect {name pin net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  set iterm [eco_iterm $name $pin]
+  eco_release $iterm
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch $net
+}
+
+# A spare is free while its inputs sit on spare tie nets and its output is open
+proc eco_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      if {$net eq "NULL" || ![string match spare_*_tie [$net getName]]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The clock port behind a register's clock pin
+proc eco_clock_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set iterm NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        foreach pin {CLK A} {
+          if {[[$candidate getInst] findITerm $pin] ne "NULL"} {
+            set iterm [[$candidate getInst] findITerm $pin]
+            break
+          }
+        }
+      }
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The nearest free spare of a master to a point in um; a flop on the given clock
+proc eco_spare {master x y {clock ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best NULL
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [[$inst getMaster] getName] ne $master
+        || [dict exists $::eco_used $name] || ![eco_free $inst]
+        || ($clock ne "" && [eco_clock_of $inst] ne $clock)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {hypot(([$box xCenter] / double($dbu)) - $x, ([$box yCenter] / double($dbu)) - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no free spare $master"
+  }
+  set name [$best getName]
+  $best setDoNotTouch 0
+  dict set ::eco_used $name $master
+  puts [format "eco: %s %s at %.1f um from (%.1f, %.1f)" $name $master $best_distance $x $y]
+  return $name
+}
+
+# The centre of a cell in um, to look for spares near it
+proc eco_where {name} {
+  set box [[eco_inst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Revision bit to 0 or 1: its net moves to the other tie of the pair
+proc eco_revision {bit value} {
+  set block [ord::get_db_block]
+  set pair [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {u_metal_rev\.g_bit\\?\[(\d+)\\?\]\.u_(hi|lo)$} $name -> index kind] && $index == $bit} {
+      dict set pair $kind $inst
+    }
+  }
+  if {[dict size $pair] != 2} {
+    error "eco: no tie pair for revision bit $bit"
+  }
+  set hi [[dict get $pair hi] findITerm H]
+  set lo [[dict get $pair lo] findITerm L]
+  eco_release $hi
+  eco_release $lo
+  set from [expr {$value ? $lo : $hi}]
+  set to [expr {$value ? $hi : $lo}]
+  set net [$from getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    error "eco: revision bit $bit is not driven by the other tie"
+  }
+  $from disconnect
+  if {[$to getNet] ne "NULL"} {
+    eco_touch [$to getNet]
+    $to disconnect
+  }
+  $to connect $net
+  eco_touch $net
+  puts "eco: revision bit $bit set to $value"
+}
+
+global_route -start_incremental
+source $::env(ECO_CHANGE)
+
+# WIRES
+set rerouted 0
+dict for {name net} $::eco_touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [dict size $::eco_used] spares used, $rerouted nets to route again"
+file mkdir $::env(ECO_REPORTS_DIR)
+set file [open $::env(ECO_REPORTS_DIR)/eco_nets.txt w]
+puts $file [join [lsort [dict keys $::eco_touched]] "\n"]
+close $file
+set file [open $::env(ECO_REPORTS_DIR)/eco_spares.txt w]
+dict for {name master} $::eco_used {
+  puts $file "$name $master"
+}
+close $file
+
+# ROUTE
+global_route -end_incremental
+detailed_route -bridge_antennas -output_drc $::env(ECO_REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# BASE LAYERS AFTER
+set eco_after [eco_cells $block]
+set changed 0
+dict for {name state} $eco_before {
+  if {![dict exists $eco_after $name]} {
+    puts "eco: $name removed"
+    incr changed
+  } elseif {[dict get $eco_after $name] ne $state} {
+    puts "eco: $name changed from $state to [dict get $eco_after $name]"
+    incr changed
+  }
+}
+dict for {name state} $eco_after {
+  if {![dict exists $eco_before $name]} {
+    puts "eco: $name added"
+    incr changed
+  }
+}
+if {$changed > 0} {
+  error "eco: $changed cells of the base layers changed"
+}
+puts "eco: base layers unchanged ([dict size $eco_after] cells)"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The final report and the GDS of the ECO's variant start from this database.
+file mkdir $::env(ECO_RESULTS_DIR)
+orfs_write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
