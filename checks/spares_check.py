@@ -23,8 +23,8 @@ LINES_PER_KIND = 8
 REGIONS = [
     (re.compile(r"u_evaluator\.g_lane"), "lanes"),
     (re.compile(r"u_evaluator\."), "fitter"),
-    (re.compile(r"u_coder\."), "coder"),
-    (re.compile(r"u_packer\."), "packer"),
+    (re.compile(r"u_coder\."), "coder and packer"),
+    (re.compile(r"u_packer\."), "coder and packer"),
     (re.compile(r"u_formatter\."), "formatter"),
     (re.compile(r"u_control\.u_ring_node"), "ring node"),
     (re.compile(r"u_control\."), "control"),

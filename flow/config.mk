@@ -44,9 +44,11 @@ export PDN_TCL             = $(ZTC_FLOW_DIR)pdn.tcl
 export POST_PDN_TCL        = $(ZTC_FLOW_DIR)post_pdn.tcl
 
 # SPARES
-# A 7 x 5 grid of islands, 32.3 x 28.2 um apart, so that no cell lies more
-# than 22 um from an island's point; the mix is in spares.csv.
-export SPARES_GRID = 7 5
+# An 8 x 5 grid of islands, 28.3 x 28.2 um apart, so that no cell lies more
+# than 20 um from an island's point where no macro moves it; the mix is in
+# spares.csv. A 7 x 5 grid left cells at 24.1 um beside the moved islands
+# (runs/spares-1.rst).
+export SPARES_GRID = 8 5
 export SPARES_MIX  = $(ZTC_FLOW_DIR)spares.csv
 export PIN_ORDER_FILE      = $(ZTC_FLOW_DIR)pin_order.csv
 

@@ -110,9 +110,10 @@ views-update: $(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_ss.lib $(VIEWS_DIR)/ztc_ff.l
 
 # DROP-IN
 # The abstract's outline, pins, pin order and pin shapes, everything ahead of
-# its blockages, must equal those of release 1.0 (11dc75c). The self-test
-# moves one pin of a copy by one track and must see the difference.
-DROPIN_BASE ?= 11dc75c
+# its blockages, must equal those of release 1.1 (1ab9662), whose abstract is
+# release 1.0's. The self-test moves one pin of a copy by one track and must
+# see the difference.
+DROPIN_BASE ?= 1ab9662
 DROPIN_DIR   = $(VIEWS_WORK)/dropin
 define dropin_compare
 	git show $(DROPIN_BASE):views/ztc.lef | awk '/^  OBS/ { exit } { print }' > $(DROPIN_DIR)/base.txt && \
@@ -125,7 +126,7 @@ endef
 views-dropin: $(VIEWS_DIR)/ztc.lef
 	@mkdir -p $(DROPIN_DIR)
 	$(call dropin_compare,$<)
-	@echo "drop-in: outline, pins and pin shapes equal release 1.0's ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
+	@echo "drop-in: outline, pins and pin shapes equal release 1.1's ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
 
 views-dropin-selftest: $(VIEWS_DIR)/ztc.lef
 	@mkdir -p $(DROPIN_DIR)
