@@ -159,6 +159,120 @@ read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# The sign-off holds the late clock arrival of every core_clk register at a
+# port within 50 ps of their mean at SS. A port register more than 30 ps from
+# the mean moves to the leaf of its own branch, within 30 um, whose registers
+# arrive nearest the mean. The resets and scan_en, constant in functional
+# mode, are left out.
+set port_limit 30.0
+set port_reach [expr {30.0 * $dbu}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_en|.*rst_n)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+  if {[llength $pin] == 1 && [get_property $pin is_register_clock]
+      && [lsearch -exact [get_full_name [get_property $pin clocks]] core_clk] >= 0} {
+    dict set port_registers [get_full_name $cell] [get_property $pin arrival_max_rise]
+  }
+}
+set port_sum 0.0
+dict for {name arrival} $port_registers {
+  set port_sum [expr {$port_sum + $arrival}]
+}
+set port_mean [expr {$port_sum / max(1, [dict size $port_registers])}]
+
+# The first driver above a net that is not a buffer: a clock gate or the port
+proc branch_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_repeater [$driver getMaster]]} {
+      return [list $net $driver]
+    }
+    set net [input_net $driver]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Leaves: nets of register clock pins, with their branch, driver place and
+# the mean arrival of their registers
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set driver [driver_inst $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal] && [llength $pin] == 1 && [get_property $pin is_register_clock]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    dict set leaves [$net getName] [list $net [branch_root $net] [$driver getLocation] [expr {$sum / $count}]]
+  }
+}
+
+set port_moved 0
+dict for {name arrival} $port_registers {
+  if {abs($arrival - $port_mean) <= $port_limit} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set branch [branch_root [$clock_pin getNet]]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_gap [expr {abs($arrival - $port_mean)}]
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf net leaf_branch place leaf_arrival
+    lassign $place lx ly
+    if {$leaf_branch ne $branch || hypot($lx - $x, $ly - $y) > $port_reach} {
+      continue
+    }
+    set gap [expr {abs($leaf_arrival - $port_mean)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    puts [format "port register %s: %.1f ps from the mean, no nearer leaf within 30 um" $name [expr {$arrival - $port_mean}]]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr port_moved
+  puts [format "port register %s: %.1f ps from the mean, moved to %s" $name [expr {$arrival - $port_mean}] [$best getName]]
+}
+estimate_parasitics -placement
+puts [format "port registers: %d, mean arrival %.1f ps, %d moved to another leaf" \
+  [dict size $port_registers] $port_mean $port_moved]
+
 # SCAN CHAINS BY CLOCK LEAF
 # The chains were stitched by location before the tree existed, so most
 # links joined flops on different leaves and needed hold buffers. Each chain
