@@ -5,7 +5,7 @@
 include $(FLOW_ROOT)/tools/backend.mk
 
 # CONTENT KEYS
-BACKEND_STAGE_CTS   = $(FLOW_KEYS)/place $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/cts.tcl \
+BACKEND_STAGE_CTS   = $(FLOW_KEYS)/place $(FLOW_INPUTS)/ztc.sdc $(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/cts.tcl \
   flow/post_cts.tcl tools/backend.mk)
 BACKEND_STAGE_GRT   = $(FLOW_KEYS)/cts $(FLOW_ROOT)/flow/pre_global_route.tcl
 BACKEND_STAGE_ROUTE = $(FLOW_KEYS)/grt $(FLOW_ROOT)/flow/route.tcl

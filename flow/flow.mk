@@ -10,7 +10,7 @@ FLOW_KEYS     = $(FLOW_WORK)/keys
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  FLOW_NETLIST=$(FLOW_INPUTS)/ztc.v FLOW_SDC=$(FLOW_INPUTS)/ztc.sdc \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
 # The router runs with the flow's own eight threads
@@ -29,12 +29,21 @@ define flow_key
 	  || mv $(FLOW_KEYS)/$(1).new $(FLOW_KEYS)/$(1)
 endef
 
-FLOW_STAGE_SYNTH     = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk
+# The netlist and constraints are copied into the work folder first, and the
+# key and the first stage read that copy, so a synthesis or an edit beside a
+# running build cannot change its inputs between the key and the stage.
+FLOW_INPUTS          = $(FLOW_WORK)/inputs
+FLOW_STAGE_SYNTH     = $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc $(FLOW_ROOT)/flow/config.mk
 FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(addprefix $(FLOW_ROOT)/flow/,metal_rev.tcl floorplan.tcl scan_swap.tcl \
   pdn.tcl post_pdn.tcl pins.tcl pin_order.csv spares.tcl spares.csv)
 FLOW_STAGE_GP        = $(FLOW_KEYS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl
 FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(addprefix $(FLOW_ROOT)/flow/,pre_detail_place.tcl release_strips.tcl \
   spare_clocks.tcl post_detail_place.tcl)
+
+$(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc &: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
+	@mkdir -p $(FLOW_INPUTS)
+	@cmp -s $(FLOW_NETLIST) $(FLOW_INPUTS)/ztc.v || cp $(FLOW_NETLIST) $(FLOW_INPUTS)/ztc.v
+	@cmp -s $(FLOW_SDC) $(FLOW_INPUTS)/ztc.sdc || cp $(FLOW_SDC) $(FLOW_INPUTS)/ztc.sdc
 
 $(FLOW_KEYS)/synth: $(FLOW_STAGE_SYNTH) FORCE
 	$(call flow_key,synth,$(FLOW_STAGE_SYNTH),$(OPENROAD_EXE))
@@ -54,8 +63,8 @@ FORCE:
 # STAGES
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth
 	mkdir -p $(FLOW_RESULTS)
-	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_INPUTS)/ztc.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_INPUTS)/ztc.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_KEYS)/floorplan $(FLOW_RESULTS)/1_synth.odb

@@ -79,3 +79,12 @@ of 2,629, and the routed DEF differed. Two rebuilds on a quiet machine, one in
 a clean clone, gave the same DEF byte for byte. The clock tree step's result
 therefore depends on the machine's load, and the whole runs are built with
 nothing else running beside their layout steps.
+
+Correction, after release 1.1: that conclusion does not hold. From one
+checkout and one netlist, the layout came out byte for byte the same quiet, beside
+14 to 30 busy loops, beside a second flow, at nice 19, and with the router held
+to 4 threads or one core (repeat-1 in ``runs/repeat-1.rst``). The trial's
+inputs most likely differed instead: it read the shared ``build/synth/ztc.v``
+and the working tree's scripts, which other work was rewriting at the time.
+The flow now copies its netlist and constraints into the work folder before
+keying them, and whole runs are built from a clean clone.
