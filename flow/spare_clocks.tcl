@@ -76,6 +76,7 @@ foreach flop $spare_flops {
   if {$clock eq "NULL"} {
     error "spares: no clock root near [$flop getName]"
   }
+  [$flop findITerm CLK] disconnect
   [$flop findITerm CLK] connect $clock
   dict incr clocks [$clock getName]
 }

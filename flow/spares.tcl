@@ -3,8 +3,9 @@
 # the grid is built, on a grid over the core, and fixed, so that placement
 # flows round them. Islands that fall on a macro or its halo move to the
 # nearest free point. Inputs are tied to the island's own TIELO and outputs
-# stay open; the flops get their clock before detailed placement
-# (spare_clocks.tcl) and stay out of the scan chains.
+# stay open; the flops take core_clk, then the clock of the nearest register
+# before detailed placement (spare_clocks.tcl), and stay out of the scan
+# chains.
 # Names: spare_x<column>y<row>_<nn>.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -150,6 +151,10 @@ set pitch_x [expr {double([$core dx]) / $spare_columns}]
 set pitch_y [expr {double([$core dy]) / $spare_rows}]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_L]
 
+# Flops start on core_clk; spare_clocks.tcl moves them to the clock of the
+# nearest register once the logic is placed.
+set core_clock [[$block findBTerm core_clk] getNet]
+
 set spare_count 0
 set moved 0
 for {set row 0} {$row < $spare_rows} {incr row} {
@@ -200,7 +205,12 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     foreach cell $cells {
       lassign $cell inst use
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && !($use eq "flop" && [[$iterm getMTerm] getName] eq "CLK")} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {$use eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $core_clock
+        } else {
           $iterm connect $tie_net
         }
       }
