@@ -236,6 +236,36 @@ drop, which the analysis takes from the requirements' fixed figures. The port
 arcs of the Liberty views pass through no macro.
 
 
+Spare cells and metal changes
+=============================
+
+The block carries 880 spare cells in 40 islands of the same 22 cells
+(specification, Spare cells), for fixes in metal alone. An island is named
+``x<column>y<row>`` and its cells ``spare_<island>_<nn>``. By the unit that
+holds most logic cells within 20 um of its centre (``make check-spares``):
+
+================  =======  ====================================================
+region            islands  islands
+================  =======  ====================================================
+lanes             23       rows y2 to y4 but x3y4
+input             5        x0y0 to x3y0, x0y1
+fitter            2        x2y1, x3y1
+coder and packer  3        x4y1, x5y1, x6y1
+formatter         2        x6y0, x7y0
+ring node         1        x3y4
+sector FIFO       2        x4y0, x5y0
+SRAM banks        2        x1y1, x7y1
+================  =======  ====================================================
+
+The ring node's island is x3y4, and its two flops are on ring_clk; every
+other spare flop is on core_clk. ID bits 7:0 read
+the metal revision, 0x00 in this release, and a metal change that fixes the
+block also moves the revision (interface, Registers). Such a change is made
+by the block's owner with ``make flow-metal-eco`` on the released routed
+database, and comes back as a new GDS, netlist and SPEF with the base layers,
+the pins and the outline unchanged; a trial change has been taken through it
+and its sign-off (``runs/eco-trial-1.rst``), but none is released.
+
 Release 1.1 against 1.0
 =======================
 

@@ -776,6 +776,72 @@ leaves runs to a later clock. ``scan_out`` is tied low in the RTL until the
 chains are stitched. The reset synchronizers stay off the chains, and no chain
 ends on the first flop of a synchronizer.
 
+Spare cells
+-----------
+
+The base layers carry spare cells so that a late fix can be made in metal
+alone. They stand in 40 islands of the same 22 cells on an 8 x 5 grid over the
+core, 28.3 um apart east to west and 28.2 um north to south, so that no cell
+lies more than 20 um from an island's point where no macro is in the way. A
+point on a macro or within 5 um of one moves to the nearest free point; this
+puts two islands side by side at the west and east SRAM columns in the
+middle three rows, and moves one north-centre island off the metadata SRAM.
+The farthest logic cell from a complete island is 22.7 um away (the spares
+check, ``make check-spares``, fails one over 25 um).
+
+=====================  =====  ==================================================
+cell                   each   for
+=====================  =====  ==================================================
+SDFHx1                 2      a register; the flop that the block uses
+NAND2xp5, NOR2xp33     2, 2   logic
+NAND3xp33              1      decodes
+AND2x2, OR2x2          1, 1   logic without an inverter
+AOI21xp5, OAI21xp5     1, 1   set, clear and select terms
+AOI22xp5, OAI22xp5     1, 1   two-way selects
+XOR2xp5                1      compares and parity
+INVx1, INVx2           2, 1   the true value behind a flop's QN
+BUFx2, BUFx4f          1, 1   repair of a long or loaded wire
+HB1xp67                1      hold delay, as the hold repair uses
+TIELOx1                1      ties every spare input of its island
+TIEHIx1                1      a 1 for a change
+=====================  =====  ==================================================
+
+The 880 spares are 1.36% of the routed block's standard cells and 86 um2
+(0.79%) of its 10,870 um2 of cell area (``runs/spares-1.rst``, run s5). They are made
+on legal sites once the power grid is in, and fixed, so that placement flows
+round them and no later step moves, sizes or removes them.
+
+* Inputs: all tied to the island's TIELO, so nothing toggles, and outputs
+  open. The sign-off's structure check passes with them as they are, so
+  nothing is listed for them.
+* Clock: each spare flop takes the ungated clock of the register nearest its
+  island (78 on core_clk, 2 on ring_clk) and the tree hangs it on a nearby
+  leaf. A change that uses one then rewires D and QN only, and the tree and
+  its skew stay as signed off. The cost is the clock pins of 80 flops, 0.098
+  mW at TT on the sign-off's workload, against 0.001 mW for the other 800
+  spares (0.73 uW of leakage for all 880, with their inputs low).
+* Scan: the spare flops stay off the chains. A chain through them would have
+  to be cut to use one, which changes the chains in a metal change; a spare
+  taken into use is a flop without scan, tested by function only.
+
+A metal-only change uses them through ``make flow-metal-eco ECO_NAME=...``
+(``flow/metal_eco.tcl``). Its change script, ``eco/NAME/change.tcl``, takes
+the nearest free spare of a cell type (and of a clock, for a flop), connects
+its pins to the nets of the design's registers and gates, and may move a
+revision bit to the other tie of its pair. Only the nets it touches lose
+their wires and are routed again; the stage stops if a cell of the base
+layers was added, removed, resized or moved. The change's RTL and bench
+patches and its sign-off configuration sit beside the script.
+
+Metal revision
+--------------
+
+ID bits 7:0 come from eight pairs of a TIEHI and a TIELO (Configuration and
+status). Both cells of each pair are kept through synthesis and layout, and
+after placement each pair sits side by side in one row and is fixed, so that
+a metal change swaps the bit's net from one cell to the other over a
+distance of a cell's width.
+
 
 Floorplan
 =========
@@ -811,6 +877,10 @@ clock gates                                                 24      58
 other logic, synchronizers and the nine SRAMs              12,738  19,911
 synthesized netlist                                         62,313  55,085
 ==========================================================  ======  ======
+
+Release 1.2 adds the metal revision's 16 tie cells (Metal revision), and the
+ID's read logic takes another form around them: 54,964 cells after synthesis.
+Layout adds the 880 spare cells (Spare cells).
 
 The library's flops at this size have only a QN output, and synthesis keeps
 each register's polarity for the sign-off's register compare, so a flop that

@@ -3,7 +3,7 @@
 
 Reads the sign-off's power/instances.tsv (one row an instance, watts) and
 prints milliwatts by class (registers, clock tree, clock gates, hold buffers,
-other buffers, inverters, AO32, other logic, macros) and by unit (the first
+other buffers, inverters, AO32, other logic, spares, macros) and by unit (the first
 level of the instance path, lanes apart).
 
     python3 flow/power_breakdown.py build/signoff/NAME/power/instances.tsv
@@ -20,6 +20,8 @@ def cell_class(name, cell):
     if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
         return "fill"
     base = name.rsplit(".", 1)[-1]
+    if name.startswith("spare_"):
+        return "spare"
     if base.startswith(("clkbuf", "clkload", "clknet", "clkinv", "delaybuf")):
         return "clock_tree"
     if cell.startswith("ICG"):

@@ -50,3 +50,12 @@ views-2,d5fc237,views,,,,,,33478,,"Liberty rebuilt, LEF equal to release 1.0's b
 signoff-8,d5fc237,sign-off (whole),89.2,0,8.0,0,0,10732,63956,"SIGNOFF PASS, 30 checks, goals 6 of 6 (63,956 cells, 79.14 mW, 26.38 outside the macros), 2,423 hold cells, own checks pass; 48 min on a quiet machine"
 release-1.1,1ab9662,release (make signoff on d5fc237 + --release on 1ab9662 + views),89.2,0,8.0,0,0,10732,63956,"make signoff SIGNOFF PASS (30, signoff-8) and signoff --release SIGNOFF PASS (31, record 18 of 18 equal, rebuilt 3 of 3, goals 6 of 6, faults 4 of 4) in 38 min on the same build; make views up to date; no pending list"
 release-1.1b,1ab9662,sign-off (whole),89.2,0,8.0,0,0,10732,63956,"make signoff on a clean clone of 1ab9662: same routed DEF as signoff-8 byte for byte, own checks pass, SIGNOFF PASS (30), runs/signoff.csv rewritten with the same bytes; make views up to date; 45 min"
+spares-1/s1,0fcc13d+,routed (trial),,,,,,,65215,"7 x 5 spare islands made before detailed placement: legalization moved islands up to 20 um, spares check fails (2,843 cells over 25 um, farthest 35.3 um); 2,678 hold cells"
+spares-1/s2,0fcc13d+,routed (trial),,,,,,,66296,"islands fixed on legal sites after the grid: spares check passes; 3,110 hold cells from a tree with 85.1 ps of register spread at SS; over the 66,000 goal"
+spares-1/r11,1ab9662,tree (rebuild),,,,,,,,"release 1.1 rebuilt beside other runs for the recovery report: 1,315 hold buffers after the tree, as recorded"
+metal-rev-1,b184ed8,synthesis and benches,,,,,,16110.6,54964,"metal revision RTL: bench 16 of 16, four-state 12 of 12, coverage 99.9/99.5%, equivalent to the RTL and to release 1.1's netlist"
+spares-1/s3,62c60fb+,routed (trial),,,,,,,64684,"s2 on the revision RTL: 2,643 hold cells, spares check passes (24.2 um); revision pairs pulled apart by legalization"
+spares-1/s4,901e0b2,routed (trial),,,,,,,64965,"revision pairs set side by side after legalization: 2,454 hold cells, spares check passes (24.1 um)"
+spares-1/sub4,901e0b2,sign-off (structure placement equiv rtl slack electrical clocks),,,,,,10844,64965,"all pass but clocks: port skew 53.7 ps (u_input.edge_valid) against 50; setup +160.0 ps, hold +6.8 ps"
+eco-sub,ce84783,ECO trial 1 on s4 (lock design bench structure equiv rtl frozen),,,,,,,,"all pass but frozen, which kept the layers that the configuration meant to allow; base layers, pins, pin order, outline unchanged; 38 nets rerouted"
+spares-1/s5,383dde5,routed (trial),,,,,,10868,64942,"8 x 5 islands: 880 spares (1.36%), farthest cell 22.7 um; 2,562 hold cells; 79.52 mW at TT (t2-power), spares 0.10 mW"
