@@ -2,6 +2,11 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spares and the revision's ties are fixed and stay out of the faults
+proc planted {inst} {
+  return [expr {![string match spare_* [$inst getName]] && ![string match *u_metal_rev* [$inst getName]]}]
+}
+
 # raw bank 0 turned to face the core's west edge
 set bank [$block findInst u_raw_bank0.u_macro]
 set x [[$bank getBBox] xMin]
@@ -24,7 +29,7 @@ place_pin -pin_name {rop_data[1]} -layer M5 \
 # a cell inside the halo of residual bank 1
 set box [[$block findInst u_res_bank1.u_macro] getBBox]
 foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]]} {
+  if {[string match BUF* [[$inst getMaster] getName]] && [planted $inst]} {
     $inst setLocation [expr {[$box xMin] - round(1.0 * $dbu)}] [$box yMin]
     break
   }
@@ -35,7 +40,7 @@ set box [[$block findInst u_raw_bank1.u_macro] getBBox]
 set x [expr {[$box xMax] + round(4.0 * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {$moved < 800 && [string match SDF* [[$inst getMaster] getName]]} {
+  if {$moved < 800 && [string match SDF* [[$inst getMaster] getName]] && [planted $inst]} {
     $inst setLocation $x [expr {[$box yMin] + $moved * [$box dy] / 800}]
     incr moved
   }
@@ -43,7 +48,7 @@ foreach inst [$block getInsts] {
 
 # one chain cut at the first scan flop found
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && [planted $inst]} {
     [$inst findITerm SI] disconnect
     break
   }
@@ -53,7 +58,8 @@ foreach inst [$block getInsts] {
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_L $name] && ![string match TAPCELL* $name] && ![string match DECAP* $name]} {
+  if {[string match *_ASAP7_75t_L $name] && ![string match TAPCELL* $name] && ![string match DECAP* $name]
+      && [planted $inst]} {
     set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
     if {$twin ne "NULL" && $count % 5 < 2} {
       $inst swapMaster $twin
