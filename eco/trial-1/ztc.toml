@@ -33,10 +33,10 @@ reason = "scan flops are swapped in after the floorplan and the 17 chains are st
 
 # METAL ONLY
 # The routed DEF of the build is the start: no cell of the base layers may be
-# added, removed, resized or moved, and the pins and outline stay. Wires may
-# change from M1 to M7, the layers that the router uses; the grid on M8 and
-# M9 stays.
+# added, removed, resized or moved, and the pins and outline stay. The change
+# may use M1 to M7 and the vias between them, the layers that the router
+# uses; the layers named here, the grid's V7 to M9, must stay as they are.
 [frozen]
 start = "build/flow/results/asap7/ztc/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
