@@ -45,21 +45,21 @@ the ring side (the specification, Resets).
 
 The chip's clock trees must balance against the block's insertion delay, which
 the Liberty views carry on their clock pins. The figures are those of the
-routed block of release 1.1 with its extracted parasitics and derates, as
-timed for the view comparison in run views-2, and the means are the
-sign-off's (run signoff-8):
+routed block of release 1.2 with its extracted parasitics and derates, as
+timed for the view comparison in run views-3, and the means are the
+sign-off's (run signoff-9):
 
 =========  ======  =================  ===============================
 clock      corner  insertion (ps)     mean at the port registers (ps)
                    early / late
 =========  ======  =================  ===============================
-core_clk   SS      170 / 303          261
-core_clk   FF      106 / 189          156
-ring_clk   SS      78 / 110           109
-ring_clk   FF      46 / 72            66
+core_clk   SS      180 / 314          255
+core_clk   FF      106 / 200          151
+ring_clk   SS      78 / 108           111
+ring_clk   FF      46 / 71            66
 =========  ======  =================  ===============================
 
-The port registers of core_clk lie within 27 ps of their mean arrival at SS.
+The port registers of core_clk lie within 33 ps of their mean arrival at SS.
 The Liberty views give each reset pin a recovery check against its clock. The
 block's own bound of 1 ns from the reset pins to the reset synchronizers (the
 specification, Clocking) is met inside the block and is not in the views.
@@ -265,6 +265,30 @@ by the block's owner with ``make flow-metal-eco`` on the released routed
 database, and comes back as a new GDS, netlist and SPEF with the base layers,
 the pins and the outline unchanged; a trial change has been taken through it
 and its sign-off (``runs/eco-trial-1.rst``), but none is released.
+
+Release 1.2 against 1.1
+=======================
+
+Release 1.2 replaces release 1.1 (commit 1ab9662) in the same place. The LEF
+abstract is the same file byte for byte (``make views-dropin``), and the
+ports behave the same in every cycle: ID still reads 0x5A7C0100. For the
+chip, these change:
+
+* The Liberty views, rebuilt from the new layout; every port class agrees
+  with the routed block within 0.64 ps at SS and 0.33 ps at FF (views-3).
+* The clock insertion (table above): core_clk comes up to 11 ps later at SS
+  and FF, ring_clk within 2 ps of release 1.1's.
+* The routed netlist, its SPEF and the GDS: 65,029 cells instead of 63,956,
+  of which 880 are spare cells (Spare cells and metal changes) and 16 the
+  metal revision's ties. The spare flops are on no scan chain, so the 17
+  chains keep their ports and lengths; their order and the netlist's gates
+  change, so the chip's gate-level runs and scan patterns are made again.
+* The workload power at TT, 79.4 mW instead of 79.1 mW, of which 26.6 mW
+  outside the macros instead of 26.4 mW; the spares take 0.1 mW, almost all
+  in the clock pins of their 80 flops.
+* ID bits 7:0 are now the metal revision (interface, Registers), 0x00 in this
+  release. A later metal-only change raises it, so software can tell such a
+  chip apart.
 
 Release 1.1 against 1.0
 =======================

@@ -786,8 +786,9 @@ lies more than 20 um from an island's point where no macro is in the way. A
 point on a macro or within 5 um of one moves to the nearest free point; this
 puts two islands side by side at the west and east SRAM columns in the
 middle three rows, and moves one north-centre island off the metadata SRAM.
-The farthest logic cell from a complete island is 22.7 um away (the spares
-check, ``make check-spares``, fails one over 25 um).
+The farthest logic cell from a complete island is 22.8 um away in release
+1.2 (run signoff-9; the spares check, ``make check-spares``, fails one over
+25 um).
 
 =====================  =====  ==================================================
 cell                   each   for
@@ -806,8 +807,9 @@ TIELOx1                1      ties every spare input of its island
 TIEHIx1                1      a 1 for a change
 =====================  =====  ==================================================
 
-The 880 spares are 1.36% of the routed block's standard cells and 86 um2
-(0.79%) of its 10,870 um2 of cell area (``runs/spares-1.rst``, run s5). They are made
+The 880 spares are 1.35% of the routed block's 65,029 standard cells and 86
+um2 (0.79%) of its 10,847 um2 of cell area (run signoff-9; the grid was
+chosen in ``runs/spares-1.rst``). They are made
 on legal sites once the power grid is in, and fixed, so that placement flows
 round them and no later step moves, sizes or removes them.
 
@@ -819,7 +821,8 @@ round them and no later step moves, sizes or removes them.
   leaf. A change that uses one then rewires D and QN only, and the tree and
   its skew stay as signed off. The cost is the clock pins of 80 flops, 0.098
   mW at TT on the sign-off's workload, against 0.001 mW for the other 800
-  spares (0.73 uW of leakage for all 880, with their inputs low).
+  spares, mostly the 0.72 uW of leakage of all 880 (run signoff-9, by
+  ``flow/power_breakdown.py``).
 * Scan: the spare flops stay off the chains. A chain through them would have
   to be cut to use one, which changes the chains in a metal change; a spare
   taken into use is a flop without scan, tested by function only.

@@ -51,7 +51,21 @@ built from a clean clone of their commit.
 Two builds of one commit
 ------------------------
 
-Two clean clones of 530100d were built at the same time, so that each ran
-with the other beside it: the clone of the whole sign-off run (rc1, ``make
-signoff``) and a second clone (rc1b, ``make flow-gds``). The result is in the
-table of runs (``runs/runs.csv``, rows repeat-1).
+Twice, two clean clones of one commit were built at the same time, so that
+each ran with the other beside it, with the view comparison and other runs
+on the machine too:
+
+========= ======== =========================================== ===========
+run       commit   build                                       routed DEF
+========= ======== =========================================== ===========
+a         530100d  ``make signoff`` (stopped after the layout)  2e801ee8
+b         530100d  ``make flow-gds``                            2e801ee8
+c         e818233  ``make signoff`` (run signoff-9)             8146c0be
+d         e818233  ``make flow-gds``                            8146c0be
+========= ======== =========================================== ===========
+
+Each pair's routed DEFs are equal byte for byte, and equal to the trial
+layouts built earlier from the same scripts in the main checkout (s5 and t3),
+every stage's key equal too. Their GDS files differ in 578 bytes, which sit in
+pairs twelve bytes apart at the cell headers, the date fields that the GDS
+writer fills in; the shapes were not compared apart from that.

@@ -59,3 +59,10 @@ spares-1/s4,901e0b2,routed (trial),,,,,,,64965,"revision pairs set side by side 
 spares-1/sub4,901e0b2,sign-off (structure placement equiv rtl slack electrical clocks),,,,,,10844,64965,"all pass but clocks: port skew 53.7 ps (u_input.edge_valid) against 50; setup +160.0 ps, hold +6.8 ps"
 eco-sub,ce84783,ECO trial 1 on s4 (lock design bench structure equiv rtl frozen),,,,,,,,"all pass but frozen, which kept the layers that the configuration meant to allow; base layers, pins, pin order, outline unchanged; 38 nets rerouted"
 spares-1/s5,383dde5,routed (trial),,,,,,10868,64942,"8 x 5 islands: 880 spares (1.36%), farthest cell 22.7 um; 2,562 hold cells; 79.52 mW at TT (t2-power), spares 0.10 mW"
+repeat-1/a,530100d,routed (clean clone),,,,,,,,"built with repeat-1/b beside it: routed DEF 2e801ee8, the same as the trial s5 built earlier in the main checkout; GDS files differ only in the date fields of their cell headers (578 bytes)"
+repeat-1/b,530100d,routed (clean clone),,,,,,,,"routed DEF 2e801ee8, equal to repeat-1/a byte for byte"
+repeat-1/c,e818233,routed (clean clone),,,,,,,65029,"clone of signoff-9 built with repeat-1/d beside it: routed DEF 8146c0be"
+repeat-1/d,e818233,routed (clean clone),,,,,,,65029,"routed DEF 8146c0be, equal to repeat-1/c and to the trial t3 in the main checkout"
+ci-1,e818233,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME: 16 passed, 1 failed (flow-ci: the floorplan check self-test moved a fixed spare buffer); fixed in 0870975"
+signoff-9,e818233,sign-off (whole),120.2,0,6.1,0,0,10847,65029,"SIGNOFF PASS, 30 checks, goals 6 of 6 (65,029 cells, 79.38 mW, 26.61 outside the macros), 2,682 hold cells, own checks pass, spares check 22.8 um; 49 min"
+views-3,e818233,views,,,,,,33478,,"LEF equal to release 1.1's byte for byte, Liberty rebuilt; every port class within 0.64 ps at SS and 0.33 at FF; core_clk insertion 180/314 ps at SS, 106/200 at FF"
