@@ -31,6 +31,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# GOALS OF THE RELEASE
+# As in signoff/ztc.toml, so that the run measures every figure that the
+# release's record holds.
+[[goal]]
+figure = "placed_cells"
+max = 66000.0
+
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 31.0
+
 # METAL ONLY
 # The routed DEF of the build is the start: no cell of the base layers may be
 # added, removed, resized or moved, and the pins and outline stay. The change
