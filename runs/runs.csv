@@ -66,3 +66,8 @@ repeat-1/d,e818233,routed (clean clone),,,,,,,65029,"routed DEF 8146c0be, equal 
 ci-1,e818233,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME: 16 passed, 1 failed (flow-ci: the floorplan check self-test moved a fixed spare buffer); fixed in 0870975"
 signoff-9,e818233,sign-off (whole),120.2,0,6.1,0,0,10847,65029,"SIGNOFF PASS, 30 checks, goals 6 of 6 (65,029 cells, 79.38 mW, 26.61 outside the macros), 2,682 hold cells, own checks pass, spares check 22.8 um; 49 min"
 views-3,e818233,views,,,,,,33478,,"LEF equal to release 1.1's byte for byte, Liberty rebuilt; every port class within 0.64 ps at SS and 0.33 at FF; core_clk insertion 180/314 ps at SS, 106/200 at FF"
+eco-trial-1a,e818233,ECO trial 1 (whole configuration),120.2,0,6.1,0,0,10847,65029,"SIGNOFF FAIL: 28 passed; frozen kept M1 to M7, which the configuration meant to allow, and record missed logic_power_mw (no goals); base layers, pins, pin order, outline unchanged; 57 nets rerouted"
+eco-trial-1b,2232885,ECO trial 1 (whole configuration),120.2,0,6.1,0,0,10847,65029,"SIGNOFF PASS, 30 checks: frozen 8 of 8 (0 cells added, 1 removed by its count, 0 resized, 0 moved, 57 nets rerouted), equiv and rtl to the changed RTL, DRC 0, LVS pass, record 18 of 18; 15 spares, 39 nets by the stage; base routed DEF 8146c0be"
+ci-2,e1cefc9,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone: 17 passed, 0 failed; 14 min beside two sign-off runs"
+signoff-10,e1cefc9,sign-off (whole),120.2,0,6.1,0,0,10847,65029,"clean clone of release 1.2: routed DEF 8146c0be as signoff-9, own checks pass, SIGNOFF PASS (30), runs/signoff.csv rewritten with the same bytes; make views up to date; 49 min"
+release-1.2,e1cefc9,release (make signoff + make views + --release on one clean clone),120.2,0,6.1,0,0,10847,65029,"make signoff SIGNOFF PASS (30, signoff-10), make views up to date, signoff --release SIGNOFF PASS (31, record 18 of 18 equal, rebuilt 3 of 3, goals 6 of 6, faults 4 of 4) in 44 min; no pending list"
