@@ -31,7 +31,7 @@ of e1cefc9 with the locked limits beside it ended `SIGNOFF PASS` with every
 own check passing (run signoff-10), `make views` was up to date after it, and
 the sign-off's release run on that build ended `SIGNOFF PASS` with no pending
 list (run release-1.2, `runs/release-1.2.rst`). Later commits change only
-records and documents.
+records, documents and the trial ECO's configuration.
 
 * Spare cells: a mix of 22 cells (two scan flops, NAND, NOR, AND, OR, AOI,
   OAI and XOR gates, inverters, buffers, a hold cell, ties) in each island of
