@@ -36,7 +36,7 @@ perl -0ne '$$text = $$_; \
   printf "metal revision: %d tie cells of 16, %d of them read\n", $$cells, $$read; exit !($$cells == 16 && $$read == 8)' $(1)
 endef
 
-$(SYNTH_DIR)/ztc.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+$(SYNTH_DIR)/ztc.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(GRADE_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(TOOL_THREADS) \
