@@ -7,6 +7,18 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ztc.toml
 
+# GRADE
+# core_clk's period in ps. Synthesis, the layout, CI's flow and the early check
+# read it, and so do the constraints, which take 833 when it is unset, so every
+# build is timed at the 1.2 GHz grade. The 1.0 GHz configuration signs off the
+# same layout at 1000. A stamp under the build folder changes only with the
+# value, so synthesis reruns when the grade changes.
+export CORE_PERIOD_PS ?= 833
+GRADE_STAMP := $(BUILD)/grade/core_period_ps
+$(shell mkdir -p $(BUILD)/grade && { echo $(CORE_PERIOD_PS) | cmp -s - $(GRADE_STAMP) || echo $(CORE_PERIOD_PS) > $(GRADE_STAMP); })
+# The sign-off configuration of the grade that the build is timed at
+GRADE_CONFIG := $(if $(filter 1000,$(CORE_PERIOD_PS)),signoff/ztc.toml,signoff/ztc_1200.toml)
+
 .PHONY: all ci model-test cases unit bench coverage mutants clean
 
 all: ci

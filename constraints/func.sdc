@@ -1,5 +1,18 @@
+# GRADE
+# The speed grade sets core_clk's period in ps: 833 (1.2 GHz) unless
+# CORE_PERIOD_PS says otherwise, as a Tcl or environment variable. The locked
+# 1.0 GHz configuration sets 1000. The crossing and reset bounds follow it;
+# nothing else changes between grades.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 833
+}
+
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -77,8 +90,8 @@ set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set resets [get_ports {core_rst_n ring_rst_n}]
-# The resets are asynchronous and reach only their reset synchronizers, so they are bounded within one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from $resets
+# The resets are asynchronous and reach only their reset synchronizers, so they are bounded within one core cycle of the grade.
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # The synchronizers release the reset on their own clock, so the raw input has no hold check.
 set_false_path -hold -from $resets
 
@@ -104,12 +117,12 @@ proc crossing_ends {from to} {
 set ring_to_core [crossing_ends ring_clk core_clk]
 set core_to_ring [crossing_ends core_clk ring_clk]
 
-# Ring to core: toggles, the ring reset level and the configuration channel's held word, bounded within one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+# Ring to core: toggles, the ring reset level and the configuration channel's held word, bounded within one core cycle of the grade.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
 # Synchronized or held stable until captured, so no hold check across the clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 
 # Core to ring: toggles, the core reset level and the status channel's held word, bounded alike.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
 # Synchronized or held stable until captured, so no hold check across the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring

@@ -118,22 +118,28 @@ flow-layout-picture: $(FLOW_ROOT)/runs/layout.png
 # SIGN-OFF
 # The hand-off views are built from the routed database first, since the
 # sign-off compares them with the committed ones.
-# The committed configuration names the files of build/flow. Another work
-# folder gets a copy of it that names its own files, as ztc.toml so that the
-# level keeps its name. The project's own checks run on the same layout first;
-# each failure is reported, the sign-off still runs, and any of them fails the
-# target.
+# One layout serves both grades: the sign-off runs the 1.0 GHz configuration
+# (ztc.toml, locked) and the 1.2 GHz one (ztc_1200.toml) side by side on it,
+# each with its own output folder, and the project's own checks run once.
+# The committed configurations name the files of build/flow. Another work
+# folder gets copies of them that name its own files, under the same names so
+# that each keeps its name. Each failure is reported, the sign-off still runs,
+# and any of them fails the target.
+SIGNOFF_GRADES ?= ztc ztc_1200
 SIGNOFF_FULL   ?= $(BUILD)/signoff/full
 SIGNOFF_IR     ?= $(BUILD)/signoff/ir
 SIGNOFF_WORK    = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_WORK))
-SIGNOFF_CONFIG  = $(if $(filter build/flow,$(SIGNOFF_WORK)),signoff/ztc.toml,$(FLOW_WORK)/ztc.toml)
+signoff_config  = $(if $(filter build/flow,$(SIGNOFF_WORK)),signoff/$(1).toml,$(FLOW_WORK)/$(1).toml)
+signoff_out     = $(if $(filter ztc,$(1)),$(SIGNOFF_FULL),$(SIGNOFF_FULL)_$(patsubst ztc_%,%,$(1)))
+SIGNOFF_CONFIG  = $(call signoff_config,ztc)
+SIGNOFF_CONFIGS = $(foreach grade,$(SIGNOFF_GRADES),$(call signoff_config,$(grade)))
 SIGNOFF_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest check-spares check-spares-selftest views-dropin views-dropin-selftest check-scan check-reset-x-placed equiv-flow
 SIGNOFF_CHECK_ARGS = SCAN_DEF=$(FLOW_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
   FLOW_FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-$(FLOW_WORK)/ztc.toml: signoff/ztc.toml signoff/layout.toml FORCE
+$(FLOW_WORK)/%.toml: signoff/%.toml signoff/layout.toml FORCE
 	@mkdir -p $(dir $@)
-	@{ sed -e 's|, *"signoff/layout.toml"||' signoff/ztc.toml; \
+	@{ sed -e 's|, *"signoff/layout.toml"||' signoff/$*.toml; \
 	  sed -e 's|"build/flow/|"$(SIGNOFF_WORK)/|' signoff/layout.toml; } > $@
 	@! grep -q 'layout.toml\|build/flow/' $@ || { echo "$@ still names build/flow"; exit 1; }
 
@@ -145,12 +151,26 @@ $(FLOW_NETLIST): $(SYNTH_DIR)/ztc.v
 endif
 endif
 
-.PHONY: signoff signoff-checks signoff-ir
-signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIG)
+# Both grades write their figures into runs/signoff.csv; the runs end minutes
+# apart, and the rows of both are looked for afterwards.
+.PHONY: signoff signoff-checks signoff-ir signoff-grades
+signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIGS)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL) -j 4 || status=1; \
+	$(MAKE) --no-print-directory signoff-grades || status=1; \
+	exit $$status
+
+signoff-grades: $(SIGNOFF_CONFIGS)
+	@mkdir -p $(BUILD)/signoff; status=0; pids=""; \
+	$(foreach grade,$(SIGNOFF_GRADES),\
+	  $(SIGNOFF) run $(call signoff_config,$(grade)) --record --out $(call signoff_out,$(grade)) -j 4 \
+	    > $(BUILD)/signoff/$(grade).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "=== sign-off $$grade"; tail -40 $(BUILD)/signoff/$$grade.log; \
+	  grep -q "^$$grade," runs/signoff.csv || { echo "runs/signoff.csv has no row of $$grade"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-checks:
@@ -162,8 +182,9 @@ signoff-checks:
 	echo "own checks that failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-signoff-ir: $(SIGNOFF_CONFIG) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir --record --out $(SIGNOFF_IR) -j 4
+signoff-ir: $(SIGNOFF_CONFIGS) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+	$(foreach grade,$(SIGNOFF_GRADES),\
+	  $(SIGNOFF) run $(call signoff_config,$(grade)) --only power,ir --record --out $(SIGNOFF_IR)_$(grade) -j 4 &&) true
 
 # RECOVERY REPORT
 # Hold buffers by kind of end, hold ends without them, clock arrival by tree

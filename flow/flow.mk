@@ -31,7 +31,9 @@ endef
 
 # The netlist and constraints are copied into the work folder first, and the
 # key and the first stage read that copy, so a synthesis or an edit beside a
-# running build cannot change its inputs between the key and the stage.
+# running build cannot change its inputs between the key and the stage. The
+# copy of the constraints starts with the grade's period, so the key follows
+# the grade.
 FLOW_INPUTS          = $(FLOW_WORK)/inputs
 FLOW_STAGE_SYNTH     = $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc $(FLOW_ROOT)/flow/config.mk
 FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(addprefix $(FLOW_ROOT)/flow/,metal_rev.tcl floorplan.tcl scan_swap.tcl \
@@ -43,7 +45,9 @@ FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(addprefix $(FLOW_ROOT)/flow/,pre_detail
 $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc &: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 	@mkdir -p $(FLOW_INPUTS)
 	@cmp -s $(FLOW_NETLIST) $(FLOW_INPUTS)/ztc.v || cp $(FLOW_NETLIST) $(FLOW_INPUTS)/ztc.v
-	@cmp -s $(FLOW_SDC) $(FLOW_INPUTS)/ztc.sdc || cp $(FLOW_SDC) $(FLOW_INPUTS)/ztc.sdc
+	@{ echo "set ::CORE_PERIOD_PS $(or $(CORE_PERIOD_PS),833)"; cat $(FLOW_SDC); } > $(FLOW_INPUTS)/ztc.sdc.new
+	@cmp -s $(FLOW_INPUTS)/ztc.sdc.new $(FLOW_INPUTS)/ztc.sdc && rm $(FLOW_INPUTS)/ztc.sdc.new \
+	  || mv $(FLOW_INPUTS)/ztc.sdc.new $(FLOW_INPUTS)/ztc.sdc
 
 $(FLOW_KEYS)/synth: $(FLOW_STAGE_SYNTH) FORCE
 	$(call flow_key,synth,$(FLOW_STAGE_SYNTH),$(OPENROAD_EXE))
@@ -157,7 +161,7 @@ flow-picture: $(FLOW_ROOT)/runs/placement.png
 # The sign-off's constraint and tap checks on the placed DEF
 .PHONY: flow-early
 flow-early: $(FLOW_WORK)/ztc_placed.def
-	$(or $(SIGNOFF),signoff) run signoff/ztc.toml --early $(FLOW_WORK)/ztc_placed.def --out $(FLOW_WORK)/so_early
+	$(or $(SIGNOFF),signoff) run $(or $(GRADE_CONFIG),signoff/ztc_1200.toml) --early $(FLOW_WORK)/ztc_placed.def --out $(FLOW_WORK)/so_early
 
 # CI
 # The flow through placement with both checks and their self-tests, about two and a half minutes

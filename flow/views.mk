@@ -135,3 +135,22 @@ views-dropin-selftest: $(VIEWS_DIR)/ztc.lef
 	$(call dropin_compare,$(DROPIN_DIR)/moved.lef); test $$? -ne 0
 	test -s $(DROPIN_DIR)/base.txt && grep -q '^  PIN' $(DROPIN_DIR)/new.txt
 	@echo "drop-in self-test: the copy with one pin moved differs"
+
+# TIMING PLAN
+# The grade's timing wall on a routed block: failing endpoints by unit and path
+# class, each lane's adder loop by its total, the freeze fan-out, the SRAM
+# ports and the port paths (flow/timing_plan.tcl). PLAN_SPEF empty times a
+# placed database on placement estimates, and PLAN_IDEAL=1 one before the tree
+# with ideal clocks.
+PLAN_DB   ?= $(VIEWS_DB)
+PLAN_SPEF ?= $(VIEWS_DIR)/ztc_ss.spef
+PLAN_OUT  ?= $(BUILD)/timing_plan.txt
+PLAN_IDEAL ?= 0
+
+.PHONY: timing-plan
+timing-plan:
+	@mkdir -p $(dir $(PLAN_OUT))
+	PLAN_DB=$(PLAN_DB) PLAN_SPEF=$(PLAN_SPEF) PLAN_LIBS="$(VIEWS_LIBS_ss)" PLAN_SDC=constraints/func.sdc PLAN_IDEAL=$(PLAN_IDEAL) \
+	  PLAN_OUT=$(PLAN_OUT) $(VIEWS_ROUTER) flow/timing_plan.tcl > $(PLAN_OUT).log 2>&1 \
+	  || { tail -20 $(PLAN_OUT).log; exit 1; }
+	cat $(PLAN_OUT)

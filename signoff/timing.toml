@@ -1,11 +1,4 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes are in each grade's configuration, since each sets core_clk's period.
 
 # CROSSINGS
 [[crossing]]

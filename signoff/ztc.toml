@@ -1,59 +1,17 @@
-include = ["signoff/ztc.limits.toml", "signoff/timing.toml", "signoff/layout.toml"]
+include = ["signoff/ztc.limits.toml", "signoff/timing.toml", "signoff/layout.toml", "signoff/block.toml"]
 design = "design.json"
 
-# MACROS
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+# MODES
+# The 1.0 GHz grade: the locked configuration, on the layout built at 833 ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
-
-# FAULTS
-# Each patch plants one of the block's own hazards in a copy of the project.
-[[fault]]
-patch = "tests/faults/late_freeze.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/credit_17.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/lane_wrong_tile.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/one_flop_sync.patch"
-build = "make fault-def"
-fails = "crossings"
-
-# VIEWS
-# make views writes them from the routed database, and make views-update
-# copies them here.
-[[rebuilt]]
-committed = "views/ztc.lef"
-built = "build/views/ztc.lef"
-
-[[rebuilt]]
-committed = "views/ztc_ss.lib"
-built = "build/views/ztc_ss.lib"
-
-[[rebuilt]]
-committed = "views/ztc_ff.lib"
-built = "build/views/ztc_ff.lib"
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 # RELEASE 1.1 RECOVERY
 # Against release 1.0: 82,361 routed cells, 90.50 mW of workload power at TT,
