@@ -37,8 +37,8 @@ endef
 FLOW_INPUTS          = $(FLOW_WORK)/inputs
 FLOW_STAGE_SYNTH     = $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc $(FLOW_ROOT)/flow/config.mk
 FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(addprefix $(FLOW_ROOT)/flow/,metal_rev.tcl floorplan.tcl scan_swap.tcl \
-  pdn.tcl post_pdn.tcl pins.tcl pin_order.csv spares.tcl spares.csv)
-FLOW_STAGE_GP        = $(FLOW_KEYS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl
+  pdn.tcl post_pdn.tcl pins.tcl pin_order.csv spares.tcl spares.csv ties.tcl)
+FLOW_STAGE_GP        = $(FLOW_KEYS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/tools/place_settings.tcl
 FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(addprefix $(FLOW_ROOT)/flow/,pre_detail_place.tcl release_strips.tcl \
   spare_clocks.tcl post_detail_place.tcl)
 

@@ -16,7 +16,13 @@ if {$::env(PLAN_SPEF) ne ""} {
   read_spef $::env(PLAN_SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
+  # after global route, its wires; before it, the placement's estimate
+  if {[catch {estimate_parasitics -global_routing}]} {
+    estimate_parasitics -placement
+    set ::plan_estimate placement
+  } else {
+    set ::plan_estimate global_routing
+  }
 }
 if {!([info exists ::env(PLAN_IDEAL)] && $::env(PLAN_IDEAL))} {
   set ::clock_tree_built 1
@@ -26,7 +32,7 @@ read_sdc $::env(PLAN_SDC)
 set out [open $::env(PLAN_OUT).new w]
 set period [get_property [get_clocks core_clk] period]
 puts $out "# database $::env(PLAN_DB)"
-puts $out "# parasitics [expr {$::env(PLAN_SPEF) eq {} ? {placement estimate} : $::env(PLAN_SPEF)}]"
+puts $out "# parasitics [expr {$::env(PLAN_SPEF) eq {} ? "$::plan_estimate estimate" : $::env(PLAN_SPEF)}]"
 puts $out "# core_clk period $period ps, functional mode, SS, setup slack in ps, [expr {[info exists ::clock_tree_built] ? {propagated} : {ideal}}] clocks"
 
 # Worst slack of the paths that the arguments select, in ps
