@@ -16,7 +16,11 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# ring_clk runs at 100 MHz. Its period is the whole number of core periods
+# nearest below 10 ns (12 x 833 = 9,996 ps at 1.2 GHz, 10 x 1,000 at 1.0 GHz),
+# so that the two clocks keep a common period and the timer relates their edges.
+set ring_period [expr {$core_period * int(10000 / $core_period)}]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 

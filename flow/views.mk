@@ -24,7 +24,8 @@ define views_run
 endef
 
 VIEWS = $(addprefix $(VIEWS_DIR)/,ztc.lef ztc_pins.csv ztc.v ztc_ss.spef ztc_ff.spef ztc_ss.lib ztc_ff.lib \
-  ztc_func.sdc ztc_shift.sdc ztc_func_read.txt ztc_shift_read.txt risks.txt)
+  ztc_func.sdc ztc_shift.sdc ztc_func_read.txt ztc_shift_read.txt \
+  ztc_func_1000.sdc ztc_shift_1000.sdc ztc_func_1000_read.txt ztc_shift_1000_read.txt risks.txt)
 
 .PHONY: views views-update
 views: $(VIEWS)
@@ -53,8 +54,14 @@ $(VIEWS_DIR)/ztc_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/ztc_%.spef $(VIEWS_WORK)/view.s
 	tclsh flow/views/liberty_check.tcl $@ $(VIEWS_DIR)/ztc.lef || { rm -f $@; exit 1; }
 
 # CONSTRAINTS
+# One set for each grade: ztc_MODE.sdc at 1.2 GHz (core_clk 833 ps) and
+# ztc_MODE_1000.sdc at 1.0 GHz, each with its crossing bound of one core period.
+$(VIEWS_DIR)/ztc_%_1000.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_DIR)/ztc_ss.spef $(VIEWS_DIR)/ztc_ff.spef flow/views/sdc.tcl
+	$(call views_run,flow/views/sdc.tcl,sdc_$*_1000,VIEWS_MODE=$*_1000 VIEWS_CONSTRAINTS=$< CORE_PERIOD_PS=1000 \
+	  VIEWS_LIBS_ss="$(VIEWS_LIBS_ss)" VIEWS_LIBS_ff="$(VIEWS_LIBS_ff)")
+
 $(VIEWS_DIR)/ztc_%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_DIR)/ztc_ss.spef $(VIEWS_DIR)/ztc_ff.spef flow/views/sdc.tcl
-	$(call views_run,flow/views/sdc.tcl,sdc_$*,VIEWS_MODE=$* VIEWS_CONSTRAINTS=$< \
+	$(call views_run,flow/views/sdc.tcl,sdc_$*,VIEWS_MODE=$* VIEWS_CONSTRAINTS=$< CORE_PERIOD_PS=833 \
 	  VIEWS_LIBS_ss="$(VIEWS_LIBS_ss)" VIEWS_LIBS_ff="$(VIEWS_LIBS_ff)")
 
 # The open timer reads each mode's constraints on the netlist and both
@@ -74,7 +81,8 @@ $(VIEWS_DIR)/ztc_%_read.txt: $(VIEWS_DIR)/ztc_%.sdc $(VIEWS_DIR)/ztc.v $(VIEWS_D
 
 # RISKS
 $(VIEWS_DIR)/risks.txt: $(VIEWS_DB) $(VIEWS_DIR)/ztc_ss.spef constraints/func.sdc flow/views/risks.tcl
-	$(call views_run,flow/views/risks.tcl,risks,VIEWS_LIBS="$(VIEWS_LIBS_ss)" VIEWS_CONSTRAINTS=constraints/func.sdc)
+	$(call views_run,flow/views/risks.tcl,risks,VIEWS_LIBS="$(VIEWS_LIBS_ss)" VIEWS_CONSTRAINTS=constraints/func.sdc \
+	  CORE_PERIOD_PS=833)
 
 # VIEW AGAINST BLOCK
 # The open timer times the routed netlist with each corner's parasitics, and
@@ -110,10 +118,10 @@ views-update: $(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_ss.lib $(VIEWS_DIR)/ztc_ff.l
 
 # DROP-IN
 # The abstract's outline, pins, pin order and pin shapes, everything ahead of
-# its blockages, must equal those of release 1.1 (1ab9662), whose abstract is
-# release 1.0's. The self-test moves one pin of a copy by one track and must
+# its blockages, must equal those of release 1.2 (e1cefc9), whose abstract is
+# release 1.1's and 1.0's. The self-test moves one pin of a copy by one track and must
 # see the difference.
-DROPIN_BASE ?= 1ab9662
+DROPIN_BASE ?= e1cefc9
 DROPIN_DIR   = $(VIEWS_WORK)/dropin
 define dropin_compare
 	git show $(DROPIN_BASE):views/ztc.lef | awk '/^  OBS/ { exit } { print }' > $(DROPIN_DIR)/base.txt && \
@@ -126,7 +134,7 @@ endef
 views-dropin: $(VIEWS_DIR)/ztc.lef
 	@mkdir -p $(DROPIN_DIR)
 	$(call dropin_compare,$<)
-	@echo "drop-in: outline, pins and pin shapes equal release 1.1's ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
+	@echo "drop-in: outline, pins and pin shapes equal release 1.2's ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
 
 views-dropin-selftest: $(VIEWS_DIR)/ztc.lef
 	@mkdir -p $(DROPIN_DIR)
@@ -146,11 +154,12 @@ PLAN_DB   ?= $(VIEWS_DB)
 PLAN_SPEF ?= $(VIEWS_DIR)/ztc_ss.spef
 PLAN_OUT  ?= $(BUILD)/timing_plan.txt
 PLAN_IDEAL ?= 0
+PLAN_SDC  ?= constraints/func.sdc
 
 .PHONY: timing-plan
 timing-plan:
 	@mkdir -p $(dir $(PLAN_OUT))
-	PLAN_DB=$(PLAN_DB) PLAN_SPEF=$(PLAN_SPEF) PLAN_LIBS="$(VIEWS_LIBS_ss)" PLAN_SDC=constraints/func.sdc PLAN_IDEAL=$(PLAN_IDEAL) \
+	PLAN_DB=$(PLAN_DB) PLAN_SPEF=$(PLAN_SPEF) PLAN_LIBS="$(VIEWS_LIBS_ss)" PLAN_SDC=$(PLAN_SDC) PLAN_IDEAL=$(PLAN_IDEAL) \
 	  PLAN_OUT=$(PLAN_OUT) $(VIEWS_ROUTER) flow/timing_plan.tcl > $(PLAN_OUT).log 2>&1 \
 	  || { tail -20 $(PLAN_OUT).log; exit 1; }
 	cat $(PLAN_OUT)
