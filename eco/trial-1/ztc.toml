@@ -6,6 +6,18 @@
 include = ["signoff/ztc.limits.toml", "signoff/timing.toml"]
 design = "build/eco/trial-1/design.json"
 
+# MODES
+# The 1.0 GHz grade, as in signoff/ztc.toml
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
 [files]
 synth = "build/eco/trial-1/synth/ztc.v"
 def = "build/flow/results/asap7/ztc/eco-trial-1/6_final.def"
