@@ -101,8 +101,21 @@ flow-metal-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(EC
 	grep -q "^eco: base layers unchanged" $(FLOW_LOGS)/7_$(ECO_VARIANT).log && test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# Both grades' configurations of the change run side by side, each in its own
+# folder, and either failing fails the target.
+ECO_GRADES ?= ztc ztc_1200
+eco_out     = $(BUILD)/signoff/$(ECO_VARIANT)$(patsubst ztc%,%,$(1))
+
 eco-signoff:
-	$(SIGNOFF) run $(ECO_DIR)/ztc.toml --out $(BUILD)/signoff/$(ECO_VARIANT) -j 4
+	@mkdir -p $(BUILD)/signoff; status=0; pids=""; \
+	$(foreach grade,$(ECO_GRADES),\
+	  $(SIGNOFF) run $(ECO_DIR)/$(grade).toml --out $(call eco_out,$(grade)) -j 4 \
+	    > $(call eco_out,$(grade)).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(ECO_GRADES); do \
+	  echo "=== sign-off $(ECO_VARIANT) $$grade"; tail -40 $(BUILD)/signoff/$(ECO_VARIANT)$${grade#ztc}.log; \
+	done; \
+	exit $$status
 
 eco: eco-synth flow-metal-eco eco-signoff
 
