@@ -200,7 +200,7 @@ proc eco_where {name} {
   return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
 
-# Revision bit to 0 or 1: its net moves to the other tie of the pair
+# Revision bit to 0 or 1: the two ties of the pair swap their nets
 proc eco_revision {bit value} {
   set block [ord::get_db_block]
   set pair [dict create]
@@ -224,12 +224,20 @@ proc eco_revision {bit value} {
     error "eco: revision bit $bit is not driven by the other tie"
   }
   $from disconnect
-  if {[$to getNet] ne "NULL"} {
-    eco_touch [$to getNet]
+  set open [$to getNet]
+  if {$open ne "NULL"} {
     $to disconnect
+  } else {
+    set open [$block findNet [eco_new_net "eco_rev${bit}_open"]]
   }
   $to connect $net
   eco_touch $net
+
+  # The freed tie keeps an open net, as the idle tie of every pair has. Left
+  # with no net at all, it was counted as a removed cell by the netlist
+  # comparison of the sign-off's frozen check.
+  $from connect $open
+  eco_touch $open
   puts "eco: revision bit $bit set to $value"
 }
 
