@@ -3,8 +3,9 @@
 # routed database. The change script (ECO_CHANGE) takes spares with
 # eco_spare, rewires with eco_connect and eco_disconnect and moves revision
 # bits with eco_revision. No cell is added, removed, resized or moved; the
-# nets that the change touches lose their wires and are routed again, and
-# the router keeps every other wire unless it must make way.
+# nets that the change touches lose their wires and are routed again. The
+# router keeps every other wire unless it must make way, and never moves a
+# clock net's wire.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -20,6 +21,35 @@ proc eco_cells {block} {
   return $cells
 }
 set eco_before [eco_cells $block]
+
+# WIRES BEFORE
+proc eco_wires {block} {
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    set shapes {}
+    if {$wire ne "NULL"} {
+      odb::dbWireShapeItr_begin $itr $wire
+      while {[odb::dbWireShapeItr_next $itr $shape]} {
+        set box [odb::dbShape_getBox $shape]
+        if {[odb::dbShape_isVia $shape]} {
+          set via [odb::dbShape_getTechVia $shape]
+          set kind [expr {$via eq "NULL" ? [[odb::dbShape_getVia $shape] getName] : [$via getName]}]
+        } else {
+          set kind [[odb::dbShape_getTechLayer $shape] getName]
+        }
+        lappend shapes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    dict set wires [$net getName] [lsort $shapes]
+  }
+  odb::delete_dbWireShapeItr $itr
+  odb::delete_dbShape $shape
+  return $wires
+}
+set eco_wires_before [eco_wires $block]
 
 # EDITS
 set ::eco_touched [dict create]
@@ -264,9 +294,91 @@ dict for {name master} $::eco_used {
 }
 close $file
 
+# HOLD CLOCK WIRES
+# The router moves sound wires of other nets to make way, clock nets too, and
+# neither dont_touch nor FIXED wires stop it. While the change routes, each
+# clock net that it does not touch is made special, with its wire copied as
+# special wiring that the routers only route around, and its own wire set
+# aside. Both are swapped back after the route.
+set itr [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+set eco_held [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ne "CLOCK" || $wire eq "NULL" || [$net isSpecial]
+      || [dict exists $::eco_touched [$net getName]]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWireShapeItr_begin $itr $wire
+  while {[odb::dbWireShapeItr_next $itr $shape]} {
+    if {[odb::dbShape_isVia $shape]} {
+      lassign [odb::dbShape_getViaXY $shape] x y
+      set via [odb::dbShape_getTechVia $shape]
+      if {$via eq "NULL"} {
+        set via [odb::dbShape_getVia $shape]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      set box [odb::dbShape_getBox $shape]
+      odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set eco_held [$net getName] [list $net $wire]
+}
+odb::delete_dbWireShapeItr $itr
+odb::delete_dbShape $shape
+puts "eco: [dict size $eco_held] clock nets held as special wiring"
+
 # ROUTE
 global_route -end_incremental
 detailed_route -bridge_antennas -output_drc $::env(ECO_REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# CLOCK WIRES BACK
+dict for {name held} $eco_held {
+  lassign $held net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    puts "eco: $name got a wire of the router"
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+}
+
+# WIRES AFTER
+# Every net whose wire differs from the start is listed; a clock net among
+# them that the change did not touch stops the stage.
+set eco_wires_after [eco_wires $block]
+set moved {}
+set neighbours 0
+set clocks_moved 0
+dict for {name shapes} $eco_wires_after {
+  if {![dict exists $eco_wires_before $name] || [dict get $eco_wires_before $name] ne $shapes} {
+    lappend moved $name
+    if {![dict exists $::eco_touched $name]} {
+      incr neighbours
+      set net [$block findNet $name]
+      set kind [$net getSigType]
+      puts "eco: $name ($kind) moved by the router"
+      if {$kind eq "CLOCK"} {
+        incr clocks_moved
+      }
+    }
+  }
+}
+set file [open $::env(ECO_REPORTS_DIR)/eco_rerouted.txt w]
+puts $file [join [lsort $moved] "\n"]
+close $file
+puts "eco: [llength $moved] nets with new wires, $neighbours besides the change's, $clocks_moved of them clock nets"
+if {$clocks_moved > 0} {
+  error "eco: $clocks_moved clock nets moved"
+}
 
 # BASE LAYERS AFTER
 set eco_after [eco_cells $block]
