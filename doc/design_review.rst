@@ -9,7 +9,9 @@ R12 come from that review. R13 to R18 were found in the same way while the
 specification was written, and were fixed in it. R19 to R23 come from a second
 review of the plan's resets and crossings, made once the RTL ran. R24 and R25
 come from the two mutants that survived signoff-5, each a change that only a
-macro's pins show.
+macro's pins show. G1 to G5 come from a review of the plan for the 1.2 GHz
+grade of release 1.3 (one layout signed off at 833 ps and at 1.0 GHz), read
+against the budgets and the limits before that work began.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
@@ -368,3 +370,57 @@ rule that the RTL does not meet.
        residual row write with the raw write of the same row 27 + 2r active
        cycles earlier. The launch delay reset to 8 (the sign-off's mutant 6)
        fails all twelve runs.
+   * - G1
+     - A cell goal of 70,000 for the grade would have loosened release 1.1's
+       66,000 on a wrong utilization figure: release 1.2 holds 10,847 um2 of
+       cells, and 70,000 cells at that average would be 11,676 um2, above the
+       54% of the free area (11,092 um2) that the plan took for it.
+     - serious
+     - The goals of release 1.1 stay in both configurations: at most 66,000
+       routed cells and 4,000 hold cells, so the speed comes from threshold
+       voltage, sizing and placement, and from fewer repairs.
+     - The goals check of ``signoff/ztc.toml`` and ``signoff/ztc_1200.toml``
+       (placed_cells); the hold cells in the release record; the trials of
+       ``runs/grade-1.rst``, where 66,017 and 66,915 cells failed the goal
+       before the tie and placement changes.
+   * - G2
+     - Each lane's alignment, add and select stages form a three-cycle loop.
+       Their slacks summed to 316 to 435 ps a lane at 1.0 GHz, and each stage
+       loses 167 ps at 833 ps, so every loop would be 65 to 185 ps short, and
+       clock offsets cancel round a loop.
+     - serious
+     - The recurrence is judged by its loop total, and its levers cut delay:
+       SLVT and sizing on its cones from synthesis at the grade's period. The
+       specification gives each lane's loop at 833 ps (Measured timing
+       risks).
+     - The grade's setup slack (``signoff/ztc_1200.toml``, slack);
+       ``make timing-plan``, whose lane table gives each loop's total;
+       ``runs/grade-1.rst`` (release 1.2 at 833 ps: every loop short, by 13.9
+       to 114.3 ps).
+   * - G3
+     - The power check runs the workload's clock within 1% of the SDC's
+       period, and the bench takes its period from the design file's first
+       clock, 1.0 ns. At 833 ps the power check would fail and the drop
+       could not be measured.
+     - serious
+     - The grade's configuration passes the bench 0.833 ns for its power
+       workload (``[power] workload``).
+     - power_mw and ir_drop_pct of ztc_1200 in ``runs/signoff.csv`` and in
+       the release record.
+   * - G4
+     - The trial ECO's configuration is named ztc and holds the 1.0 GHz
+       goals; judged at 833 ps its record check would compare with ztc's
+       figures and its 84 mW goal would fail.
+     - minor
+     - A second trial configuration, ``eco/trial-1/ztc_1200.toml``, named
+       ztc_1200 with the grade's period, workload and goals; the trial runs
+       under both.
+     - Run eco-trial-2 (``runs/eco-trial-2.rst``).
+   * - G5
+     - The integration notes left the chip's grid 1.68% and 1.77% of drop
+       after the block's 1.0 GHz figure; at 1.2 GHz the block draws more
+       current on the same die and its drop rises.
+     - minor
+     - The notes give the block's drop and the chip's share at each grade,
+       the split set at 1.2 GHz, with the M8 and M9 straps unchanged.
+     - ir_drop_pct of both configurations; the integration notes (Power).

@@ -164,10 +164,12 @@ The block has 17 scan chains. Chains 0 to 15 shift on core_clk and chain 16 on
 ring_clk, from ``scan_in[i]`` to ``scan_out[i]``. The chip links them into its
 own chains and holds ``scan_en`` at 0 in mission mode.
 
-``scan_en`` must change no earlier than 1 ns after a rising edge of either
-clock and settle before the next one. The layout is built for that early
-arrival, so the scan flops' enables carry no hold buffers. At the 100 MHz
-shift rate a tester meets it by moving ``scan_en`` in the middle of a cycle.
+``scan_en`` moves only while both clocks run at 100 MHz, never in mission
+mode at either grade. It must change no earlier than 1 ns and settle no later
+than 4 ns (40% of the shift period) after a rising edge of either clock; the
+layout constraints state that window as its early and late arrival. The
+layout is built for the early arrival, so the scan flops' enables carry no
+hold buffers. A tester meets it by moving ``scan_en`` early in a shift cycle.
 The chains shift at 10 ns on both clocks, the mode that the shift constraints
 (``ztc_shift.sdc``) describe, and ``scan_en`` stays at 0 in the functional
 constraints.

@@ -6,8 +6,9 @@ Etampes-ZTC compresses 8x8 tiles of FP32 depth on their way from the ROP to the
 L2 slice. For each tile we fit a plane to the first sample and its two
 neighbours, regenerate the tile with the rasterizer's own FP32 adds and send the
 integer residuals at the smallest width that holds them. A tile that does not
-fit goes out raw. The block takes one tile every 8 cycles at 1.0 GHz, which is
-32 GB/s of depth.
+fit goes out raw. The block takes one tile every 8 cycles, which is 32 GB/s of
+depth at 1.0 GHz and 38.4 GB/s at 1.2 GHz, the two speed grades of one layout
+(Clocking).
 
 We harden the block flat, as one ASAP7 macro named ``ztc`` with a single
 sign-off level. A partition boundary would cut the two paths that decide the
@@ -607,7 +608,8 @@ wrapper, and only toggles and reset levels cross through synchronizers.
 
 The receiver passes the request toggle through two more flops after its
 synchronizer before it acts. The sender's reset level changes no later than the
-toggle, but it crosses on its own path, which may be up to 1.0 ns slower, and
+toggle, but it crosses on its own path, which may be up to one core period
+slower (833 ps or 1.0 ns by the grade), and
 its synchronizer may resolve a cycle late. Two flops cover both at core_clk, so
 the level is always seen first. A receiver acts on a request only if the
 other side's synchronized reset level is still inactive two cycles after the
@@ -618,7 +620,8 @@ two flops remain for skew in general.
 
 The data word of a channel stays stable from its request to its acknowledge, so
 it needs no synchronizer. Every crossing path and asynchronous input is bounded
-by a maximum delay of 1.0 ns (the limit ``max_delay_ns``) with hold checks
+by a maximum delay of one core period of the grade, 833 ps at 1.2 GHz and
+1.0 ns at 1.0 GHz (the limit ``max_delay_ns`` is 1.0 ns), with hold checks
 removed.
 
 A transfer takes several ring cycles, so the ring side cannot send one per
@@ -651,17 +654,31 @@ first. A command written after configuration reaches the core after it.
 Clocking
 ========
 
-=========  =================  ==================  =============  ==========
-clock      period, func       period, shift       uncertainty    pin
-                                                  (hold, setup)
-=========  =================  ==================  =============  ==========
-core_clk   1.0 ns             10 ns               10 ps, 30 ps   north edge
-ring_clk   10 ns              10 ns               10 ps, 300 ps  north edge
-=========  =================  ==================  =============  ==========
+The block has two speed grades on one layout: 1.2 GHz (core_clk at 833 ps),
+for which it is built, and 1.0 GHz (1,000 ps), the locked configuration. The
+constraints take core_clk's period from ``CORE_PERIOD_PS`` (833 unless set),
+and the crossing and reset bounds follow it; nothing else differs between
+the grades.
+
+=========  ==========================  ==================  =============  ==========
+clock      period, func                period, shift       uncertainty    pin
+                                                           (hold, setup)
+=========  ==========================  ==================  =============  ==========
+core_clk   833 ps (1.2 GHz grade),     10 ns               10 ps, 30 ps   north edge
+           1.0 ns (1.0 GHz grade)
+ring_clk   100 MHz: 9,996 ps (12 core  10 ns               10 ps, 300 ps  north edge
+           periods) at 1.2 GHz, 10 ns
+           at 1.0 GHz
+=========  ==========================  ==================  =============  ==========
+
+ring_clk is asynchronous to core_clk. Its constraint takes the whole number of
+core periods nearest below 10 ns, so that the timer finds a common period of
+the two clocks; at 833 ps that is 0.04% faster than 100 MHz, which only
+tightens it.
 
 There are two modes. ``func`` is the mission mode. ``shift`` runs both clocks at
 100 MHz with ``scan_en`` high. Setup closes at SS (0.63 V, 100 C) with 5% OCV,
-and hold closes at SS and FF.
+and hold closes at SS, TT and FF.
 
 ================================  =========  ===================================
 ports                             mode       budget
@@ -672,62 +689,87 @@ rop_ready                         func       output delay 500 ps
 l2_valid, l2_addr, l2_count,      func       output delay 500 ps
 l2_data
 l2_credit                         func       input delay 500 ps
-ring_in_*, ring_out_*             func       4.0 ns of the 10 ns period
+ring_in_*, ring_out_*             func       4.0 ns of the ring period
 scan_*                            both       40% of the period
 every port                        shift      40% of the period
-core_rst_n, ring_rst_n            both       maximum delay 1.0 ns
+core_rst_n, ring_rst_n            both       maximum delay of one core period
+                                             (833 ps or 1.0 ns)
 ================================  =========  ===================================
 
-Every port is assumed to be driven by a BUFx2_ASAP7_75t_L and to drive 8 fF.
-Every input goes straight into a flop, except the resets, which go to the reset
-synchronizers, and ``scan_en`` and ``scan_in``. Every output comes straight from
-a flop.
+The port budgets are absolute times, the same at both grades, so at 833 ps
+they leave 167 ps less inside the block than at 1.0 GHz. Every port is assumed
+to be driven by a BUFx2_ASAP7_75t_L and to drive 8 fF. Every input goes
+straight into a flop, except the resets, which go to the reset synchronizers,
+and ``scan_en`` and ``scan_in``. Every output comes straight from a flop.
 
 Measured timing risks
 ---------------------
 
-Two paths decide the timing of the block. Both are measured at SS with the
-extracted parasitics of the routed block of release 1.1
-(``build/views/risks.txt`` from ``make views``, run signoff-8), with setup
-slack in ps.
+The paths below decide the timing of the block. They are measured at SS with
+the extracted parasitics of release 1.3's routed block at 833 ps
+(``build/views/risks.txt`` and ``make timing-plan`` after ``make views``, run
+views-4), with setup slack in ps. At 1.0 GHz every figure is 167 ps larger.
+
+The lane recurrence is the worst path of the block. Each lane's step adder is
+a loop of three stages, one tile in each: the alignment (into ``s1``), the add
+(into ``s2``) and the normalization with the thread select (into ``sum``),
+which feeds the alignment again. Clock offsets and retiming only move slack
+round a loop, so a loop is judged by the total of its three stages.
+
+====  =========  =====  ======  ==========
+lane  alignment  add    select  loop total
+====  =========  =====  ======  ==========
+0     70.0       28.3   85.8    184.1
+1     68.1       59.3   73.0    200.4
+2     73.9       93.6   78.0    245.5
+3     34.8       49.7   32.2    116.6
+4     61.0       29.7   48.0    138.7
+5     37.7       34.4   87.7    159.8
+6     57.8       43.2   67.4    168.4
+7     59.4       30.5   120.8   210.6
+====  =========  =====  ======  ==========
+
+Release 1.2's block, timed at 833 ps, had every loop short, by 13.9 to 114.3
+ps, and 262 failing endpoints in the lanes, the fitter, the coder and the
+metadata (``runs/grade-1.rst``). Each class got the lever below; none needed a
+change of the RTL.
+
+============================  =====================================================
+class                         lever and why
+============================  =====================================================
+lane loops                    synthesis at the grade's period, which maps the
+                              alignment, add and select cones with SLVT cells and
+                              larger sizes, and the layout's repairs, which size
+                              and swap Vt on what is left. These cut delay, add no
+                              stage and leave the loop's three cycles as they are.
+                              SLVT costs leakage, which the power goals count: the
+                              block holds 9.4% SLVT after synthesis.
+fitter, coder, metadata       the same: their misses were single stages of 17 to
+                              55 ps
+credit compare to the copies  none: +190.4 at 833 ps, from the unchanged placement
+                              of the copies
+copies to their enables       none: +239.4 to +563.5 (table below)
+SRAM inputs and outputs       none: +115.5 and +289.6 at 833 ps
+port registers (south edge)   none: the ROP inputs +134.1, rop_ready +114.0, the L2
+                              outputs +73.1, l2_credit +101.8
+============================  =====================================================
 
 The credit compare feeds the 16 freeze copies, and each copy feeds its
-region's clock-gate and SRAM enables, the load gates' among them. From the
-credit counter to the copies the worst slack is +422. From the copies to the
-enables it is +367 to +680.
+region's clock-gate and SRAM enables, the load gates' among them.
 
-=====  ===============  =======  ======  ============
-copy   region           enables  fanout  buffer depth
-=====  ===============  =======  ======  ============
-0      input            10       26      4
-1      fitter           7        2       3
-2..9   lanes            2        3       0 to 1
-10     raw banks        4        9       2
-11     residual banks   4        11      1
-12     coder, metadata  13       8       0
-13     packer           7        2       1
-14     sector FIFO      13       12      2
-15     formatter        2        4       2
-=====  ===============  =======  ======  ============
-
-The lane recurrence is the worst path of the block. Each lane's slack is
-given for the alignment, the add and the thread select of its step adder.
-
-====  =========  =====  ======
-lane  alignment  add    select
-====  =========  =====  ======
-0     111.0      125.8  143.0
-1     115.1      87.0   138.9
-2     146.7      124.0  164.1
-3     107.4      102.6  114.9
-4     134.9      99.8   110.6
-5     115.9      80.3   169.1
-6     128.2      103.5  84.6
-7     98.8       108.8  199.5
-====  =========  =====  ======
-
-Lane 5's add (+80.3) is within 9 ps of the block's worst setup slack at SS,
-+89.2 in the sign-off's own extraction, which it finds in the same adder.
+=====  ===============  =============  =======  ======  ============
+copy   region           setup (ps)     enables  fanout  buffer depth
+=====  ===============  =============  =======  ======  ============
+0      input            239.4          10       26      2
+1      fitter           364.6          7        2       0
+2..9   lanes            472.8 - 546.1  2        2 - 3   0 to 1
+10     raw banks        265.1          4        9       2
+11     residual banks   325.5          4        11      2
+12     coder, metadata  313.2          13       10      1
+13     packer           337.9          7        2       0
+14     sector FIFO      350.9          13       12      3
+15     formatter        563.5          2        4       1
+=====  ===============  =============  =======  ======  ============
 
 Clock gates
 -----------
@@ -827,13 +869,30 @@ round them and no later step moves, sizes or removes them.
   to be cut to use one, which changes the chains in a metal change; a spare
   taken into use is a flop without scan, tested by function only.
 
+At 1.2 GHz the spares reach only cones with room. A spare is a small LVT
+cell: from the kit's Liberty at SS, a NAND2xp5 or AOI21xp5 with 11 um of wire
+to its island takes 31 to 42 ps, and the wire adds 9 to 16 ps to the cone's
+driver, so one gate from a near island costs 45 to 60 ps; at 23 um, 65 to 90
+ps, and two levels 90 to 110 ps. The lanes' adder stages hold 28.3 to 93.6 ps
+at 833 ps in release 1.3, and each lane's worst stage 28.3 to 70.0 ps (the
+table in Measured timing risks), so a fix inside an adder cone closes at 833
+ps only in lanes 1 and 2, and at 1.0 GHz, with 167 ps more, in every lane.
+Control logic, the freeze enables (+239 ps and more) and the ring side have
+room for it. The spares offer no SLVT cell and nothing above x4 drive to win
+the delay back; a fix in a critical adder cone at 1.2 GHz needs base layers.
+The gate figures are estimates from the Liberty tables and the platform's
+wire values, not a routed change.
+
 A metal-only change uses them through ``make flow-metal-eco ECO_NAME=...``
 (``flow/metal_eco.tcl``). Its change script, ``eco/NAME/change.tcl``, takes
 the nearest free spare of a cell type (and of a clock, for a flop), connects
 its pins to the nets of the design's registers and gates, and may move a
 revision bit to the other tie of its pair. Only the nets it touches lose
-their wires and are routed again; the stage stops if a cell of the base
-layers was added, removed, resized or moved. The change's RTL and bench
+their wires and are routed again; the clock nets' wires are held as they are
+while the change routes, and the stage stops if a clock net's wire or a cell
+of the base layers was added, removed, resized or moved. A revision bit's
+two ties swap their nets, so the freed tie keeps an open net like every idle
+tie. The change's RTL and bench
 patches and its sign-off configuration sit beside the script.
 
 Metal revision

@@ -71,3 +71,9 @@ eco-trial-1b,2232885,ECO trial 1 (whole configuration),120.2,0,6.1,0,0,10847,650
 ci-2,e1cefc9,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone: 17 passed, 0 failed; 14 min beside two sign-off runs"
 signoff-10,e1cefc9,sign-off (whole),120.2,0,6.1,0,0,10847,65029,"clean clone of release 1.2: routed DEF 8146c0be as signoff-9, own checks pass, SIGNOFF PASS (30), runs/signoff.csv rewritten with the same bytes; make views up to date; 49 min"
 release-1.2,e1cefc9,release (make signoff + make views + --release on one clean clone),120.2,0,6.1,0,0,10847,65029,"make signoff SIGNOFF PASS (30, signoff-10), make views up to date, signoff --release SIGNOFF PASS (31, record 18 of 18 equal, rebuilt 3 of 3, goals 6 of 6, faults 4 of 4) in 44 min; no pending list"
+grade-1/plan,e1cefc9,timing plan (release 1.2's routed block at 833 ps),-54.8,-4226.4,,,,,,"262 failing endpoints: lane adders 112 (-49.5), other lane stages 91 (-33.7), fitter 46 (-54.8), coder 5, metadata 1; every lane loop short by 13.9 to 114.3 ps in total"
+grade-1/t1,b4c81f6,routed (trial) and sign-off (timing of ztc_1200),74.1,0,8.0,0,0,,66017,"synthesis and layout at 833 ps: synthesis 55,986 cells, 9.4% SLVT; grt +63.3; timing passes at 833 ps (hold +8.0 FF); 17 cells over the 66,000 goal; 2,789 hold cells"
+grade-1/t2,b4c81f6+,routed (trial),,,,,,,66370,"macro tie pins sharing ties: the repair after placement split them again"
+grade-1/t3,b4c81f6+,routed (trial),,,,,,,66915,"shared ties held by dont_touch (179 ties); the tree's repair kept its buffers and hold took 3,160"
+grade-1/t4,db46f33,routed (trial),19.0,0,,0,0,,65772,"placement and repairs give slack beyond the target for area: 1,122 buffers out, 491 in at the tree; grt +19.0 ps; 2,831 hold cells; main checkout rebuild equal byte for byte"
+grade-1/t5,8741d41,routed (trial),26.1,0,,0,0,,65288,"ring_clk at 9,996 ps: grt +26.1 ps, 2,409 hold cells (1,536 and 873); +28.3 ps at SS on the views' extraction"
