@@ -28,7 +28,8 @@ Clocks and resets
 
 The block needs two clocks from the chip:
 
-* core_clk at 1.0 GHz in mission mode,
+* core_clk at 1.2 GHz or 1.0 GHz in mission mode, by the speed grade; one
+  layout serves both,
 * ring_clk at 100 MHz, asynchronous to core_clk.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. The block makes
@@ -45,24 +46,44 @@ the ring side (the specification, Resets).
 
 The chip's clock trees must balance against the block's insertion delay, which
 the Liberty views carry on their clock pins. The figures are those of the
-routed block of release 1.2 with its extracted parasitics and derates, as
-timed for the view comparison in run views-3, and the means are the
-sign-off's (run signoff-9):
+routed block of release 1.3 with its extracted parasitics and derates, as
+timed for the view comparison in run views-4, and the means are the
+sign-off's (run signoff-11). They are the same at both grades, since the
+grades share one layout and the clock tree does not depend on the period.
 
 =========  ======  =================  ===============================
 clock      corner  insertion (ps)     mean at the port registers (ps)
                    early / late
 =========  ======  =================  ===============================
-core_clk   SS      180 / 314          255
-core_clk   FF      106 / 200          151
-ring_clk   SS      78 / 108           111
-ring_clk   FF      46 / 71            66
+core_clk   SS      188 / 296          257
+core_clk   FF      113 / 187          154
+ring_clk   SS      92 / 145           141
+ring_clk   FF      54 / 86            78
 =========  ======  =================  ===============================
 
-The port registers of core_clk lie within 33 ps of their mean arrival at SS.
+The port registers of core_clk lie within 21 ps of their mean arrival at SS,
+against the 5% of the period that the grade allows (41.65 ps at 1.2 GHz).
 The Liberty views give each reset pin a recovery check against its clock. The
-block's own bound of 1 ns from the reset pins to the reset synchronizers (the
-specification, Clocking) is met inside the block and is not in the views.
+block's own bound from the reset pins to the reset synchronizers, one core
+period of the grade (the specification, Clocking), is met inside the block
+and is not in the views.
+
+The port budgets are the same absolute times at both grades (the
+specification, Clocking). Worst setup slack inside the block at SS, in ps, on
+the views' extraction (run views-4); at 1.0 GHz each is 167 ps larger:
+
+================  ==============  ==============
+port paths        1.2 GHz (833)   1.0 GHz
+================  ==============  ==============
+rop_* inputs      +134.1          +301.1
+rop_ready         +114.0          +281.0
+l2_* outputs      +73.1           +240.1
+l2_credit         +101.8          +268.8
+================  ==============  ==============
+
+Hold at the ports does not depend on the grade. The nearest hold end of the
+block is at the ROP inputs: ``rop_tile[1]`` into ``u_input.edge_tile[1]``
+holds +6.8 ps at FF (run signoff-11).
 
 
 ROP link
@@ -187,10 +208,22 @@ figure. For the macros the analysis counts 2.5 mW per single-port and 1.0 mW
 per two-port instance (16.5 mW for the nine). A drop figure of the block says
 which macro power count it uses and names the run that made it.
 
-The block's own drop is 1.32% on VDD and 1.23% on VSS at 79.1 mW (workload
-at TT, macro power counted as above), measured from all its straps in the
-whole run signoff-8. That leaves the chip's grid 1.68% on VDD and 1.77% on
-VSS from its supply to the block's straps.
+The block's own drop rises with its power on the same grid. By grade, with
+the workload at TT and the macro power counted as above, measured from all
+its straps (run signoff-11):
+
+=========  =========  =========  ==========================================
+grade      power      VDD, VSS   chip's share of the 3%, VDD and VSS
+=========  =========  =========  ==========================================
+1.2 GHz    91.87 mW   1.54%,     1.46%, 1.57%
+                      1.43%
+1.0 GHz    79.64 mW   1.32%,     (1.68%, 1.77% if the die ran only at
+                      1.23%      1.0 GHz)
+=========  =========  =========  ==========================================
+
+One die runs both grades, so the split is set at 1.2 GHz: the chip's grid
+keeps its own drop to the block's straps within 1.46% on VDD and 1.57% on
+VSS. The M8 and M9 straps are those of release 1.2.
 
 
 Hand-off views
@@ -214,8 +247,11 @@ file                               contents and use
                                    gate-level simulation
 ``ztc_ss.spef``, ``ztc_ff.spef``   parasitics of the routed wires, for flat
                                    timing of the chip
-``ztc_func.sdc``, ``ztc_shift.sdc``  the block's constraints in each mode, with
-                                   every number written out
+``ztc_func.sdc``, ``ztc_shift.sdc``  the block's constraints in each mode at
+                                   1.2 GHz (core_clk 833 ps, crossing bound
+                                   833 ps), every number written out
+``ztc_func_1000.sdc``,             the same at 1.0 GHz (1,000 ps)
+``ztc_shift_1000.sdc``
 ``ztc_pins.csv``                   pin-order table with positions, for the L2
                                    owner
 =================================  ==============================================
@@ -225,14 +261,19 @@ parasitics and the functional constraints without driving cells, so that no
 driver delay is counted into the arcs. The views carry the block's derates
 (5% on cells and nets, 10% on the macros), so the chip times the instance
 without a derate of its own. Every port class agrees with the routed block's
-own timing within 0.8 ps (run views-2). The kit's extraction rules have
+own timing within 0.8 ps in releases 1.1 and 1.2 (runs views-2 and views-3)
+and, in release 1.3, within 0.64 ps at SS and 0.38 ps at FF, except the
+hold of ``rop_data`` and ``rop_row``, where single ports read up to 11.1 ps
+(SS) and 6.3 ps (FF) less hold in the view than in the block, the view being
+the more cautious (run views-4). The kit's extraction rules have
 one model, so both SPEF files come from the same extraction, which gives about
 9% more capacitance than the sign-off's.
 
 The kit's SRAM views are typical only. Every figure of a path through a macro
 is therefore an estimate at SS and FF: the setup and hold slack of the paths
-into and out of the nine macros, among them a hold path within 0.4 ps of the
-block's worst (+8.3 ps at FF, into ``u_sector_fifo.u_fifo_ram0``), and the
+into and out of the nine macros, among them a hold path within 3.1 ps of the
+block's worst (+9.85 ps at FF, into ``u_sector_fifo.u_fifo_ram0``, run
+signoff-11), and the
 macros' share of the power and of the
 drop, which the analysis takes from the requirements' fixed figures. The port
 arcs of the Liberty views pass through no macro.
@@ -267,6 +308,36 @@ by the block's owner with ``make flow-metal-eco`` on the released routed
 database, and comes back as a new GDS, netlist and SPEF with the base layers,
 the pins and the outline unchanged; a trial change has been taken through it
 and its sign-off (``runs/eco-trial-1.rst``), but none is released.
+
+Release 1.3 against 1.2
+=======================
+
+Release 1.3 replaces release 1.2 (commit e1cefc9) in the same place and adds
+the 1.2 GHz grade: one layout signed off with core_clk at 833 ps and at
+1.0 ns. The LEF abstract is the same file byte for byte (``make
+views-dropin``), and the ports behave the same in every cycle: ID still reads
+0x5A7C0100, and the block takes a tile every 8 cycles at either clock. For
+the chip, these change:
+
+* core_clk may run at 1.2 GHz. The port budgets stay the same absolute times,
+  and the chip meets them as before; the hand-off constraints come for each
+  grade (Hand-off views).
+* ring_clk's constraint at 1.2 GHz is 9,996 ps, 12 core periods, so that the
+  two clocks share a period in the timer; the chip's own ring clock stays
+  100 MHz.
+* The Liberty views, rebuilt from the new layout (views-4), and the clock
+  insertion (table above): core_clk within 18 ps of release 1.2's, ring_clk
+  up to 37 ps later at SS and 15 ps at FF.
+* The routed netlist, its SPEF and the GDS: 65,288 cells instead of 65,029,
+  with the same 880 spares and 16 revision ties, synthesized at 833 ps, and
+  with 32 tie cells in place of 512 on the macros' tied pins; 1.6% of the
+  cells are SLVT (1.4% in release 1.2). The chains keep their ports and lengths; their order and
+  the gates change, so the chip's gate-level runs and scan patterns are made
+  again.
+* The workload power at TT: 79.6 mW at 1.0 GHz (79.4 in release 1.2) and
+  91.9 mW at 1.2 GHz, of which 26.9 and 32.1 mW outside the macros.
+* The block's static drop at 1.2 GHz, 1.54% on VDD and 1.43% on VSS, which
+  sets the chip's share (Power).
 
 Release 1.2 against 1.1
 =======================

@@ -829,8 +829,8 @@ point on a macro or within 5 um of one moves to the nearest free point; this
 puts two islands side by side at the west and east SRAM columns in the
 middle three rows, and moves one north-centre island off the metadata SRAM.
 The farthest logic cell from a complete island is 22.8 um away in release
-1.2 (run signoff-9; the spares check, ``make check-spares``, fails one over
-25 um).
+1.2 (run signoff-9) and 22.7 um in release 1.3 (run signoff-11); the spares
+check, ``make check-spares``, fails one over 25 um.
 
 =====================  =====  ==================================================
 cell                   each   for
@@ -849,8 +849,9 @@ TIELOx1                1      ties every spare input of its island
 TIEHIx1                1      a 1 for a change
 =====================  =====  ==================================================
 
-The 880 spares are 1.35% of the routed block's 65,029 standard cells and 86
-um2 (0.79%) of its 10,847 um2 of cell area (run signoff-9; the grid was
+The 880 spares are 1.35% of the routed block's 65,288 standard cells and 86
+um2 (0.79%) of its 10,880 um2 of cell area in release 1.3 (run signoff-11;
+1.35% of 65,029 in release 1.2, run signoff-9; the grid was
 chosen in ``runs/spares-1.rst``). They are made
 on legal sites once the power grid is in, and fixed, so that placement flows
 round them and no later step moves, sizes or removes them.
@@ -942,7 +943,10 @@ synthesized netlist                                         62,313  55,085
 
 Release 1.2 adds the metal revision's 16 tie cells (Metal revision), and the
 ID's read logic takes another form around them: 54,964 cells after synthesis.
-Layout adds the 880 spare cells (Spare cells).
+Layout adds the 880 spare cells (Spare cells). Release 1.3 synthesizes at the
+1.2 GHz grade's 833 ps: 55,986 cells, 9.4% of them SLVT (``runs/grade-1.rst``),
+and the layout shares one tie cell among 16 tied macro pins, 32 ties in place
+of 512.
 
 The library's flops at this size have only a QN output, and synthesis keeps
 each register's polarity for the sign-off's register compare, so a flop that

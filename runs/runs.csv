@@ -77,3 +77,5 @@ grade-1/t2,b4c81f6+,routed (trial),,,,,,,66370,"macro tie pins sharing ties: the
 grade-1/t3,b4c81f6+,routed (trial),,,,,,,66915,"shared ties held by dont_touch (179 ties); the tree's repair kept its buffers and hold took 3,160"
 grade-1/t4,db46f33,routed (trial),19.0,0,,0,0,,65772,"placement and repairs give slack beyond the target for area: 1,122 buffers out, 491 in at the tree; grt +19.0 ps; 2,831 hold cells; main checkout rebuild equal byte for byte"
 grade-1/t5,8741d41,routed (trial),26.1,0,,0,0,,65288,"ring_clk at 9,996 ps: grt +26.1 ps, 2,409 hold cells (1,536 and 873); +28.3 ps at SS on the views' extraction"
+signoff-11,8741d41,sign-off (whole; both grades on one layout),35.0,0,6.8,0,0,10880,65288,"ztc_1200 (833 ps) and ztc (1.0 GHz) both SIGNOFF PASS (30): setup +35.0 / +202.0 ps, hold +6.8 ps FF, 91.87 / 79.64 mW (32.13 / 26.88 outside the macros), IR 1.54 / 1.32% VDD; own checks pass; 51 min"
+views-4,8741d41,views,,,,,,33478,,"LEF equal to release 1.2's byte for byte, Liberty rebuilt; ports within 0.64 ps (SS) and 0.38 ps (FF) but rop_data and rop_row hold (view up to 11.1 ps more cautious); hand-off SDC for both grades read clean; core_clk insertion 188/296 ps SS, 113/187 FF"

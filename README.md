@@ -6,23 +6,75 @@ plane to each tile with the rasterizer's own FP32 adds, and sends the integer
 residuals to the L2 slice at the smallest width that holds them (0, 2, 4, 8, 12
 or 16 bits), or the tile raw when it does not fit. It keeps a 4-bit code for
 each of 4,096 tiles and flushes them as metadata sectors. The block is one flat
-ASAP7 hard macro, `ztc`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C),
-with nine SRAM macros and a daisy-chained register ring on its own 100 MHz
-clock.
+ASAP7 hard macro, `ztc`, in two speed grades from one layout, 1.2 GHz and
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with nine SRAM macros and a
+daisy-chained register ring on its own 100 MHz clock.
 
-![Routed layout of ztc, release 1.2 (run signoff-10)](runs/layout.png)
+![Routed layout of ztc, release 1.3 (run signoff-11)](runs/layout.png)
 
-The picture is the routed layout of release 1.2 (runs signoff-9 and
-signoff-10 built it byte for byte alike). Cells are coloured by unit: raw
-banks in the west column, residual banks in the east column, the metadata SRAM
-north-centre, the four FIFO macros in two pairs in the south, the eight lanes
-across the north half in two highlight colours, input and fitter south-west,
-packer and formatter south-east, the ring node and crossings beside the
-metadata SRAM, and the 40 spare islands as small blue blocks on their grid.
+The picture is the routed layout of release 1.3 (run signoff-11). Cells are
+coloured by unit: raw banks in the west column, residual banks in the east
+column, the metadata SRAM north-centre, the four FIFO macros in two pairs in
+the south, the eight lanes across the north half in two highlight colours,
+input and fitter south-west, packer and formatter south-east, the ring node
+and crossings beside the metadata SRAM, and the 40 spare islands as small
+blue blocks on their grid.
+
+## Release 1.3
+
+Release 1.3 adds a 1.2 GHz speed grade: one layout, in release 1.2's outline
+with its pins in the same places (the LEF abstract is the same file byte for
+byte), that signs off with core_clk at 833 ps (`signoff/ztc_1200.toml`) and
+under the locked 1.0 GHz configuration (`signoff/ztc.toml`). The layout is
+built at 833 ps: every build reads the grade's period from `CORE_PERIOD_PS`,
+833 unless set. `make signoff` runs both configurations on it. The figures
+below come from run signoff-11 (`runs/signoff-11.rst`) on the main
+checkout at 8741d41, whose routed DEF the release build repeats; the release
+run on a clean clone is recorded in `runs/release-1.3.rst`.
+
+* Timing plan: release 1.2 timed at 833 ps failed 262 endpoints by up to
+  54.8 ps, and every lane's adder loop was short in total, by 13.9 to 114.3
+  ps (`runs/grade-1.rst`; `make timing-plan`). Synthesis at the grade's
+  period with SLVT and sizing on those cones closed it, with no RTL change:
+  the lane loops hold +116.6 to +245.5 ps at 833 ps (specification,
+  Measured timing risks).
+* Cells: the build at 833 ps first came to 66,017 routed cells, over the
+  66,000 goal. Tied macro pins now share one tie cell per 16 pins (512 tie
+  cells become 32), and the timed placement and its repairs give slack
+  beyond their target back for area: 65,288.
+* Constraints: one variable sets the period for both modes, synthesis, the
+  layout, CI's flow and the early check; the crossing bound follows it.
+  scan_en's arrival is stated as the tester applies it, and ring_clk takes
+  12 core periods (9,996 ps) at 833 ps so that the timer finds the two
+  clocks' common period.
+* ECO readiness: the spares, the revision pairs and the metal-only ECO stage
+  stay. The stage now holds the clock nets' wires while it routes and
+  stops if one moves, and the trial's freed revision tie keeps an open net,
+  which was the one cell that the frozen check had counted as removed. The
+  trial has a configuration for each grade.
+
+| target | specification or goal | release 1.2 (e1cefc9, 1.0 GHz) | release 1.3, ztc_1200 (1.2 GHz) | release 1.3, ztc (1.0 GHz) |
+|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS (30) | PASS (30) | PASS (30) |
+| setup at SS, func / shift | not negative | +120.2 / +617.1 ps | +35.0 / +131.4 ps | +202.0 / +298.4 ps |
+| hold at SS, TT, FF | not negative | +6.1 ps (FF) | +6.8 ps (FF), +14.1 (TT), +24.0 (SS) | the same layout |
+| port register skew, every corner | 5% of the period | 33.0 ps | 21.4 ps (limit 41.65) | 21.4 ps (limit 50) |
+| clock slew at TT | at most 60 ps | 47.9 ps | 51.5 ps | 51.5 ps |
+| workload power at TT | at most 84 mW; 100.8 mW at 1.2 GHz | 79.38 mW | 91.87 mW | 79.64 mW |
+| of which outside the macros | at most 31 mW; 37.2 mW at 1.2 GHz | 26.61 mW | 32.13 mW | 26.88 mW |
+| routed cells / hold cells | at most 66,000 / 4,000 | 65,029 / 2,682 | 65,288 / 2,409 | the same layout |
+| SLVT share of routed cells | at most 35% | 1.4% | 1.6% | the same layout |
+| static IR drop, VDD / VSS | at most 3% per rail | 1.32 / 1.23% | 1.54 / 1.43% | 1.32 / 1.23% |
+| tile interval in the sustained run | 8 cycles | 8.000 | 8.000 (38.4 GB/s) | 8.000 (32 GB/s) |
+| spares, metal revision | `make check-spares` passes; 8 pairs | 880 (1.35%), 22.8 um; 8 pairs | 880 (1.35%), 22.7 um; 8 pairs | the same layout |
+| pins and outline | LEF equal to release 1.2's | equal to 1.1's | equal (`make views-dropin` against e1cefc9) | the same layout |
+| crossing bound | one core period | 1.0 ns | 0.833 ns | 1.0 ns |
 
 ## Release 1.2
 
-**Release 1.2 is commit e1cefc9.** It replaces release 1.1 in the same place
+**Release 1.2 is commit e1cefc9.** To rebuild it, clone the repository, check
+out e1cefc9, put the locked limits beside the clone as for any build, and run
+`make signoff`, as run release-1.2 did on a clean clone of that commit. It replaces release 1.1 in the same place
 (the LEF abstract is the same file byte for byte) and readies the base layers
 for fixes in metal alone: 880 spare cells in 40 islands, a metal revision in
 ID bits 7:0, a build that repeats byte for byte, and a metal-only ECO flow
@@ -105,41 +157,45 @@ did on a clean clone of that commit.
 `build/views/`, and `make signoff` builds them before the sign-off, which
 checks the committed LEF and Liberty files against them. The integration
 notes (`doc/integration.rst`) say how the chip uses each, where the spare
-islands stand and what changed for it from release 1.1.
+islands stand, the insertion, port timing and drop at each grade, and what
+changed for the chip from release 1.2.
 
-| view | file | committed | release 1.2 |
+| view | file | committed | release 1.3 |
 |---|---|---|---|
 | GDS | `build/flow/results/asap7/ztc/base/6_final.gds` | no | DRC and LVS pass |
-| LEF abstract | `ztc.lef` | `views/ztc.lef` | equal to the committed file and to release 1.1's |
-| Liberty, SS (0.63 V, 100 C) | `ztc_ss.lib` | `views/ztc_ss.lib` | equal; ports within 0.64 ps of the block (views-3) |
-| Liberty, FF (0.77 V, 0 C) | `ztc_ff.lib` | `views/ztc_ff.lib` | equal; ports within 0.33 ps of the block (views-3) |
+| LEF abstract | `ztc.lef` | `views/ztc.lef` | equal to the committed file and to releases 1.2, 1.1 and 1.0 |
+| Liberty, SS (0.63 V, 100 C) | `ztc_ss.lib` | `views/ztc_ss.lib` | equal; ports within 0.64 ps of the block but the hold of `rop_data` and `rop_row`, up to 11.1 ps more cautious (views-4) |
+| Liberty, FF (0.77 V, 0 C) | `ztc_ff.lib` | `views/ztc_ff.lib` | equal; within 0.38 ps, the same two up to 6.3 ps (views-4) |
 | netlist | `ztc.v` | no | the routed netlist, spares included |
 | SPEF | `ztc_ss.spef`, `ztc_ff.spef` | no | one extraction (the kit has one RC model) |
-| SDC by mode | `ztc_func.sdc`, `ztc_shift.sdc` | no | read clean by the open timer |
+| SDC by mode and grade | `ztc_func.sdc`, `ztc_shift.sdc` (1.2 GHz), `ztc_func_1000.sdc`, `ztc_shift_1000.sdc` (1.0 GHz) | no | each read clean by the open timer |
 | pin-order table | `ztc_pins.csv` | from `flow/pin_order.csv` | every pin in its committed order |
 
 ## What is closed and open
 
 Closed:
 
-- Specification, interface, review table (R1 to R25, each with its test or run) and integration notes (`doc/`).
+- Specification, interface, review table (R1 to R25 and G1 to G5, each with its test or run) and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the vectors it writes (`model/`, `tests/cases/`).
 - RTL of every unit and the top with unit benches (`rtl/`, `tb/unit/`), frozen at 73a64bc and changed twice after the freeze, for the load gates of release 1.1 and the metal revision of release 1.2 (`runs/freeze.rst`).
 - Top-level testbench, locked as released, twelve runs in the two-state and the four-state simulator, with checks at the macro models; every drawn mutant caught; coverage 99.9% of lines and 99.5% of branches; both in CI.
 - Four project faults (late freeze, credit counter at 17, one-flop synchronizers, a lane taking the neighbouring tile), each caught.
-- Constraints for both modes, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
+- Constraints for both modes at both grades from one period variable, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
 - Floorplan on release 1.0's outline, pins from the committed pin table, power grid to M9, spare islands, scan swap and 17 chains stitched again by clock leaf, placement, clock trees with port registers held near their mean, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan, routed Vt mix, spares, drop-in of the LEF, scan shift, reset X, equivalence), each own check with a self-test that plants a fault.
 - Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`).
-- Hand-off views (`make views`), their comparison with the routed block (`runs/views-3.rst`) and the drop-in comparison with release 1.1 (`make views-dropin`).
+- Hand-off views (`make views`), their comparison with the routed block (`runs/views-4.rst`) and the drop-in comparison with release 1.2 (`make views-dropin`).
+- Release 1.3's 1.2 GHz grade: one layout signed off at 833 ps and at 1.0 GHz (`runs/grade-1.rst`, `runs/signoff-11.rst`).
 
 Open:
 
 - The kit's extraction rules hold one RC model, so the SS and FF SPEF files are one extraction and not a maximum and a minimum RC (views-1).
 - The open timer cannot time shift-mode setup on the hand-off netlist, since its clock-gate model passes no edge with `scan_en` high; the SDC read check therefore runs no setup check, and shift is signed off by the sign-off alone.
-- The hold margin at FF is +6.1 ps, and the paths into the SRAMs rest on views that are typical only. The repair aims at 10 ps; a 15 ps aim buffered thousands of links (recovery-1).
+- Hold at FF is +6.8 ps, under the repair's 10 ps aim, and the paths into the SRAMs rest on views that are typical only. The repair works on estimated wires; on the sign-off's extraction 32 ends sit under 10 ps at FF (23 scan links, six ROP input bits, two lane registers, one SRAM input; `runs/signoff-11.rst`). A repair on extracted wires reached the aim with 562 more buffers, for which the cell goal has no room.
+- Setup at 833 ps holds +35.0 ps; the worst paths are the lanes' adds. A fix in a lane's adder cone at 1.2 GHz cannot be made from the spares in most lanes (specification, Spare cells).
+- The views read up to 11.1 ps less hold than the block at single `rop_data` and `rop_row` ports; the cause was not traced (views-4). ring_clk's insertion grew 37 ps at SS over release 1.2's; which leaf sets it was not traced.
 - No proof ties the RTL of release 1.2 to the frozen RTL; the unchanged port and macro behaviour rests on the locked testbench, its macro checks, the gate-level runs and the equivalence of the new RTL to release 1.1's netlist (`runs/freeze.rst`).
 - The spare flops stay off the scan chains, so a spare taken into use is a flop without scan; the spares' own faults are not tested.
-- Trial ECO 1 is not released and its RTL is not main's. Its spare flop got no scan test, the router moved 18 neighbouring nets besides the 39 that the change touched (a ring_clk leaf among them), and the frozen check counts one removed cell that the DEFs do not show (`runs/eco-trial-1.rst`).
+- Trial ECO 1 is not released and its RTL is not main's. Its spare flop got no scan test. While the ECO routes, the clock nets' wires are held as they are, but only to the normal spacing, not the clock rule's double spacing, and no check of ours or of the sign-off judges that rule on them.
 - The spares check reads the routed DEF only; it does not judge whether an island's cells are enough for a given fix.
 - The views were not tried in a chip's own floorplan, router or timing.
 
@@ -155,13 +211,17 @@ synthesis and the layout flow through placement with its checks and their
 self-tests, equivalence of the synthesized and placed netlists to the RTL, the
 sign-off's early check on the placed layout, and the scan and reset checks.
 `make signoff` rebuilds the routed layout, the GDS and the hand-off views and
-runs the whole sign-off with the project's own checks (about 50 minutes), and
+runs the whole sign-off of both grades side by side, with the project's own
+checks once (about 50 minutes); `make timing-plan` gives the grade's timing
+wall of a routed or placed database; and
 `make views` builds the views alone from the routed database. Build a
 release from a clean clone of its commit: the layout repeats byte for byte
 whatever else the machine runs (`runs/repeat-1.rst`), but a build reads the
 scripts of its checkout as it goes. `make eco ECO_NAME=trial-1` rebuilds the
-trial ECO on the routed database of the checkout and runs its sign-off
-configuration (`eco/trial-1/ztc.toml`).
+trial ECO on the routed database of the checkout and runs its two sign-off
+configurations side by side (`eco/trial-1/ztc.toml` at 1.0 GHz,
+`eco/trial-1/ztc_1200.toml` at 1.2 GHz). `CORE_PERIOD_PS=1000` builds and
+out the block at 1.0 GHz instead; the sign-off still judges both grades.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
