@@ -220,7 +220,7 @@ whatever else the machine runs (`runs/repeat-1.rst`), but a build reads the
 scripts of its checkout as it goes. `make eco ECO_NAME=trial-1` rebuilds the
 trial ECO on the routed database of the checkout and runs its two sign-off
 configurations side by side (`eco/trial-1/ztc.toml` at 1.0 GHz,
-`eco/trial-1/ztc_1200.toml` at 1.2 GHz). `CORE_PERIOD_PS=1000` builds and
+`eco/trial-1/ztc_1200.toml` at 1.2 GHz). `CORE_PERIOD_PS=1000` synthesizes and lays
 out the block at 1.0 GHz instead; the sign-off still judges both grades.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
