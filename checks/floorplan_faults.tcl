@@ -2,9 +2,10 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Spares and the revision's ties are fixed and stay out of the faults
+# Spares, the revision's ties and the shared macro ties are fixed or held (dont_touch) and stay out of the faults
 proc planted {inst} {
-  return [expr {![string match spare_* [$inst getName]] && ![string match *u_metal_rev* [$inst getName]]}]
+  return [expr {![string match spare_* [$inst getName]] && ![string match *u_metal_rev* [$inst getName]]
+    && ![$inst isDoNotTouch]}]
 }
 
 # raw bank 0 turned to face the core's west edge
