@@ -79,3 +79,7 @@ grade-1/t4,db46f33,routed (trial),19.0,0,,0,0,,65772,"placement and repairs give
 grade-1/t5,8741d41,routed (trial),26.1,0,,0,0,,65288,"ring_clk at 9,996 ps: grt +26.1 ps, 2,409 hold cells (1,536 and 873); +28.3 ps at SS on the views' extraction"
 signoff-11,8741d41,sign-off (whole; both grades on one layout),35.0,0,6.8,0,0,10880,65288,"ztc_1200 (833 ps) and ztc (1.0 GHz) both SIGNOFF PASS (30): setup +35.0 / +202.0 ps, hold +6.8 ps FF, 91.87 / 79.64 mW (32.13 / 26.88 outside the macros), IR 1.54 / 1.32% VDD; own checks pass; 51 min"
 views-4,8741d41,views,,,,,,33478,,"LEF equal to release 1.2's byte for byte, Liberty rebuilt; ports within 0.64 ps (SS) and 0.38 ps (FF) but rop_data and rop_row hold (view up to 11.1 ps more cautious); hand-off SDC for both grades read clean; core_clk insertion 188/296 ps SS, 113/187 FF"
+ci-3,d5abb12,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone: 16 passed, 1 failed (flow-ci: the floorplan check's self-test tried to swap a shared macro tie under dont_touch); fixed in 1b30a6d, and the release build begun on d5abb12 was stopped"
+ci-4,1b30a6d,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of release 1.3's commit: 17 passed, 0 failed; 15 min beside the release build"
+signoff-12,1b30a6d,sign-off (whole; both grades; clean clone),35.0,0,6.8,0,0,10880,65288,"clean clone of release 1.3: routed DEF 1b69937a as signoff-11, own checks pass, ztc and ztc_1200 SIGNOFF PASS (30 each), runs/signoff.csv rewritten with the same bytes; make views up to date; 59 min"
+release-1.3,1b30a6d,release (make signoff + make views + --release of both configurations on one clean clone),35.0,0,6.8,0,0,10880,65288,"signoff --release SIGNOFF PASS for ztc (31: goals 6 of 6, record 18 of 18, rebuilt 3 of 3, faults 4 of 4) and for ztc_1200 (31: goals 8 of 8, record 18 of 18); no pending list; setup +35.0 ps at 833 ps and +202.0 ps at 1.0 GHz"

@@ -22,15 +22,19 @@ blue blocks on their grid.
 
 ## Release 1.3
 
-Release 1.3 adds a 1.2 GHz speed grade: one layout, in release 1.2's outline
-with its pins in the same places (the LEF abstract is the same file byte for
-byte), that signs off with core_clk at 833 ps (`signoff/ztc_1200.toml`) and
-under the locked 1.0 GHz configuration (`signoff/ztc.toml`). The layout is
-built at 833 ps: every build reads the grade's period from `CORE_PERIOD_PS`,
-833 unless set. `make signoff` runs both configurations on it. The figures
-below come from run signoff-11 (`runs/signoff-11.rst`) on the main
-checkout at 8741d41, whose routed DEF the release build repeats; the release
-run on a clean clone is recorded in `runs/release-1.3.rst`.
+**Release 1.3 is commit 1b30a6d.** It adds a 1.2 GHz speed grade: one
+layout, in release 1.2's outline with its pins in the same places (the LEF
+abstract is the same file byte for byte), that signs off with core_clk at
+833 ps (`signoff/ztc_1200.toml`) and under the locked 1.0 GHz configuration
+(`signoff/ztc.toml`). The layout is built at 833 ps: every build reads the
+grade's period from `CORE_PERIOD_PS`, 833 unless set, and `make signoff`
+runs both configurations on it. One clean clone of 1b30a6d with the locked
+limits beside it ran `make signoff` (run signoff-12: both configurations
+`SIGNOFF PASS`, every own check passing), `make views` (up to date) and the
+sign-off's release run of each configuration, with no pending list (run
+release-1.3, `runs/release-1.3.rst`). Its routed DEF is signoff-11's byte for
+byte, and the figures below, from signoff-11 (`runs/signoff-11.rst`), are the
+release run's. Later commits change only records and documents.
 
 * Timing plan: release 1.2 timed at 833 ps failed 262 endpoints by up to
   54.8 ps, and every lane's adder loop was short in total, by 13.9 to 114.3
