@@ -19,7 +19,8 @@ Ports
 ==============  ===  =====  ========  =============================================
 port            dir  width  clock     meaning
 ==============  ===  =====  ========  =============================================
-core_clk        in   1                1.0 GHz in func, 100 MHz in shift
+core_clk        in   1                1.2 GHz or 1.0 GHz in func by the speed
+                                      grade, 100 MHz in shift
 ring_clk        in   1                100 MHz, asynchronous to core_clk
 core_rst_n      in   1      async     core reset, active low (pulse width in the
                                       integration notes, Clocks and resets)
