@@ -306,8 +306,11 @@ the metal revision, 0x00 in this release, and a metal change that fixes the
 block also moves the revision (interface, Registers). Such a change is made
 by the block's owner with ``make flow-metal-eco`` on the released routed
 database, and comes back as a new GDS, netlist and SPEF with the base layers,
-the pins and the outline unchanged; a trial change has been taken through it
-and its sign-off (``runs/eco-trial-1.rst``), but none is released.
+the pins and the outline unchanged, and with the clock nets' wires as
+released; a trial change has been taken through it and its sign-off at both
+grades (``runs/eco-trial-1.rst``, ``runs/eco-trial-2.rst``), but none is
+released. At 1.2 GHz a fix inside a lane's adder cone is out of the spares'
+reach in most lanes (the specification, Spare cells).
 
 Release 1.3 against 1.2
 =======================

@@ -186,7 +186,7 @@ Closed:
 - Four project faults (late freeze, credit counter at 17, one-flop synchronizers, a lane taking the neighbouring tile), each caught.
 - Constraints for both modes at both grades from one period variable, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
 - Floorplan on release 1.0's outline, pins from the committed pin table, power grid to M9, spare islands, scan swap and 17 chains stitched again by clock leaf, placement, clock trees with port registers held near their mean, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan, routed Vt mix, spares, drop-in of the LEF, scan shift, reset X, equivalence), each own check with a self-test that plants a fault.
-- Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`).
+- Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`), kept in release 1.3; the stage now holds the clock nets' wires, and the trial runs under both grades (`runs/eco-trial-2.rst`).
 - Hand-off views (`make views`), their comparison with the routed block (`runs/views-4.rst`) and the drop-in comparison with release 1.2 (`make views-dropin`).
 - Release 1.3's 1.2 GHz grade: one layout signed off at 833 ps and at 1.0 GHz (`runs/grade-1.rst`, `runs/signoff-11.rst`).
 
