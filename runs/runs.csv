@@ -83,3 +83,4 @@ ci-3,d5abb12,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on 
 ci-4,1b30a6d,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of release 1.3's commit: 17 passed, 0 failed; 15 min beside the release build"
 signoff-12,1b30a6d,sign-off (whole; both grades; clean clone),35.0,0,6.8,0,0,10880,65288,"clean clone of release 1.3: routed DEF 1b69937a as signoff-11, own checks pass, ztc and ztc_1200 SIGNOFF PASS (30 each), runs/signoff.csv rewritten with the same bytes; make views up to date; 59 min"
 release-1.3,1b30a6d,release (make signoff + make views + --release of both configurations on one clean clone),35.0,0,6.8,0,0,10880,65288,"signoff --release SIGNOFF PASS for ztc (31: goals 6 of 6, record 18 of 18, rebuilt 3 of 3, faults 4 of 4) and for ztc_1200 (31: goals 8 of 8, record 18 of 18); no pending list; setup +35.0 ps at 833 ps and +202.0 ps at 1.0 GHz"
+eco-trial-2,1b30a6d,ECO trial 1 on release 1.3 (both configurations),35.0,0,6.8,0,0,10880,65288,"ztc and ztc_1200 both SIGNOFF PASS (30): frozen 0 cells added, removed, resized or moved, 41 nets rerouted (3 neighbours, no clock net, 1,310 clock nets held); record 18 of 18 against each grade's rows; goals 6 and 8 of 8"
