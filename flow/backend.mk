@@ -68,7 +68,7 @@ flow-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
 # equivalence of the changed layout; the change script runs on the routed
 # database of this work folder, and its database becomes 6_1_fill.odb of the
 # variant eco-NAME, so the final report and the GDS follow there.
-ECO_NAME    ?= trial-1
+ECO_NAME    ?= rev-01
 ECO_DIR      = eco/$(ECO_NAME)
 ECO_BUILD    = $(BUILD)/eco/$(ECO_NAME)
 ECO_VARIANT  = eco-$(ECO_NAME)
@@ -76,16 +76,22 @@ ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ztc/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/ztc/$(ECO_VARIANT)
 ECO_RTL      = $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 
-$(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
-	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+# The bench's runs are release 1.3's and those that the change's runs.txt
+# adds, one name a line. A patch that no longer applies stops here.
+ECO_RUNS = $(wildcard $(ECO_DIR)/runs.txt)
+
+$(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(ECO_RUNS)
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@
 	mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
 	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
 	cp tb/ztc_tb.sv $(ECO_BUILD)/tb/
-	patch -p1 -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
-	patch -p1 -d $(ECO_BUILD) < $(ECO_DIR)/tb.patch
+	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/tb.patch
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); b = sys.argv[1]; \
 	  d["files"] = [b + "/rtl/*.sv"]; d["bench"]["files"] = [b + "/tb/ztc_tb.sv" if f == "tb/ztc_tb.sv" else f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(b + "/design.json", "w"), indent=2)' $(ECO_BUILD)
+	  runs = [l.strip() for f in sys.argv[2:] for l in open(f) if l.strip() and not l.startswith("#")]; \
+	  d["bench"]["plusargs"] += ["+test=" + r for r in runs]; \
+	  json.dump(d, open(b + "/design.json", "w"), indent=2)' $(ECO_BUILD) $(ECO_RUNS)
 	touch $@
 
 .PHONY: eco-rtl eco-synth flow-metal-eco eco-signoff eco
@@ -94,7 +100,18 @@ eco-rtl: $(ECO_BUILD)/patched
 eco-synth: $(ECO_BUILD)/patched
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
 
+# The change is made on release 1.3's routed layout and on no other: the
+# rebuilt base's DEF must be that release's byte for byte.
+ECO_BASE_MD5 ?= 1b69937a62731507e4f924ffea777b74
+
+.PHONY: eco-base-check
+eco-base-check: $(FLOW_RESULTS)/6_final.def
+	@sum=$$(md5sum < $(FLOW_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(ECO_BASE_MD5)" ]; then echo "eco base: routed DEF is release 1.3's ($$sum)"; \
+	else echo "eco base: routed DEF $$sum is not release 1.3's $(ECO_BASE_MD5)"; exit 1; fi
+
 flow-metal-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(ECO_DIR)/change.tcl
+	$(MAKE) --no-print-directory eco-base-check
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	$(FLOW_ORFS) ECO_CHANGE=$(FLOW_ROOT)/$(ECO_DIR)/change.tcl ECO_RESULTS_DIR=$(ECO_RESULTS) \
 	  ECO_REPORTS_DIR=$(ECO_REPORTS) RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT) run

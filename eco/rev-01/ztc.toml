@@ -1,10 +1,11 @@
-# TRIAL ECO 1
-# STATUS bit 4 EVER_DROPPED and metal revision 0x01, made in metal alone on
-# the routed database of the build. Not released: the RTL and bench of the
-# block stay as they are, and the change's own RTL and bench are patched
-# copies under build/eco/trial-1 (make eco-rtl).
+# METAL REVISION 0x01: STATUS bit 5 SPECIAL
+# Release 1.3's routed layout with one change made in metal alone: SPECIAL in
+# the core and its copy on the ring side, from spare cells, and the metal
+# revision's bit 0 moved so that ID reads 0x5A7C0101. The design is the
+# patched copy of the RTL and bench that make eco-rtl writes; the layout is
+# the change's variant of the base's work folder.
 include = ["signoff/ztc.limits.toml", "signoff/timing.toml"]
-design = "build/eco/trial-1/design.json"
+design = "build/eco/rev-01/design.json"
 
 # MODES
 # The 1.0 GHz grade, as in signoff/ztc.toml
@@ -19,9 +20,9 @@ sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
 
 [files]
-synth = "build/eco/trial-1/synth/ztc.v"
-def = "build/flow/results/asap7/ztc/eco-trial-1/6_final.def"
-gds = "build/flow/results/asap7/ztc/eco-trial-1/6_final.gds"
+synth = "build/eco/rev-01/synth/ztc.v"
+def = "build/flow/results/asap7/ztc/eco-rev-01/6_final.def"
+gds = "build/flow/results/asap7/ztc/eco-rev-01/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -37,15 +38,16 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 # SCAN
+# The chains are release 1.3's; SPECIAL's two flops are spares and stay off them.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
 
-# GOALS OF THE RELEASE
-# As in signoff/ztc.toml, so that the run measures every figure that the
-# release's record holds.
+# GOALS
+# Release 1.3's goals of the grade: the metal change adds no cell and keeps
+# the power and timing of the grade.
 [[goal]]
 figure = "placed_cells"
 max = 66000.0
@@ -60,10 +62,11 @@ value = "power_mw - macro_power_mw"
 max = 31.0
 
 # METAL ONLY
-# The routed DEF of the build is the start: no cell of the base layers may be
-# added, removed, resized or moved, and the pins and outline stay. The change
-# may use M1 to M7 and the vias between them, the layers that the router
-# uses; the layers named here, the grid's V7 to M9, must stay as they are.
+# The rebuilt base's routed DEF is the start; make stops unless it is release
+# 1.3's byte for byte. No cell of the base layers may be added, removed,
+# resized or moved, and the pins, their order and the outline stay. The
+# change may use M1 to M7 and the vias between them; the grid's V7 to M9
+# must stay as they are.
 [frozen]
 start = "build/flow/results/asap7/ztc/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
