@@ -118,6 +118,22 @@ flow-metal-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(EC
 	grep -q "^eco: base layers unchanged" $(FLOW_LOGS)/7_$(ECO_VARIANT).log && test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# Dry run: the spares that the change takes, by type and island against what
+# each island holds, and the slack through every net that it taps, read on
+# the sign-off's extraction of the base (ECO_SPEF_DIR) before the change; no
+# route. The list is in the variant's reports, eco_dry_run.txt.
+.PHONY: eco-dry-run
+eco-dry-run: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(FLOW_ROOT)/flow/eco_dry_run.tcl \
+    $(FLOW_ROOT)/flow/eco_tap_slack.tcl $(ECO_DIR)/change.tcl
+	$(MAKE) --no-print-directory eco-base-check
+	rm -rf $(ECO_REPORTS)-dry
+	$(FLOW_ORFS) ECO_CHANGE=$(FLOW_ROOT)/$(ECO_DIR)/change.tcl ECO_DRY_RUN=$(FLOW_ROOT)/flow/eco_dry_run.tcl \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_RESULTS_DIR=$(ECO_RESULTS)-dry ECO_REPORTS_DIR=$(ECO_REPORTS)-dry \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT)_dry run
+	$(FLOW_ORFS) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_REPORTS_DIR=$(ECO_REPORTS)-dry \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_tap_slack.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT)_taps run
+	cat $(ECO_REPORTS)-dry/eco_dry_run.txt
+
 # Both grades' configurations of the change run side by side, each in its own
 # folder, and either failing fails the target.
 ECO_GRADES ?= ztc ztc_1200

@@ -271,8 +271,18 @@ proc eco_revision {bit value} {
   puts "eco: revision bit $bit set to $value"
 }
 
+# A dry run lists the change's spares and the slack through each net that it
+# taps, and stops before the route.
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  file mkdir $::env(ECO_REPORTS_DIR)
+  source $::env(ECO_DRY_RUN)
+}
 global_route -start_incremental
 source $::env(ECO_CHANGE)
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  eco_dry_report
+  exit
+}
 
 # WIRES
 set rerouted 0
