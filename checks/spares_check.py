@@ -458,6 +458,36 @@ def check(args):
     if no_size:
         return findings
 
+    # TAKEN BY A CHANGE
+    # A metal-only change takes spares in place: each listed one must be a
+    # spare of the listed master, and only those may leave their ties. An
+    # island that gave a cell is no longer complete.
+    taken = {}
+    if args.taken:
+        try:
+            with open(args.taken) as stream:
+                for number, line in enumerate(stream, 1):
+                    words = line.split()
+                    if not words:
+                        continue
+                    if len(words) != 2:
+                        findings.add("input", f"{args.taken} line {number}: expected 'name master': {line.strip()}")
+                        continue
+                    taken[words[0]] = words[1]
+        except OSError as error:
+            findings.add("input", f"taken list unreadable: {error}")
+            return findings
+        if not taken:
+            findings.add("input", f"taken list {args.taken} is empty")
+            return findings
+        for name, master in taken.items():
+            if name not in spares:
+                findings.add("taken", f"{name} is listed as taken but is not a spare in the DEF")
+            elif layout.components[name].master != master:
+                findings.add("taken", f"{name} is listed as a {master} but is a {layout.components[name].master}")
+        print(f"taken by the change: {len(taken)} spares in "
+              f"{len({spares[name] for name in taken if name in spares})} islands")
+
     # MIX AND ISLANDS
     complete = []
     for name in spares:
@@ -495,6 +525,13 @@ def check(args):
         points = [centre(layout.components[name], macros[layout.components[name].master], dbu) for name in members]
         centroids[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     targets = [(island, centroids[island]) for island in sorted(complete)]
+    # After a change, reach is judged on the islands as the base layers hold
+    # them, which the change cannot move; how far each cell now is from an
+    # island that gave nothing is printed for the next change.
+    untouched = [(island, centroids[island]) for island in sorted(complete)
+                 if not any(name in taken for name in islands[island])]
+    far_untouched = []
+    worst_untouched = (-1.0, None)
     region_counts = {island: Counter() for island in islands}
     far = []
     worst = (-1.0, None, None, None)
@@ -519,6 +556,12 @@ def check(args):
             worst = (nearest, name, (x, y), nearest_island)
         if nearest > REACH_UM:
             far.append(name)
+        if taken:
+            spare_free = min(math.hypot(x - cx, y - cy) for _, (cx, cy) in untouched) if untouched else math.inf
+            if spare_free > worst_untouched[0]:
+                worst_untouched = (spare_free, name)
+            if spare_free > REACH_UM:
+                far_untouched.append(name)
         region = region_of(name)
         if region:
             for island, (cx, cy) in centroids.items():
@@ -532,6 +575,9 @@ def check(args):
         if far:
             findings.add("reach", f"{len(far)} logic cells lie more than {REACH_UM:g} um from every complete island, "
                          f"the farthest {name} at ({x:.1f}, {y:.1f}) um is {distance:.1f} um from island {island}")
+    if taken:
+        print(f"after the change: {len(untouched)} islands gave nothing; {len(far_untouched)} logic cells lie more than "
+              f"{REACH_UM:g} um from all of them, the farthest {worst_untouched[1]} at {worst_untouched[0]:.1f} um")
     print(f"spare area: {area_spares:.2f} um2, {100 * area_spares / area_standard:.2f}% of "
           f"{area_standard:.1f} um2 of standard cells")
 
@@ -562,6 +608,7 @@ def check(args):
         if design:
             findings.add("design", f"{len(design)} design pins sit on spare tie net {net_name} (e.g. {design[0]})")
 
+    used = set()
     flops = 0
     clocked = Counter()
     clock_nets = set()
@@ -585,6 +632,9 @@ def check(args):
                     gated += behind_gate
                 else:
                     findings.add("clock", f"{name} {pin} is on {net_name}, which is not a clock net")
+            elif name in taken:
+                if direction == "INPUT" and net_name is not None and net_name not in tie_nets:
+                    used.add(name)
             elif direction == "INPUT":
                 if net_name is None:
                     findings.add("tie", f"{name} {pin} is on no net")
@@ -596,6 +646,8 @@ def check(args):
                 if others:
                     findings.add("output", f"{name} {pin} reaches {len(others)} other pins on {net_name} "
                                  f"(e.g. {others[0]})")
+    for name in sorted(set(taken) & set(spares) - used):
+        findings.add("taken", f"{name} is listed as taken but all its inputs are still tied")
     roots = ", ".join(f"{root} {count}" for root, count in clocked.most_common())
     print(f"spare flops: {flops}, {sum(clocked.values())} clocked from {len(clock_nets)} clock nets "
           f"(roots {roots or 'none'}; {gated} behind clock gates), {tied_clocks} with the clock tied")
@@ -647,6 +699,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--csv")
+    parser.add_argument("--taken", help="spares that a metal-only change took, one 'name master' a line")
     args = parser.parse_args()
     try:
         findings = check(args)

@@ -196,6 +196,65 @@ not for IDLE, whose snapshot can predate the command. A COMMAND write with
 neither bit set issues nothing, but while a command is pending it sets DROPPED
 like any other COMMAND write.
 
+Metal revision 0x01
+-------------------
+
+Revision 0x01 (release 1.4) adds one status bit; every other field, register
+and port is as in revision 0x00 (releases 1.0 to 1.3). Software tells the two
+apart by ID bits 7:0.
+
+Why: software that sees RAW_TILES grow cannot tell a tile that held a NaN, an
+infinity or a denormal from one whose residuals were too wide, and it needs
+that to decide whether to set FORCE_RAW for a surface. SPECIAL says that at
+least one tile of the first kind went through the coder since the last clear
+or core reset.
+
+======  ==========  ==========  ==========  ===================================================
+index   name        access      reset       fields in revision 0x01
+======  ==========  ==========  ==========  ===================================================
+0x00    ID          R           0x5A7C0101  as in 0x00; bits 7:0 read 0x01
+0x07    STATUS      R, bit 1    0           bit 0 CORE_READY, bit 1 DROPPED, bit 2 FRAMING,
+                    W1C                     bit 3 IDLE, bit 5 SPECIAL; bit 4 reserved, reads 0
+======  ==========  ==========  ==========  ===================================================
+
+* SPECIAL is sticky in the core. It is set when the coder decides raw for a
+  tile that holds a NaN, an infinity or a denormal sample, whatever FORCE_RAW
+  and the residual widths say, and only then: a tile that is raw only because
+  its residuals are too wide or only because of FORCE_RAW leaves it as it is.
+  The core clears it when it runs a clear command, before it acknowledges the
+  clear, and at a core reset. A flush leaves it.
+* The ring side keeps the last STATUS snapshot's SPECIAL. It clears its copy at
+  the acknowledge of a clear that was not refused, in the ring cycle in which
+  COMMAND returns to 0, and at a ring reset. So once COMMAND reads 0 after a
+  clear, STATUS never shows a SPECIAL from before the clear: the core cleared
+  its bit before it acknowledged, and the channel carries one message at a time
+  in order, so no older snapshot arrives later. An acknowledge of a refused
+  command (see Where requests meet) and of a flush leaves the copy as it is.
+* SPECIAL is a snapshot like FRAMING: at most 64 ring cycles old, except that
+  the clear's acknowledge clears it at once. After a core reset it keeps its
+  value until the next STATUS snapshot brings the core's 0; after a ring reset
+  it reads 0 until the next snapshot brings the core's value back.
+* A read of STATUS returns the value after the access, as for the other bits: a
+  snapshot or an acknowledge that arrives in the cycle of the read is seen.
+
+In revision 0x01 the table of Where requests meet gains these rows:
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+a special tile and a clear                  The clear's drain finishes every tile before step
+                                            4, and intake waits for the acknowledge, so a
+                                            special tile counts either before the clear (and
+                                            is cleared) or after it.
+a clear written while a command is pending  The write is ignored and sets DROPPED, and clears
+                                            nothing; the pending command clears SPECIAL if it
+                                            is a clear.
+a clear refused by the core                 Its acknowledge has bit 2 set, and neither side's
+                                            SPECIAL changes.
+a STATUS read in the cycle of the clear's   The read returns SPECIAL 0, the value after the
+acknowledge                                 access.
+==========================================  ==================================================
+
 
 Scan
 ====

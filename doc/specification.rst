@@ -496,6 +496,73 @@ acknowledge goes first, then a configuration copy, then a fetch request.
   raw tile's launch by 53 active cycles. SECTORS counts beats on ``l2_valid``,
   metadata sectors included. All three are 32-bit and wrap.
 
+Metal revision 0x01
+-------------------
+
+Release 1.4 is release 1.3 with one functional change made in metal alone and
+released as metal revision 0x01 (ID 0x5A7C0101). Everything above describes
+revision 0x00; this section gives what 0x01 adds. The interface, Registers,
+gives the software view.
+
+Software that sees RAW_TILES grow cannot tell a tile that held a NaN, an
+infinity or a denormal from one whose residuals were too wide, and it needs
+that to decide whether to set FORCE_RAW for a surface. STATUS bit 5, SPECIAL,
+says that a tile holding such a sample went through the coder since the last
+clear command or core reset.
+
+===========================  =====================================================
+where                        what
+===========================  =====================================================
+core                         a sticky bit, set in the cycle that the coder takes a
+                             summary whose ``summary_input_raw`` is high (the
+                             coded tile registers' enable, so a tile that a
+                             freeze holds counts once), whatever FORCE_RAW and
+                             WIDE say; cleared as a clear
+                             command ends (the cycle of ``cmd_done`` with the clear
+                             level held, before the acknowledge) and by the core
+                             reset
+STATUS snapshot              bit 5 carries it, as bit 2 carries FRAMING
+ring side                    STATUS bit 5 holds the last snapshot's bit; it clears
+                             on an acknowledge (index 0x06) with bit 2 low while
+                             the COMMAND pending clear bit is set, and on a ring
+                             reset; a STATUS read returns the value after the
+                             access, as for the other bits
+metal revision               bit 0's tie pair swapped, so ID reads 0x5A7C0101
+===========================  =====================================================
+
+The ring side clears its copy at the clear's acknowledge, so software that
+waits for COMMAND to read 0 never reads a SPECIAL from before the clear. The
+core cleared its bit in the cycle it finished step 4, before it sent the
+acknowledge, and the channel carries one message at a time in order, so no
+older snapshot arrives after the acknowledge. A refused command cleared
+nothing in the core, so its acknowledge (bit 2 set) leaves the copy alone, and
+so does a flush's, whose pending clear bit is low. After a core reset the copy
+keeps its value until the next STATUS snapshot, as FRAMING does. Bit 4 stays
+reserved and reads 0. A special tile cannot meet a clear's step 4 in the
+coder: intake stops at step 1 and the drain of step 2 empties the pipeline.
+
+The change is a script on release 1.3's routed database (Spare cells): 19
+spare cells in three islands, the flop of the core's bit between the coder and
+the core register file, its snapshot term among the register file and the
+status channel's sender, and the ring copy and its read term beside the ring
+node. It taps nets that the netlist already has: the coder's summary enable,
+the last evaluator stage's special flag, the metadata sequencer's done term,
+the clear level, a leaf of the core reset's buffers, the sender's
+acknowledge-or-copy and snapshot-pointer terms, the fetch flag and bit 5 of the
+word to send; on the ring side the acknowledge decode, the pending clear bit,
+the held word's bits 2 and 5, the snapshot decode that loads FRAMING, the ring
+reset, the read decode of STATUS and the response register's bit 5 term. The
+patched RTL reads back what the gates read, so the changed layout's netlist
+and the patched RTL compare equal.
+
+The load and clear terms of the ring copy start at the core-to-ring channel's
+held word, core_clk flops, so they are crossing paths held to one core period
+(Crossings), not ring paths: the constraints find the copy flop and the
+response register among the crossing ends, as they find every register that
+captures the held word. SPECIAL's two flops are spares and stay off the scan
+chains, so they are tested by function only; the chains and their patterns are
+those of revision 0x00.
+
 
 Resets
 ======

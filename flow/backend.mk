@@ -134,6 +134,20 @@ eco-dry-run: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(FLOW_
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_tap_slack.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT)_taps run
 	cat $(ECO_REPORTS)-dry/eco_dry_run.txt
 
+# Every path of the change at both grades, on the changed layout with the
+# sign-off's extraction of the grade's run (make eco-signoff writes it):
+# eco_paths_833.txt and eco_paths_1000.txt in the variant's reports.
+ECO_PATHS_GRADES ?= 833 1000
+ECO_PATHS_SPEF_DIR ?= $(call eco_out,ztc_1200)/parasitics
+
+.PHONY: eco-paths
+eco-paths: $(FLOW_ROOT)/flow/eco_paths.tcl
+	$(foreach period,$(ECO_PATHS_GRADES),\
+	  $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_PERIOD_PS=$(period) ECO_REPORTS_DIR=$(ECO_REPORTS) \
+	    ECO_PATHS_SPEF_DIR=$(abspath $(ECO_PATHS_SPEF_DIR)) ECO_PATHS_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT)_paths_$(period) run &&) true
+	cat $(foreach period,$(ECO_PATHS_GRADES),$(ECO_REPORTS)/eco_paths_$(period).txt)
+
 # Both grades' configurations of the change run side by side, each in its own
 # folder, and either failing fails the target.
 ECO_GRADES ?= ztc ztc_1200
@@ -161,9 +175,10 @@ $(FLOW_ROOT)/runs/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/pict
 .PHONY: flow-layout-picture
 flow-layout-picture: $(FLOW_ROOT)/runs/layout.png
 
-# SIGN-OFF
-# The hand-off views are built from the routed database first, since the
-# sign-off compares them with the committed ones.
+# SIGN-OFF OF THE BASE
+# Release 1.3's layout, which release 1.4 changes in metal alone (make signoff,
+# below, signs off the change). The hand-off views are built from the routed
+# database first, since the sign-off compares them with the committed ones.
 # One layout serves both grades: the sign-off runs the 1.0 GHz configuration
 # (ztc.toml, locked) and the 1.2 GHz one (ztc_1200.toml) side by side on it,
 # each with its own output folder, and the project's own checks run once.
@@ -199,8 +214,8 @@ endif
 
 # Both grades write their figures into runs/signoff.csv; the runs end minutes
 # apart, and the rows of both are looked for afterwards.
-.PHONY: signoff signoff-checks signoff-ir signoff-grades
-signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIGS)
+.PHONY: signoff-base signoff-checks signoff-ir signoff-grades
+signoff-base: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIGS)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
@@ -264,3 +279,79 @@ check-vt-routed-selftest: $(VT_DEF)
 	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(VT_DEF) > $(FLOW_FAULTS)/vt_mix.def
 	! $(call vt_mix,$(FLOW_FAULTS)/vt_mix.def)
 	@echo "Vt mix self-test: the all-SLVT copy fails"
+
+# RELEASE 1.4: METAL REVISION 0x01
+# make signoff builds the base, stops unless its routed DEF is release 1.3's,
+# makes the change on it and signs off the changed layout: its views, the
+# project's own checks on it, and both grades' configurations of the change
+# side by side with --record. make signoff-base signs off the base itself.
+ECO_VIEWS_DIR  = $(ECO_BUILD)/views
+ECO_VIEWS_WORK = $(ECO_BUILD)/views_work
+ECO_VIEWS_DB   = $(patsubst $(FLOW_ROOT)/%,%,$(ECO_RESULTS))/6_final.odb
+ECO_CHECK_DIR  = $(ECO_BUILD)/checks
+ECO_VIEWS_ARGS = VIEWS_DB=$(ECO_VIEWS_DB) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_WORK=$(ECO_VIEWS_WORK)
+
+# The change's views: the LEF must be the base's byte for byte, and the
+# Liberty views are committed under the change's folder.
+.PHONY: eco-views eco-views-update
+eco-views: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_ARGS)
+	cmp views/ztc.lef $(ECO_VIEWS_DIR)/ztc.lef
+	@echo "eco views: LEF equals release 1.3's"
+
+eco-views-update: eco-views
+	mkdir -p $(ECO_DIR)/views
+	cp $(ECO_VIEWS_DIR)/ztc_ss.lib $(ECO_VIEWS_DIR)/ztc_ff.lib $(ECO_DIR)/views/
+
+# The project's own checks on the changed layout: the spares (only the listed
+# ones taken), drop-in against release 1.3's abstract (1b30a6d), the
+# scan shift through the unchanged chains, the placed reset check, the Vt mix,
+# the clock spacing of the change's wires and the equivalence of the changed
+# netlist with the patched RTL.
+ECO_CHECKS ?= check-vt-routed check-spares views-dropin check-scan check-reset-x-placed
+ECO_CHECK_ARGS = VT_DEF=$(ECO_RESULTS)/6_final.def SPARES_DEF=$(ECO_RESULTS)/6_final.def \
+  SPARES_TAKEN=$(ECO_REPORTS)/eco_spares.txt SPARES_CSV=$(ECO_REPORTS)/spares_islands.csv \
+  SCAN_DEF=$(ECO_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt CHECK_DIR=$(ECO_CHECK_DIR) \
+  VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_WORK=$(ECO_VIEWS_WORK) DROPIN_BASE=1b30a6d
+
+.PHONY: eco-equiv eco-checks
+eco-equiv: $(ECO_BUILD)/patched
+	test -f $(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory equiv-flow BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+	  FLOW_FINAL_NETLIST=$(abspath $(ECO_RESULTS)/6_final.v)
+
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  echo "=== $$check (revision 0x01)"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	for check in eco-equiv; do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks of revision 0x01 that failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+.PHONY: signoff eco-signoff-record
+eco-signoff-record:
+	@mkdir -p $(BUILD)/signoff; status=0; pids=""; \
+	$(foreach grade,$(ECO_GRADES),\
+	  $(SIGNOFF) run $(ECO_DIR)/$(grade).toml --record --out $(call eco_out,$(grade)) -j 4 \
+	    > $(call eco_out,$(grade)).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(ECO_GRADES); do \
+	  echo "=== sign-off $(ECO_VARIANT) $$grade"; tail -40 $(BUILD)/signoff/$(ECO_VARIANT)$${grade#ztc}.log; \
+	  grep -q "^$$grade," runs/signoff.csv || { echo "runs/signoff.csv has no row of $$grade"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory eco-base-check
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory flow-metal-eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-record || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	exit $$status

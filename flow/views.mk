@@ -134,7 +134,7 @@ endef
 views-dropin: $(VIEWS_DIR)/ztc.lef
 	@mkdir -p $(DROPIN_DIR)
 	$(call dropin_compare,$<)
-	@echo "drop-in: outline, pins and pin shapes equal release 1.2's ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
+	@echo "drop-in: outline, pins and pin shapes equal those of $(DROPIN_BASE) ($$(grep -c '^  PIN' $(DROPIN_DIR)/new.txt) pins)"
 
 views-dropin-selftest: $(VIEWS_DIR)/ztc.lef
 	@mkdir -p $(DROPIN_DIR)

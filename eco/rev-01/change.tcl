@@ -1,10 +1,11 @@
 # METAL REVISION 0x01: STATUS bit 5 SPECIAL
 # Made from spare cells on release 1.3's routed layout, tapping nets that the
 # netlist already has. The flops give only QN, so the gates take inverted
-# bits where a flop is the source. Two islands serve: the core's sticky bit
-# and its snapshot term sit in the island among the core register file, the
-# status channel's sender and the command logic; the ring copy and its read
-# term sit in the island beside the ring node.
+# bits where a flop is the source. Three islands serve: the core's sticky bit
+# sits between the coder and the core register file, its snapshot term in the
+# island among the register file, the status channel's sender and the command
+# logic, and the ring copy with its read term in the island beside the ring
+# node.
 
 # A spare flop must hang on its clock's free-running tree: no clock gate may
 # lie between it and the clock port.
@@ -76,14 +77,22 @@ set not_this_node  [out u_control.u_ring_node._0608_]                           
 set out5           [eco_find u_control.u_ring_node.ring_out_data\[5\]]
 
 # CORE: SPECIAL <= rst_n & !(cmd_done & cmd_clear) & (special | taken & input_raw)
-set special [ungated [eco_spare SDFHx1_ASAP7_75t_L {*}[eco_where [eco_find $core_anchor]] core_clk]]
+# The sticky bit's set term comes from the coder and its clear, reset and
+# snapshot terms from the core register file, about 60 um apart, so it takes
+# the island nearest the midpoint. Beside the register file, the summary
+# enable's wire to it was 66 um and its slew at the clock gate's enable broke
+# the 320 ps limit at SS.
+lassign [eco_where [eco_find u_coder.u_summary_gate.u_icg]] set_x set_y
+lassign [eco_where [eco_find $core_anchor]] clear_x clear_y
+set sticky_anchor [eco_spare SDFHx1_ASAP7_75t_L [expr {($set_x + $clear_x) / 2}] [expr {($set_y + $clear_y) / 2}] core_clk]
+set special [ungated $sticky_anchor]
 set special_n [eco_new_net eco_special_n]
 eco_connect $special QN $special_n
-gate INVx1_ASAP7_75t_L   $core_anchor {A}          [list $summary_enable] eco_taken_n
-gate OAI21xp5_ASAP7_75t_L $core_anchor {A1 A2 B}   [list eco_taken_n $input_raw_n $special_n] eco_special_keep
-gate NAND2xp5_ASAP7_75t_L $core_anchor {A B}       [list $core_rst_n eco_special_keep] eco_special_drop
-gate INVx1_ASAP7_75t_L   $core_anchor {A}          [list $cmd_clear_n] eco_cmd_clear
-gate AOI21xp5_ASAP7_75t_L $core_anchor {A1 A2 B}   [list $cmd_done eco_cmd_clear eco_special_drop] eco_special_d
+gate INVx1_ASAP7_75t_L   $sticky_anchor {A}          [list $summary_enable] eco_taken_n
+gate OAI21xp5_ASAP7_75t_L $sticky_anchor {A1 A2 B}   [list eco_taken_n $input_raw_n $special_n] eco_special_keep
+gate NAND2xp5_ASAP7_75t_L $sticky_anchor {A B}       [list $core_rst_n eco_special_keep] eco_special_drop
+gate INVx1_ASAP7_75t_L   $sticky_anchor {A}          [list $cmd_clear_n] eco_cmd_clear
+gate AOI21xp5_ASAP7_75t_L $sticky_anchor {A1 A2 B}   [list $cmd_done eco_cmd_clear eco_special_drop] eco_special_d
 eco_connect $special D eco_special_d
 
 # CORE: STATUS snapshot bit 5 = SPECIAL, through the held word's load mux
