@@ -25,3 +25,21 @@ check-spares:
 check-spares-selftest:
 	@test -n "$(SPARES_LIBS)" || { echo "spares self-test: FAIL (no TT Liberty under $(FLOW_HOME))"; exit 1; }
 	$(PYTHON) checks/spares_selftest.py $(SPARES_DEF) $(SPARES_ARGS) --work $(SPARES_FAULTS)
+
+# The taken list must match the change: a copy that leaves one taken spare out,
+# and a copy that adds a spare that is still free, must each fail.
+.PHONY: check-spares-taken-selftest
+check-spares-taken-selftest:
+	@test -s "$(SPARES_TAKEN)" || { echo "spares taken self-test: FAIL (no taken list '$(SPARES_TAKEN)')"; exit 1; }
+	@mkdir -p $(SPARES_FAULTS)
+	tail -n +2 $(SPARES_TAKEN) > $(SPARES_FAULTS)/taken_short.txt
+	cp $(SPARES_TAKEN) $(SPARES_FAULTS)/taken_long.txt
+	free=$$(awk '/^ *- spare_x0y0_0[2-9] / { print $$2, $$3; exit }' $(SPARES_DEF)); \
+	  test -n "$$free" && ! grep -q "^$${free%% *} " $(SPARES_TAKEN) && echo "$$free" >> $(SPARES_FAULTS)/taken_long.txt
+	! $(PYTHON) checks/spares_check.py $(SPARES_DEF) $(SPARES_ARGS) --taken $(SPARES_FAULTS)/taken_short.txt \
+	  > $(SPARES_FAULTS)/taken_short.log 2>&1
+	grep -q "not on a spare tie net\|reaches .* other pins" $(SPARES_FAULTS)/taken_short.log
+	! $(PYTHON) checks/spares_check.py $(SPARES_DEF) $(SPARES_ARGS) --taken $(SPARES_FAULTS)/taken_long.txt \
+	  > $(SPARES_FAULTS)/taken_long.log 2>&1
+	grep -q "listed as taken but all its inputs are still tied" $(SPARES_FAULTS)/taken_long.log
+	@echo "spares taken self-test: a list short of one taken spare and a list with a free one both fail"

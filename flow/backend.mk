@@ -308,17 +308,22 @@ eco-views-update: eco-views
 # scan shift through the unchanged chains, the placed reset check, the Vt mix,
 # the clock spacing of the change's wires and the equivalence of the changed
 # netlist with the patched RTL.
-ECO_CHECKS ?= check-vt-routed check-spares views-dropin check-scan check-reset-x-placed
+ECO_CHECKS ?= check-vt-routed check-spares check-spares-taken-selftest views-dropin check-scan check-reset-x-placed
 ECO_CHECK_ARGS = VT_DEF=$(ECO_RESULTS)/6_final.def SPARES_DEF=$(ECO_RESULTS)/6_final.def \
-  SPARES_TAKEN=$(ECO_REPORTS)/eco_spares.txt SPARES_CSV=$(ECO_REPORTS)/spares_islands.csv \
+  SPARES_TAKEN=$(ECO_REPORTS)/eco_spares.txt SPARES_CSV=$(ECO_REPORTS)/spares_islands.csv SPARES_FAULTS=$(ECO_BUILD)/spares_faults \
   SCAN_DEF=$(ECO_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt CHECK_DIR=$(ECO_CHECK_DIR) \
   VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_WORK=$(ECO_VIEWS_WORK) DROPIN_BASE=1b30a6d
 
 .PHONY: eco-equiv eco-checks
+# The spare flops that the change took are named in a copy of the netlist as
+# the patched RTL's registers that they hold (eco_registers.txt, written by
+# the change script), so that the checker pairs them by name.
 eco-equiv: $(ECO_BUILD)/patched
-	test -f $(ECO_RESULTS)/6_final.v
+	test -f $(ECO_RESULTS)/6_final.v && test -s $(ECO_REPORTS)/eco_registers.txt
+	$(PYTHON) flow/eco_names.py \
+	  $(ECO_RESULTS)/6_final.v $(ECO_REPORTS)/eco_registers.txt $(ECO_BUILD)/eco_named.v
 	$(MAKE) --no-print-directory equiv-flow BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
-	  FLOW_FINAL_NETLIST=$(abspath $(ECO_RESULTS)/6_final.v)
+	  FLOW_FINAL_NETLIST=$(abspath $(ECO_BUILD)/eco_named.v)
 
 eco-checks:
 	@failed=""; \

@@ -119,5 +119,13 @@ gate AOI21xp5_ASAP7_75t_L $ring_anchor {A1 A2 B}   [list eco_read_status eco_cop
 gate INVx1_ASAP7_75t_L   $ring_anchor {A}          [list eco_out5_d_n] eco_out5_d
 eco_connect $out5 D eco_out5_d
 
+# REGISTER NAMES
+# The spare flops keep their names in the layout. Equivalence pairs them with
+# the patched RTL's registers by this list.
+set file [open $::env(ECO_REPORTS_DIR)/eco_registers.txt w]
+puts $file "$special u_control.u_core_regs.special"
+puts $file "$copy u_control.u_ring_node.u_regs.special"
+close $file
+
 # METAL REVISION 0x01
 eco_revision 0 1
