@@ -110,11 +110,12 @@ eco-base-check: $(FLOW_RESULTS)/6_final.def
 	if [ "$$sum" = "$(ECO_BASE_MD5)" ]; then echo "eco base: routed DEF is release 1.3's ($$sum)"; \
 	else echo "eco base: routed DEF $$sum is not release 1.3's $(ECO_BASE_MD5)"; exit 1; fi
 
-flow-metal-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(ECO_DIR)/change.tcl
+flow-metal-eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/metal_eco.tcl $(FLOW_ROOT)/flow/clock_spacing.tcl $(ECO_DIR)/change.tcl
 	$(MAKE) --no-print-directory eco-base-check
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	$(FLOW_ORFS) ECO_CHANGE=$(FLOW_ROOT)/$(ECO_DIR)/change.tcl ECO_RESULTS_DIR=$(ECO_RESULTS) \
 	  ECO_REPORTS_DIR=$(ECO_REPORTS) RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT) run
+	grep -q "^clock spacing: kept" $(FLOW_LOGS)/7_$(ECO_VARIANT).log
 	grep -q "^eco: base layers unchanged" $(FLOW_LOGS)/7_$(ECO_VARIANT).log && test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
@@ -147,6 +148,16 @@ eco-paths: $(FLOW_ROOT)/flow/eco_paths.tcl
 	    ECO_PATHS_SPEF_DIR=$(abspath $(ECO_PATHS_SPEF_DIR)) ECO_PATHS_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=7_$(ECO_VARIANT)_paths_$(period) run &&) true
 	cat $(foreach period,$(ECO_PATHS_GRADES),$(ECO_REPORTS)/eco_paths_$(period).txt)
+
+# The clock spacing check's self-test plants two new wires beside a clock
+# wire of the routed database, in memory: one at the normal spacing, which
+# must stop the check, and one at the clock rule's, which must pass.
+.PHONY: eco-spacing-selftest
+eco-spacing-selftest: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/clock_spacing.tcl
+	rm -rf $(FLOW_FAULTS)/clock_spacing
+	$(FLOW_ORFS) SPACING_SELFTEST_DIR=$(FLOW_FAULTS)/clock_spacing \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_spacing_selftest.tcl RUN_LOG_NAME_STEM=clock_spacing_selftest run
+	grep -q "^clock spacing self-test: PASS" $(FLOW_LOGS)/clock_spacing_selftest.log
 
 # Both grades' configurations of the change run side by side, each in its own
 # folder, and either failing fails the target.

@@ -3,10 +3,11 @@
 # routed database. The change script (ECO_CHANGE) takes spares with
 # eco_spare, rewires with eco_connect and eco_disconnect and moves revision
 # bits with eco_revision. No cell is added, removed, resized or moved; the
-# nets that the change touches lose their wires and are routed again. The
-# router keeps every other wire unless it must make way, and never moves a
-# clock net's wire.
+# nets that the change touches lose their wires and are routed again around
+# every other wire, which is held, and at the clock rule's spacing from the
+# clock wires.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_spacing.tcl]
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -304,20 +305,26 @@ dict for {name master} $::eco_used {
 }
 close $file
 
-# HOLD CLOCK WIRES
+# HOLD WIRES
 # The router moves sound wires of other nets to make way, clock nets too, and
 # neither dont_touch nor FIXED wires stop it. While the change routes, each
-# clock net that it does not touch is made special, with its wire copied as
-# special wiring that the routers only route around, and its own wire set
-# aside. Both are swapped back after the route.
+# net that it does not touch is made special, with its wire copied as special
+# wiring that the routers only route around, and its own wire set aside. Both
+# are swapped back after the route. Other nets are held as well as the clock
+# nets: a neighbour that made way was routed again from end to end, often far
+# from the change and from the guard bands below, and came to lie beside
+# clock wires at the normal spacing (run eco-spacing-1).
 set itr [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
 set eco_held [dict create]
+set eco_held_clocks 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net getSigType] ne "CLOCK" || $wire eq "NULL" || [$net isSpecial]
-      || [dict exists $::eco_touched [$net getName]]} {
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $::eco_touched [$net getName]]} {
     continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr eco_held_clocks
   }
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbWireShapeItr_begin $itr $wire
@@ -341,13 +348,34 @@ foreach net [$block getNets] {
 }
 odb::delete_dbWireShapeItr $itr
 odb::delete_dbShape $shape
-puts "eco: [dict size $eco_held] clock nets held as special wiring"
+puts "eco: [dict size $eco_held] nets held as special wiring, $eco_held_clocks of them clock nets"
 
 # ROUTE
+# Held as special wiring, a clock wire keeps only the normal spacing from the
+# router's wires, and the clock rule asks for twice that. While the detailed
+# route runs, guard bands as wide as the difference line the clock wires on
+# the signal layers within 5 um of the guides of the change's nets. Giving
+# those nets the clock rule instead kept twice the spacing to every wire and
+# pushed neighbours aside (run eco-spacing-1). The route's closing count
+# takes each band against the wire it lines; the layout is counted again
+# once the bands are gone.
 global_route -end_incremental
-detailed_route -bridge_antennas -output_drc $::env(ECO_REPORTS_DIR)/eco_drc.rpt -verbose 1
+set tech [$block getTech]
+set eco_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"
+      && [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend eco_layers [$layer getName]
+  }
+}
+set eco_bands [clock_spacing_guard $block [dict keys $::eco_touched] $eco_layers 5000]
+detailed_route -bridge_antennas -verbose 1
+foreach obstruction $eco_bands {
+  odb::dbObstruction_destroy $obstruction
+}
 
-# CLOCK WIRES BACK
+# WIRES BACK
 dict for {name held} $eco_held {
   lassign $held net wire
   foreach swire [$net getSWires] {
@@ -361,17 +389,31 @@ dict for {name held} $eco_held {
   $wire attach $net
 }
 
+# VIOLATIONS
+# With every other wire held, a change that finds no room leaves violations
+# rather than moving a neighbour, so the stage stops on them.
+detailed_route -check_only -output_drc $::env(ECO_REPORTS_DIR)/eco_drc.rpt -verbose 1
+set file [open $::env(ECO_REPORTS_DIR)/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  error "eco: the route left $violations violations ($::env(ECO_REPORTS_DIR)/eco_drc.rpt)"
+}
+puts "eco: no violations after the route"
+
 # WIRES AFTER
 # Every net whose wire differs from the start is listed; a clock net among
 # them that the change did not touch stops the stage.
 set eco_wires_after [eco_wires $block]
 set moved {}
+set eco_kept [dict create]
 set neighbours 0
 set clocks_moved 0
 dict for {name shapes} $eco_wires_after {
   if {![dict exists $eco_wires_before $name] || [dict get $eco_wires_before $name] ne $shapes} {
     lappend moved $name
     if {![dict exists $::eco_touched $name]} {
+      dict set eco_kept $name [dict get $eco_wires_before $name]
       incr neighbours
       set net [$block findNet $name]
       set kind [$net getSigType]
@@ -389,6 +431,11 @@ puts "eco: [llength $moved] nets with new wires, $neighbours besides the change'
 if {$clocks_moved > 0} {
   error "eco: $clocks_moved clock nets moved"
 }
+
+# CLOCK SPACING
+# A neighbour that the router moved is measured by its new metal alone, the
+# change's own nets by all of theirs.
+clock_spacing_check $block $moved $eco_kept $::env(ECO_REPORTS_DIR)/eco_clock_spacing.txt
 
 # BASE LAYERS AFTER
 set eco_after [eco_cells $block]
