@@ -956,9 +956,12 @@ A metal-only change uses them through ``make flow-metal-eco ECO_NAME=...``
 the nearest free spare of a cell type (and of a clock, for a flop), connects
 its pins to the nets of the design's registers and gates, and may move a
 revision bit to the other tie of its pair. Only the nets it touches lose
-their wires and are routed again; the clock nets' wires are held as they are
-while the change routes, and the stage stops if a clock net's wire or a cell
-of the base layers was added, removed, resized or moved. A revision bit's
+their wires and are routed again; every other wire is held as it is while
+the change routes, and the new wires keep the clock tree's rule spacing
+(twice the normal) to every clock net's wire. The stage stops if the route
+leaves a violation, if a new wire comes closer to a clock wire than that
+rule, or if a clock net's wire or a cell of the base layers was added,
+removed, resized or moved. A revision bit's
 two ties swap their nets, so the freed tie keeps an open net like every idle
 tie. The change's RTL and bench
 patches and its sign-off configuration sit beside the script.

@@ -34,7 +34,8 @@ limits beside it ran `make signoff` (run signoff-12: both configurations
 sign-off's release run of each configuration, with no pending list (run
 release-1.3, `runs/release-1.3.rst`). Its routed DEF is signoff-11's byte for
 byte, and the figures below, from signoff-11 (`runs/signoff-11.rst`), are the
-release run's. Later commits change only records and documents.
+release run's. Later commits change only records, documents and the
+metal-only ECO stage, which leaves the base layout as it is.
 
 * Timing plan: release 1.2 timed at 833 ps failed 262 endpoints by up to
   54.8 ps, and every lane's adder loop was short in total, by 13.9 to 114.3
@@ -186,7 +187,7 @@ Closed:
 - Four project faults (late freeze, credit counter at 17, one-flop synchronizers, a lane taking the neighbouring tile), each caught.
 - Constraints for both modes at both grades from one period variable, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
 - Floorplan on release 1.0's outline, pins from the committed pin table, power grid to M9, spare islands, scan swap and 17 chains stitched again by clock leaf, placement, clock trees with port registers held near their mean, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan, routed Vt mix, spares, drop-in of the LEF, scan shift, reset X, equivalence), each own check with a self-test that plants a fault.
-- Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`), kept in release 1.3; the stage now holds the clock nets' wires, and the trial runs under both grades (`runs/eco-trial-2.rst`).
+- Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`), kept in release 1.3; the stage now holds the clock nets' wires, and the trial runs under both grades (`runs/eco-trial-2.rst`). After the release the stage holds every wire that the change does not touch, keeps the clock rule's spacing to every clock wire and checks it, with a self-test (run eco-spacing-1).
 - Hand-off views (`make views`), their comparison with the routed block (`runs/views-4.rst`) and the drop-in comparison with release 1.2 (`make views-dropin`).
 - Release 1.3's 1.2 GHz grade: one layout signed off at 833 ps and at 1.0 GHz (`runs/grade-1.rst`, `runs/signoff-11.rst`).
 
