@@ -319,7 +319,7 @@ eco-views-update: eco-views
 # scan shift through the unchanged chains, the placed reset check, the Vt mix,
 # the clock spacing of the change's wires and the equivalence of the changed
 # netlist with the patched RTL.
-ECO_CHECKS ?= check-vt-routed check-spares check-spares-taken-selftest views-dropin check-scan check-reset-x-placed
+ECO_CHECKS ?= check-vt-routed check-spares check-spares-taken-selftest views-dropin check-scan check-reset-x-placed eco-spacing-selftest
 ECO_CHECK_ARGS = VT_DEF=$(ECO_RESULTS)/6_final.def SPARES_DEF=$(ECO_RESULTS)/6_final.def \
   SPARES_TAKEN=$(ECO_REPORTS)/eco_spares.txt SPARES_CSV=$(ECO_REPORTS)/spares_islands.csv SPARES_FAULTS=$(ECO_BUILD)/spares_faults \
   SCAN_DEF=$(ECO_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt CHECK_DIR=$(ECO_CHECK_DIR) \

@@ -122,6 +122,7 @@ eco_connect $out5 D eco_out5_d
 # REGISTER NAMES
 # The spare flops keep their names in the layout. Equivalence pairs them with
 # the patched RTL's registers by this list.
+file mkdir $::env(ECO_REPORTS_DIR)
 set file [open $::env(ECO_REPORTS_DIR)/eco_registers.txt w]
 puts $file "$special u_control.u_core_regs.special"
 puts $file "$copy u_control.u_ring_node.u_regs.special"
