@@ -11,7 +11,10 @@ review of the plan's resets and crossings, made once the RTL ran. R24 and R25
 come from the two mutants that survived signoff-5, each a change that only a
 macro's pins show. G1 to G5 come from a review of the plan for the 1.2 GHz
 grade of release 1.3 (one layout signed off at 833 ps and at 1.0 GHz), read
-against the budgets and the limits before that work began.
+against the budgets and the limits before that work began. E1 to E4 come from
+a review of the plan for release 1.4 (STATUS bit 5 SPECIAL in metal alone on
+release 1.3, metal revision 0x01), read against the requirements, the
+specification, the RTL and the ECO stage before that work began.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
@@ -414,7 +417,8 @@ rule that the RTL does not meet.
      - minor
      - A second trial configuration, ``eco/trial-1/ztc_1200.toml``, named
        ztc_1200 with the grade's period, workload and goals; the trial runs
-       under both.
+       under both. Release 1.4 takes the trial out of the tree (E1); it stays
+       in the history at commit 0592fa5.
      - Run eco-trial-2 (``runs/eco-trial-2.rst``).
    * - G5
      - The integration notes left the chip's grid 1.68% and 1.77% of drop
@@ -424,3 +428,63 @@ rule that the RTL does not meet.
      - The notes give the block's drop and the chip's share at each grade,
        the split set at 1.2 GHz, with the M8 and M9 straps unchanged.
      - ir_drop_pct of both configurations; the integration notes (Power).
+   * - E1
+     - With SPECIAL and ID 0x5A7C0101 in ``rtl/`` and the bench, the base
+       configurations would compare release 1.3's netlist with the new RTL,
+       the gate-level runs would fail on bit 5 and the ID, the lock would
+       fail, and CI would check a design that is never laid out; the base
+       could then be rebuilt only from the history.
+     - serious
+     - Main's RTL, bench and scripts stay at release 1.3. The change is a
+       script with RTL and bench patches in ``eco/rev-01/``, applied by make
+       to a copy, with its own configurations ztc and ztc_1200 carrying the
+       locked limits and ``[frozen]``. make stops unless the rebuilt base DEF
+       is release 1.3's (md5 1b69937a). The trial's revision 0x01 left the
+       tree, so no two variants carry one revision.
+     - ``make eco-base-check`` in ``make signoff`` and the release run
+       (``runs/release-1.4.rst``); the change's sign-off in both grades
+       (``runs/signoff-13.rst``); CI's ``eco-bench`` and
+       ``eco-bench-4state``, which apply both patches to a copy.
+   * - E2
+     - The stage held untouched clock wires as special wiring at the normal
+       spacing, so a new wire could sit 24 nm from a clock wire on M4 against
+       the clock rule's 48 nm; a trial measured 72 and 90 nm on one build by
+       chance, and nothing checked it.
+     - serious
+     - The stage holds every wire that the change does not touch, lines the
+       clock wires near the change's route with guard bands as wide as the
+       rule's extra spacing, and after the route measures every new or moved
+       wire against every clock net's wire and stops below the rule. The spare
+       flops keep their clock wiring as built.
+     - The stage's spacing check (``eco_clock_spacing.txt``) and
+       ``make eco-spacing-selftest``, which plants a wire 24 nm from a clock
+       wire and must see the check stop (``runs/eco-spacing-1.rst``);
+       revision 0x01's nearest wires in ``runs/signoff-13.rst``.
+   * - E3
+     - Trial 1 used 11 gates and an OR2 to return one STATUS bit; SPECIAL's
+       read path, load and clear were estimated at 20 to 24 gates with six or
+       seven NAND3 against one NAND3 an island, and the load and clear start
+       at the channel's held word on core_clk, a crossing bounded at one core
+       period.
+     - serious
+     - The cells are counted from the netlist by a dry run of the spare
+       picker before the change is committed, with existing nets tapped where
+       the netlist has them: 19 spares in three islands, no NAND3. Every net
+       that the change taps had its slack read at 833 ps first. The
+       constraints find the ring copy among the crossing ends, and every path
+       of the change is timed at both grades.
+     - ``make eco-dry-run`` and ``make eco-paths`` (``runs/rev-01-1.rst``);
+       the change's slack in both configurations (``runs/signoff-13.rst``).
+   * - E4
+     - Cutting a scan link to take a spare flop ignores the stitch's leaf
+       order; a hop into a leaf up to 40 ps later fails shift hold at FF,
+       where scan links are already 23 of the 32 ends under 10 ps, and chain
+       lengths and patterns would differ between revisions.
+     - serious
+     - The spares stay off the chains, as the specification sets; SPECIAL's
+       two flops are tested by function only, and the chains and patterns are
+       those of revision 0x00.
+     - ``make check-scan`` on the changed layout with release 1.3's chain
+       list, and the shift mode's hold in both configurations
+       (``runs/signoff-13.rst``); the two flops listed in
+       ``runs/release-1.4.rst``.
