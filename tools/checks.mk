@@ -160,16 +160,23 @@ check-reset-x-placed: scan-netlist
 # TOP-LEVEL BENCH IN FOUR STATES
 # Every run of design.json's bench in poppy, from X, with the macro models that read X
 # after a cycle without a read, so lost hold registers (R7) show as unknown sectors.
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# A metal revision's patched copy runs through the same rule with its own RTL,
+# bench, design.json and output folder.
+BENCH_RTL    ?= rtl/*.sv
+BENCH_TB     ?= tb/ztc_tb.sv
+BENCH_DESIGN ?= design.json
+BENCH_OUT    ?= $(CHECK_DIR)/bench
+BENCH_RUNS   ?= $(shell python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
 
 .PHONY: bench-4state
 bench-4state:
-	@mkdir -p $(CHECK_DIR)/bench
+	@test -n "$(BENCH_RUNS)" || { echo "four-state bench: FAIL (no runs in $(BENCH_DESIGN))"; exit 1; }
+	@mkdir -p $(BENCH_OUT)
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top ztc_tb \
-	    rtl/*.sv tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv \
+	    $(BENCH_RTL) tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv \
 	    tb/macros/ICGx1_ASAP7_75t_L.sv tb/cells/TIEHIx1_ASAP7_75t_L.sv tb/cells/TIELOx1_ASAP7_75t_L.sv \
-	    tb/ztc_tb.sv +test=$$run +period_ns=1 > $(CHECK_DIR)/bench/$$run.log 2>&1; \
-	  if [ "$$(tail -1 $(CHECK_DIR)/bench/$$run.log)" = "BENCH PASS" ]; then echo "four-state bench test=$$run: PASS"; \
-	  else echo "four-state bench test=$$run: FAIL (see $(CHECK_DIR)/bench/$$run.log)"; fail=1; fi; \
+	    $(BENCH_TB) +test=$$run +period_ns=1 > $(BENCH_OUT)/$$run.log 2>&1; \
+	  if [ "$$(tail -1 $(BENCH_OUT)/$$run.log)" = "BENCH PASS" ]; then echo "four-state bench test=$$run: PASS"; \
+	  else echo "four-state bench test=$$run: FAIL (see $(BENCH_OUT)/$$run.log)"; fail=1; fi; \
 	done; test $$fail -eq 0
