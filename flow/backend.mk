@@ -77,7 +77,10 @@ ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/ztc/$(ECO_VARIANT)
 ECO_RTL      = $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 
 # The bench's runs are release 1.3's and those that the change's runs.txt
-# adds, one name a line. A patch that no longer applies stops here.
+# adds, one name a line. The sign-off takes at most 12 runs, so a name after a
+# minus takes a run of release 1.3 out of the list, and the patched bench then
+# carries that run inside another one. Such a name must be one of release
+# 1.3's runs. A patch that no longer applies stops here.
 ECO_RUNS = $(wildcard $(ECO_DIR)/runs.txt)
 
 $(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(ECO_RUNS)
@@ -90,7 +93,11 @@ $(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); b = sys.argv[1]; \
 	  d["files"] = [b + "/rtl/*.sv"]; d["bench"]["files"] = [b + "/tb/ztc_tb.sv" if f == "tb/ztc_tb.sv" else f for f in d["bench"]["files"]]; \
 	  runs = [l.strip() for f in sys.argv[2:] for l in open(f) if l.strip() and not l.startswith("#")]; \
-	  d["bench"]["plusargs"] += ["+test=" + r for r in runs]; \
+	  gone = ["+test=" + r[1:] for r in runs if r.startswith("-")]; \
+	  unknown = [g for g in gone if g not in d["bench"]["plusargs"]]; \
+	  unknown and sys.exit("runs.txt takes out runs that release 1.3 does not have: " + " ".join(unknown)); \
+	  d["bench"]["plusargs"] = [a for a in d["bench"]["plusargs"] if a not in gone] \
+	    + ["+test=" + r for r in runs if not r.startswith("-")]; \
 	  json.dump(d, open(b + "/design.json", "w"), indent=2)' $(ECO_BUILD) $(ECO_RUNS)
 	touch $@
 

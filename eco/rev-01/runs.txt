@@ -1,0 +1,2 @@
+special
+-wide16
