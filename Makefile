@@ -53,7 +53,7 @@ include flow/views.mk
 include checks/spares.mk
 
 # CI
-CI_STEPS ?= model-test unit bench bench-4state coverage mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
+CI_STEPS ?= model-test unit bench bench-4state eco-bench eco-bench-4state coverage mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
 
 ci:
 	@pass=0; fail=0; failed=""; \

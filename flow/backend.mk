@@ -104,6 +104,15 @@ $(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch
 .PHONY: eco-rtl eco-synth flow-metal-eco eco-signoff eco
 eco-rtl: $(ECO_BUILD)/patched
 
+# The patched bench in the sign-off's two-state simulator and in four states
+.PHONY: eco-bench eco-bench-4state
+eco-bench: $(ECO_BUILD)/patched
+	$(SIGNOFF) run $(ECO_DIR)/ztc.toml --only design,bench -j 4 --out $(BUILD)/signoff/eco-bench
+
+eco-bench-4state: $(ECO_BUILD)/patched
+	$(MAKE) --no-print-directory bench-4state BENCH_RTL='$(ECO_BUILD)/rtl/*.sv' BENCH_TB=$(ECO_BUILD)/tb/ztc_tb.sv \
+	  BENCH_DESIGN=$(ECO_BUILD)/design.json BENCH_OUT=$(CHECK_DIR)/eco-bench
+
 eco-synth: $(ECO_BUILD)/patched
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
 
