@@ -236,6 +236,17 @@ index   name        access      reset       fields in revision 0x01
   it reads 0 until the next snapshot brings the core's value back.
 * A read of STATUS returns the value after the access, as for the other bits: a
   snapshot or an acknowledge that arrives in the cycle of the read is seen.
+* After a ring reset, software waits for IDLE to read 1 before it writes
+  COMMAND. The ring side lost its pending bits in the reset, so until then the
+  acknowledge of a command that the core was running can arrive after a new
+  command is written, and the ring side takes it for the new command's: COMMAND
+  reads 0 early, in revision 0x00 as well. In revision 0x01 SPECIAL then clears
+  at that acknowledge when the new command is a clear. If the core runs the new
+  clear, snapshots sent while it runs bring SPECIAL back, so it can read 1 after
+  COMMAND has read 0 (11 to 21 reads in one probe); if the core refuses the
+  clear, SPECIAL reads 0 until the next snapshot (about 9 reads). A snapshot
+  that shows IDLE is sent after any acknowledge that was waiting, so once IDLE
+  reads 1 no acknowledge of an earlier command is on its way.
 
 In revision 0x01 the table of Where requests meet gains these rows:
 

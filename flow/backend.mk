@@ -330,6 +330,16 @@ eco-views-update: eco-views
 	mkdir -p $(ECO_DIR)/views
 	cp $(ECO_VIEWS_DIR)/ztc_ss.lib $(ECO_VIEWS_DIR)/ztc_ff.lib $(ECO_DIR)/views/
 
+# The masks that the change touches: the base's GDS against the change's,
+# layer by layer (shapes of the top cell, cell placements by master, cell
+# definitions), by KLayout's Python module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco-masks
+eco-masks: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds flow/gds_compare.py
+	$(KLAYOUT_PYTHON) flow/gds_compare.py $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds > $(ECO_REPORTS)/gds_compare.txt
+	grep '^gds compare:' $(ECO_REPORTS)/gds_compare.txt
+
 # The project's own checks on the changed layout: the spares (only the listed
 # ones taken), drop-in against release 1.3's abstract (1b30a6d), the
 # scan shift through the unchanged chains, the placed reset check, the Vt mix
@@ -383,6 +393,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)
 	$(MAKE) --no-print-directory flow-metal-eco
 	@status=0; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-record || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
