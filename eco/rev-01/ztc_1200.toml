@@ -75,6 +75,21 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 37.2
 
+# VIEWS
+# make eco-views writes them from the changed database: the LEF must be
+# release 1.3's file, and make eco-views-update copies the Liberty views here.
+[[rebuilt]]
+committed = "views/ztc.lef"
+built = "build/eco/rev-01/views/ztc.lef"
+
+[[rebuilt]]
+committed = "eco/rev-01/views/ztc_ss.lib"
+built = "build/eco/rev-01/views/ztc_ss.lib"
+
+[[rebuilt]]
+committed = "eco/rev-01/views/ztc_ff.lib"
+built = "build/eco/rev-01/views/ztc_ff.lib"
+
 # METAL ONLY
 # The rebuilt base's routed DEF is the start; make stops unless it is release
 # 1.3's byte for byte. No cell of the base layers may be added, removed,
