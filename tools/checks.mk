@@ -30,12 +30,14 @@ endef
 # RESET
 # Both resets from an unknown start, then an ID read and one tile.
 RESET_NETLIST ?= $(SYNTH_DIR)/ztc.v
+# The ID that the read after reset must return, when not release 1.3's
+RESET_ID ?=
 RESET_VERDICT := ^reset X check: (PASS|FAIL)
 
 # $(1) netlist, $(2) run folder
 define reset_xcheck
 	$(call check_inputs,reset X check,$(1),$(2))
-	$(CHECK_SIM) --top reset_xcheck_tb $(2)/ztc.v checks/reset_xcheck_tb.sv > $(2)/sim.log 2>&1; \
+	$(CHECK_SIM) --top reset_xcheck_tb $(2)/ztc.v checks/reset_xcheck_tb.sv $(if $(RESET_ID),+id=$(RESET_ID)) > $(2)/sim.log 2>&1; \
 	  echo $$? > $(2)/exit
 	@grep -E -q '$(RESET_VERDICT)' $(2)/sim.log \
 	  || echo "reset X check: FAIL (no verdict, exit $$(cat $(2)/exit), see $(2)/sim.log)" >> $(2)/sim.log
