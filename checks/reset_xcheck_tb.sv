@@ -13,7 +13,8 @@ module reset_xcheck_tb;
   localparam int DRAIN_CORE_CYCLES = 400;
   localparam int ERROR_PRINTS = 20;
 
-  localparam logic [31:0] ID_VALUE = 32'h5A7C_0100;
+  // ID of release 1.3's layout; +id=HEX names another metal revision's
+  logic [31:0] id_value = 32'h5A7C_0100;
   localparam logic [11:0] TILE_INDEX = 12'd5;
 
   // PORTS
@@ -144,6 +145,7 @@ module reset_xcheck_tb;
   initial begin
     $timeformat(-9, 1, " ns", 10);
     void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("id=%h", id_value));
     $readmemh(cases, vectors);
     if ($isunknown(vectors[0][7:0])) begin
       $display("reset X check: FAIL (no test tile in %s)", cases);
@@ -181,7 +183,7 @@ module reset_xcheck_tb;
       @(negedge ring_clk);
     end
     if (!responded) fail("no response to the ID read");
-    else if (response !== {2'd3, 6'd0, 8'h00, ID_VALUE}) fail($sformatf("ID read returned %h", response));
+    else if (response !== {2'd3, 6'd0, 8'h00, id_value}) fail($sformatf("ID read returned %h", response));
 
     // The core raises rop_ready once it holds its configuration
     waited = 0;

@@ -349,7 +349,7 @@ ECO_CHECKS ?= check-vt-routed check-spares check-spares-taken-selftest views-dro
 ECO_CHECK_ARGS = VT_DEF=$(ECO_RESULTS)/6_final.def SPARES_DEF=$(ECO_RESULTS)/6_final.def \
   SPARES_TAKEN=$(ECO_REPORTS)/eco_spares.txt SPARES_CSV=$(ECO_REPORTS)/spares_islands.csv SPARES_FAULTS=$(ECO_BUILD)/spares_faults \
   SCAN_DEF=$(ECO_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt CHECK_DIR=$(ECO_CHECK_DIR) \
-  VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_WORK=$(ECO_VIEWS_WORK) DROPIN_BASE=1b30a6d
+  VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_WORK=$(ECO_VIEWS_WORK) DROPIN_BASE=1b30a6d RESET_ID=5A7C0101
 
 .PHONY: eco-equiv eco-checks
 # The spare flops that the change took are named in a copy of the netlist as
