@@ -302,15 +302,65 @@ SRAM banks        2        x1y1, x7y1
 
 The ring node's island is x3y4, and its two flops are on ring_clk; every
 other spare flop is on core_clk. ID bits 7:0 read
-the metal revision, 0x00 in this release, and a metal change that fixes the
-block also moves the revision (interface, Registers). Such a change is made
+the metal revision, 0x00 in release 1.3's layout and 0x01 in release 1.4,
+and a metal change that fixes the block also moves the revision (interface,
+Registers). Release 1.4 took 19 cells from islands x3y2, x3y3 and x3y4
+(``runs/rev-01-1.rst``); the other 37 islands are whole, and a logic cell
+near the three lies up to 31.5 um from a whole island (``make check-spares``
+with the change's list of taken spares). Such a change is made
 by the block's owner with ``make flow-metal-eco`` on the released routed
 database, and comes back as a new GDS, netlist and SPEF with the base layers,
 the pins and the outline unchanged, and with the clock nets' wires as
-released; a trial change has been taken through it and its sign-off at both
-grades (``runs/eco-trial-1.rst``, ``runs/eco-trial-2.rst``), but none is
-released. At 1.2 GHz a fix inside a lane's adder cone is out of the spares'
+released; release 1.4 is the first change made so. At 1.2 GHz a fix inside a lane's adder cone is out of the spares'
 reach in most lanes (the specification, Spare cells).
+
+Release 1.4 against 1.3
+=======================
+
+Release 1.4 is release 1.3's layout with one functional change made in metal
+alone, metal revision 0x01: STATUS bit 5 SPECIAL (interface, Metal revision
+0x01; specification, Metal revision 0x01). The pins, their order, the outline
+and the LEF abstract are release 1.3's (the LEF is the same file byte for
+byte), so it drops into the same place. Both grades are signed off as before.
+
+For software:
+
+* ID reads 0x5A7C0101. Software that knows revision 0x00 only sees bit 5 of
+  STATUS, which revision 0x00 reads as 0.
+* STATUS bit 5 SPECIAL is 1 once a tile that held a NaN, an infinity or a
+  denormal went through the coder since the last clear or core reset; a clear
+  clears it before COMMAND reads 0. It is a snapshot, at most 64 ring cycles
+  old, like FRAMING.
+* After a ring reset, write COMMAND only once IDLE reads 1 (interface, Metal
+  revision 0x01): until then an acknowledge of an earlier command can be taken
+  for a new one, which makes COMMAND read 0 early in either revision, and
+  SPECIAL then reads wrongly for a few reads.
+
+For the chip:
+
+* Masks: M1 to M7 and V1 to V6 change; the device layers, M8, M9, V7 and V8
+  do not (``make eco-masks``, a layer-by-layer compare of the two GDS files:
+  the top cell's shapes differ on M2 to M7, and via placements of V1 to V6,
+  whose via cells carry the M1 landing pads, came and went; no cell placement
+  and no cell definition changed). The sign-off's frozen check finds no cell
+  added, removed, resized or moved and V7 to M9 as they were.
+* The GDS, the routed netlist and its SPEF: 19 spare cells joined to the
+  logic and 42 nets with new wires; the cell count, 65,288, is the same.
+* The Liberty views are rebuilt from the changed database and committed under
+  ``eco/rev-01/views/``. Every port arc is within 0.6 ps of release 1.3's at
+  SS and 0.3 ps at FF; ring_clk's minimum period grows by 36.9 ps at SS (15.9
+  ps at FF) and core_clk's by 7.9 ps at SS, both far inside their periods
+  (run views-5). Nothing at the pins changes, and the hand-off constraints are
+  the same.
+* Workload power and drop: {P10} at 1.0 GHz and {P12} at 1.2 GHz; the chip's
+  share of the drop is unchanged (Power).
+
+For test:
+
+* SPECIAL's two flops are spare flops, which stay off the scan chains. They
+  are tested by function only; the 17 chains, their lengths and order, and
+  the patterns are those of revision 0x00 (``make check-scan`` on the changed
+  layout with release 1.3's chain list).
 
 Release 1.3 against 1.2
 =======================
