@@ -274,6 +274,53 @@ signoff-ir: $(SIGNOFF_CONFIGS) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_fin
 	$(foreach grade,$(SIGNOFF_GRADES),\
 	  $(SIGNOFF) run $(call signoff_config,$(grade)) --only power,ir --record --out $(SIGNOFF_IR)_$(grade) -j 4 &&) true
 
+# HOLD TRIAL
+# Hold repair alone on the routed database with the sign-off's parasitics of
+# each corner, then an incremental route, in the variant hold-trial. It
+# changes base layers and is never released; the sign-off of each grade runs
+# on copies of the configurations that name the variant's files, one grade
+# after the other.
+HOLD_TRIAL_VARIANT  = hold-trial
+HOLD_TRIAL_RESULTS  = $(FLOW_WORK)/results/asap7/ztc/$(HOLD_TRIAL_VARIANT)
+HOLD_TRIAL_REPORTS  = $(FLOW_WORK)/reports/asap7/ztc/$(HOLD_TRIAL_VARIANT)
+HOLD_TRIAL_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
+HOLD_TRIAL_CONFIGS  = $(foreach grade,$(SIGNOFF_GRADES),$(BUILD)/$(HOLD_TRIAL_VARIANT)/$(grade).toml)
+HOLD_TRIAL_ONLY    ?=
+
+.PHONY: flow-hold-trial hold-trial-signoff
+flow-hold-trial: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/hold_trial.tcl
+	test -f $(HOLD_TRIAL_SPEF_DIR)/SS.spef && test -f $(HOLD_TRIAL_SPEF_DIR)/FF.spef
+	rm -rf $(HOLD_TRIAL_RESULTS) $(HOLD_TRIAL_REPORTS)
+	$(FLOW_ORFS) HOLD_TRIAL_SPEF_DIR=$(abspath $(HOLD_TRIAL_SPEF_DIR)) HOLD_TRIAL_RESULTS=$(HOLD_TRIAL_RESULTS) \
+	  HOLD_TRIAL_REPORTS=$(HOLD_TRIAL_REPORTS) RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_trial.tcl \
+	  RUN_LOG_NAME_STEM=7_$(HOLD_TRIAL_VARIANT) run
+	grep -q "^hold trial: database written" $(FLOW_LOGS)/7_$(HOLD_TRIAL_VARIANT).log
+	$(FLOW_ORFS) FLOW_VARIANT=$(HOLD_TRIAL_VARIANT) do-6_report do-gds
+
+# The copies keep the block's macros and scan ports but not its planted faults
+# or views: a fault build writes the base's DEF, which the variant's copy does
+# not read, and the views are the base's.
+$(HOLD_TRIAL_CONFIGS): $(BUILD)/$(HOLD_TRIAL_VARIANT)/%.toml: signoff/%.toml signoff/layout.toml signoff/block.toml FORCE
+	@mkdir -p $(dir $@)
+	@{ sed -e 's|, *"signoff/layout.toml"||' -e 's|, *"signoff/block.toml"||' signoff/$*.toml; \
+	  sed -e '/^# FAULTS/,$$d' signoff/block.toml; \
+	  sed -e 's|"build/flow/results/asap7/ztc/base/|"$(SIGNOFF_WORK)/results/asap7/ztc/$(HOLD_TRIAL_VARIANT)/|' \
+	    signoff/layout.toml; } > $@
+	@grep -q '/$(HOLD_TRIAL_VARIANT)/6_final.def"' $@ || { echo "$@ does not name the variant's DEF"; exit 1; }
+	@grep -q '^\[\[inserted\]\]' $@ && ! grep -q 'block.toml\|^\[\[fault\]\]\|^\[\[rebuilt\]\]' $@ \
+	  || { echo "$@ does not hold the block's macros and scan ports alone"; exit 1; }
+
+# One sign-off at a time, since each takes much of the machine's memory
+hold-trial-signoff: $(HOLD_TRIAL_CONFIGS)
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  out=$(BUILD)/signoff/$(HOLD_TRIAL_VARIANT)$${grade#ztc}; \
+	  $(SIGNOFF) run $(BUILD)/$(HOLD_TRIAL_VARIANT)/$$grade.toml $(if $(HOLD_TRIAL_ONLY),--only $(HOLD_TRIAL_ONLY)) \
+	    --out $$out -j 4 > $$out.log 2>&1 || status=1; \
+	  echo "=== sign-off $(HOLD_TRIAL_VARIANT) $$grade"; tail -40 $$out.log; \
+	done; \
+	exit $$status
+
 # RECOVERY REPORT
 # Hold buffers by kind of end, hold ends without them, clock arrival by tree
 # depth and inverters by driver, for the tree's database (RECOVERY_STAGE=4_cts)
