@@ -85,3 +85,4 @@ signoff-12,1b30a6d,sign-off (whole; both grades; clean clone),35.0,0,6.8,0,0,108
 release-1.3,1b30a6d,release (make signoff + make views + --release of both configurations on one clean clone),35.0,0,6.8,0,0,10880,65288,"signoff --release SIGNOFF PASS for ztc (31: goals 6 of 6, record 18 of 18, rebuilt 3 of 3, faults 4 of 4) and for ztc_1200 (31: goals 8 of 8, record 18 of 18); no pending list; setup +35.0 ps at 833 ps and +202.0 ps at 1.0 GHz"
 eco-trial-2,1b30a6d,ECO trial 1 on release 1.3 (both configurations),35.0,0,6.8,0,0,10880,65288,"ztc and ztc_1200 both SIGNOFF PASS (30): frozen 0 cells added, removed, resized or moved, 41 nets rerouted (3 neighbours, no clock net, 1,310 clock nets held); record 18 of 18 against each grade's rows; goals 6 and 8 of 8"
 eco-spacing-1,3684d60,metal-only ECO stage (scratch change: trial 1 on release 1.3),28.3,0,7.5,,0,,,"clock rule CTS_NDR_0 kept: nearest new wire to a clock wire 117, 71, 54, 72, 72, 160, 160 nm on M1 to M7 (rule 36 to 64), 0 shapes closer; every other net held, 79,381 guard bands, 38 nets with new wires, 0 neighbours, 0 router violations; stage 32 s (16 s before); slacks from the variant's extraction read back, same as with the unchanged stage"
+views-trace-1,1b30a6d,views (trace) and release 1.2 rebuilt,,,,,,33478,,"the 52 ROP ports with a view hold gap (51 rop_data bits, rop_row[2]) drive both tied inputs of their AO32; the router's timer, which writes the view, times the two switching together (17.2 against 27.6 ps at SS); through the view they keep +8.9 ps and more at FF, and rop_tile[1] stays the nearest ROP end (+6.8 ps); ring_clk's tree has three levels (23 buffers) against two in release 1.2 (19), not because of the 9,996 ps period; release 1.2 rebuilt to routed DEF 8146c0be"
