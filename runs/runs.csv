@@ -86,3 +86,5 @@ release-1.3,1b30a6d,release (make signoff + make views + --release of both confi
 eco-trial-2,1b30a6d,ECO trial 1 on release 1.3 (both configurations),35.0,0,6.8,0,0,10880,65288,"ztc and ztc_1200 both SIGNOFF PASS (30): frozen 0 cells added, removed, resized or moved, 41 nets rerouted (3 neighbours, no clock net, 1,310 clock nets held); record 18 of 18 against each grade's rows; goals 6 and 8 of 8"
 eco-spacing-1,3684d60,metal-only ECO stage (scratch change: trial 1 on release 1.3),28.3,0,7.5,,0,,,"clock rule CTS_NDR_0 kept: nearest new wire to a clock wire 117, 71, 54, 72, 72, 160, 160 nm on M1 to M7 (rule 36 to 64), 0 shapes closer; every other net held, 79,381 guard bands, 38 nets with new wires, 0 neighbours, 0 router violations; stage 32 s (16 s before); slacks from the variant's extraction read back, same as with the unchanged stage"
 views-trace-1,1b30a6d,views (trace) and release 1.2 rebuilt,,,,,,33478,,"the 52 ROP ports with a view hold gap (51 rop_data bits, rop_row[2]) drive both tied inputs of their AO32; the router's timer, which writes the view, times the two switching together (17.2 against 27.6 ps at SS); through the view they keep +8.9 ps and more at FF, and rop_tile[1] stays the nearest ROP end (+6.8 ps); ring_clk's tree has three levels (23 buffers) against two in release 1.2 (19), not because of the 9,996 ps period; release 1.2 rebuilt to routed DEF 8146c0be"
+reset-path-1,1b30a6d,routed (read),,,,,,,65288,"core_rst_n reaches the synchronizer's first two flops 48 um below its pin, in the pocket under the metadata SRAM, through 19 buffers and 328.9 um of wire (446.7 ps at SS); the north row's regions keep the synchronizer and every repair buffer out"
+reset-path-1/t1,1b30a6d+,routed (trial),12.2,,,,,,65668,"both first flops in the ring node's region: 3 buffers, 75.5 um, 77.5 ps from the pin, bound +485.5 ps against +133.9 ps on the same footing (views' extraction, 833 ps); worst setup +12.2 against +28.3 ps; not signed off"
