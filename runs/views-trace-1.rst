@@ -69,8 +69,9 @@ The Liberty view reads -192.44 ps at that port.
 view therefore carries the router's own timing of the block, and the gap is
 the two timers' handling of inputs that switch together. Release 1.0 had the
 same gap on 20 bits whose AO32 shared the input buffer (views-1). In releases
-1.1 and 1.2 the edge flops no longer read through such a cell. Synthesis at
-833 ps brought it back.
+1.1 and 1.2 the edge flops no longer read through such a cell, and release
+1.2's synthesized netlist has no cell with two inputs on one ROP port.
+Synthesis at 833 ps brought it back.
 
 The tied pair is one signal, so both inputs do switch together. A falling
 edge on both turns on two parallel pull-up devices in the cell's first stage
