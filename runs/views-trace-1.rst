@@ -23,7 +23,7 @@ What was run
 * Sessions of the open timer (OpenSTA) and of the router on these databases,
   with the comparison's constraints, the hand-off constraints
   (``ztc_func.sdc``) or the sign-off's own FF extraction and functional
-  constraints of run signoff-11.
+  constraints as run signoff-12 (the release run's build) read them.
 * The clock tree stage of release 1.3 run again twice from the release's
   placed database in scratch folders, once unchanged and once with ring_clk
   at 10,000 ps.
@@ -82,7 +82,7 @@ and so is the sign-off's.
 
 For the chip this changes nothing. Under the specification's port budgets
 (hold counted from the registers' mean clock arrival, earliest change at 0
-ns), on the sign-off's FF extraction and constraints:
+ns), on the sign-off's FF extraction and constraints of signoff-12:
 
 =================== ================== ================= ===================
 port                block, open timer  view minus block  through the view
