@@ -15,7 +15,7 @@ and special wiring only gets the normal spacing. We ran the stage on the
 base of a scratch clone (routed DEF 1b69937a, release 1.3's), with trial 1's
 change script as an uncommitted scratch change: 15 spares, revision bit 0,
 39 nets to route again. Runs a to e used intermediate scripts of this
-clone; run f is commit 3684d60.
+clone; run f is commit 8ea106c.
 
 Cause
 -----

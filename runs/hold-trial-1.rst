@@ -13,7 +13,7 @@ leaves as they are, so the trial is not released.
 What was run
 ------------
 
-* ``make flow-hold-trial`` (81a7b9f, ``flow/hold_trial.tcl``) in a copy of
+* ``make flow-hold-trial`` (e979d9b, ``flow/hold_trial.tcl``) in a copy of
   the release run's build (routed DEF md5 1b69937a), with the SS and FF
   parasitics of that build's sign-off (run signoff-12). The stage reads the
   routed database and both files, repairs hold alone at both corners to a

@@ -84,10 +84,10 @@ ci-4,1b30a6d,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on 
 signoff-12,1b30a6d,sign-off (whole; both grades; clean clone),35.0,0,6.8,0,0,10880,65288,"clean clone of release 1.3: routed DEF 1b69937a as signoff-11, own checks pass, ztc and ztc_1200 SIGNOFF PASS (30 each), runs/signoff.csv rewritten with the same bytes; make views up to date; 59 min"
 release-1.3,1b30a6d,release (make signoff + make views + --release of both configurations on one clean clone),35.0,0,6.8,0,0,10880,65288,"signoff --release SIGNOFF PASS for ztc (31: goals 6 of 6, record 18 of 18, rebuilt 3 of 3, faults 4 of 4) and for ztc_1200 (31: goals 8 of 8, record 18 of 18); no pending list; setup +35.0 ps at 833 ps and +202.0 ps at 1.0 GHz"
 eco-trial-2,1b30a6d,ECO trial 1 on release 1.3 (both configurations),35.0,0,6.8,0,0,10880,65288,"ztc and ztc_1200 both SIGNOFF PASS (30): frozen 0 cells added, removed, resized or moved, 41 nets rerouted (3 neighbours, no clock net, 1,310 clock nets held); record 18 of 18 against each grade's rows; goals 6 and 8 of 8"
-eco-spacing-1,3684d60,metal-only ECO stage (scratch change: trial 1 on release 1.3),28.3,0,7.5,,0,,,"clock rule CTS_NDR_0 kept: nearest new wire to a clock wire 117, 71, 54, 72, 72, 160, 160 nm on M1 to M7 (rule 36 to 64), 0 shapes closer; every other net held, 79,381 guard bands, 38 nets with new wires, 0 neighbours, 0 router violations; stage 32 s (16 s before); slacks from the variant's extraction read back, same as with the unchanged stage"
+eco-spacing-1,8ea106c,metal-only ECO stage (scratch change: trial 1 on release 1.3),28.3,0,7.5,,0,,,"clock rule CTS_NDR_0 kept: nearest new wire to a clock wire 117, 71, 54, 72, 72, 160, 160 nm on M1 to M7 (rule 36 to 64), 0 shapes closer; every other net held, 79,381 guard bands, 38 nets with new wires, 0 neighbours, 0 router violations; stage 32 s (16 s before); slacks from the variant's extraction read back, same as with the unchanged stage"
 views-trace-1,1b30a6d,views (trace) and release 1.2 rebuilt,,,,,,33478,,"the 52 ROP ports with a view hold gap (51 rop_data bits, rop_row[2]) drive both tied inputs of their AO32; the router's timer, which writes the view, times the two switching together (17.2 against 27.6 ps at SS); through the view they keep +8.9 ps and more at FF, and rop_tile[1] stays the nearest ROP end (+6.8 ps); ring_clk's tree has three levels (23 buffers) against two in release 1.2 (19), not because of the 9,996 ps period; release 1.2 rebuilt to routed DEF 8146c0be"
 reset-path-1,1b30a6d,routed (read),,,,,,,65288,"core_rst_n reaches the synchronizer's first two flops 48 um below its pin, in the pocket under the metadata SRAM, through 19 buffers and 328.9 um of wire (446.7 ps at SS); the north row's regions keep the synchronizer and every repair buffer out"
 reset-path-1/t1,1b30a6d+,routed (trial),12.2,,,,,,65668,"both first flops in the ring node's region: 3 buffers, 75.5 um, 77.5 ps from the pin, bound +485.5 ps against +133.9 ps on the same footing (views' extraction, 833 ps); worst setup +12.2 against +28.3 ps; not signed off"
-hold-trial-1,81a7b9f,routed (trial on release 1.3's layout),,,,,0,10905,65717,"hold repair alone after routing on the SS and FF parasitics of signoff-12, margin 10 ps: 429 hold buffers and 8 cells resized on 341 ends, 30 of them under the aim; router to 0 violations; routed DEF 65a48906; not released"
-hold-trial-1/ztc,81a7b9f,sign-off (whole; 1.0 GHz; trial variant),202.0,0,9.98,0,0,10905,65717,"SIGNOFF PASS (29; faults and rebuilt left out): hold +9.98 / +17.5 / +27.9 ps at FF / TT / SS, setup +202.0 / +298.5 ps func / shift, 79.66 mW, goals 6 of 6, record 18 of 18"
-hold-trial-1/ztc_1200,81a7b9f,sign-off (whole; 1.2 GHz; trial variant),35.0,0,9.98,0,0,10905,65717,"SIGNOFF PASS (29; faults and rebuilt left out): setup +35.0 / +131.5 ps func / shift, hold as at 1.0 GHz, 91.90 mW, goals 8 of 8, record 18 of 18"
+hold-trial-1,e979d9b,routed (trial on release 1.3's layout),,,,,0,10905,65717,"hold repair alone after routing on the SS and FF parasitics of signoff-12, margin 10 ps: 429 hold buffers and 8 cells resized on 341 ends, 30 of them under the aim; router to 0 violations; routed DEF 65a48906; not released"
+hold-trial-1/ztc,e979d9b,sign-off (whole; 1.0 GHz; trial variant),202.0,0,9.98,0,0,10905,65717,"SIGNOFF PASS (29; faults and rebuilt left out): hold +9.98 / +17.5 / +27.9 ps at FF / TT / SS, setup +202.0 / +298.5 ps func / shift, 79.66 mW, goals 6 of 6, record 18 of 18"
+hold-trial-1/ztc_1200,e979d9b,sign-off (whole; 1.2 GHz; trial variant),35.0,0,9.98,0,0,10905,65717,"SIGNOFF PASS (29; faults and rebuilt left out): setup +35.0 / +131.5 ps func / shift, hold as at 1.0 GHz, 91.90 mW, goals 8 of 8, record 18 of 18"
