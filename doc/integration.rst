@@ -265,7 +265,13 @@ own timing within 0.8 ps in releases 1.1 and 1.2 (runs views-2 and views-3)
 and, in release 1.3, within 0.64 ps at SS and 0.38 ps at FF, except the
 hold of ``rop_data`` and ``rop_row``, where single ports read up to 11.1 ps
 (SS) and 6.3 ps (FF) less hold in the view than in the block, the view being
-the more cautious (run views-4). The kit's extraction rules have
+the more cautious (run views-4). At those 52 ports synthesis put the port's
+bit on both tied inputs of the AO32 in front of its edge flop, and the
+router's timer, which writes the views, times the two inputs switching
+together where the open timer does not; under the port budgets the worst of
+them keeps about +8.9 ps of hold at FF through the view, so the chip needs
+nothing more than the budget (run views-trace-1). Release 1.4's views are
+the same in this (run views-5). The kit's extraction rules have
 one model, so both SPEF files come from the same extraction, which gives about
 9% more capacitance than the sign-off's.
 
@@ -352,8 +358,14 @@ For the chip:
   ps at FF) and core_clk's by 7.9 ps at SS, both far inside their periods
   (run views-5). Nothing at the pins changes, and the hand-off constraints are
   the same.
-* Workload power and drop: {P10} at 1.0 GHz and {P12} at 1.2 GHz; the chip's
-  share of the drop is unchanged (Power).
+* Workload power and drop: 79.65 mW (26.89 outside the macros) and 1.32% on
+  VDD, 1.23% on VSS at 1.0 GHz, and 91.89 mW (32.15) and 1.54%, 1.43% at
+  1.2 GHz, within 0.03 mW of release 1.3's (run signoff-13); the chip's share
+  of the drop is unchanged (Power).
+* Timing at the pins and the clock insertion are release 1.3's (views-5). The
+  block's worst hold at FF is +6.57 ps (+6.76 in release 1.3, on a scan
+  link), and setup at 833 ps is +35.0 ps as before; the change's own worst
+  path, +41.6 ps, is inside the block.
 
 For test:
 
@@ -380,7 +392,8 @@ the chip, these change:
   100 MHz.
 * The Liberty views, rebuilt from the new layout (views-4), and the clock
   insertion (table above): core_clk within 18 ps of release 1.2's, ring_clk
-  up to 37 ps later at SS and 15 ps at FF.
+  up to 37 ps later at SS and 15 ps at FF, from a third level in its tree
+  (run views-trace-1).
 * The routed netlist, its SPEF and the GDS: 65,288 cells instead of 65,029,
   with the same 880 spares and 16 revision ties, synthesized at 833 ps, and
   with 32 tie cells in place of 512 on the macros' tied pins; 1.6% of the
