@@ -966,6 +966,17 @@ two ties swap their nets, so the freed tie keeps an open net like every idle
 tie. The change's RTL and bench
 patches and its sign-off configuration sit beside the script.
 
+Before a change is made, ``make eco-dry-run`` runs its script on the routed
+base without routing: it lists the spares that the script takes, by type and
+island against what each island holds, and the base's setup and hold slack at
+the grade's period through every net that the script taps, since a tapped net
+is routed again whole. After it, ``make eco-paths`` times every path through
+the change's nets at both grades. Release 1.4 (metal revision 0x01, Metal
+revision 0x01 above) is the first change made so: 19 spares from islands
+x3y2, x3y3 and x3y4 (``runs/rev-01-1.rst``). A spare flop taken by a change
+keeps its clock wiring and stays off the scan chains, so it is tested by
+function only.
+
 Metal revision
 --------------
 
