@@ -91,3 +91,7 @@ reset-path-1/t1,1b30a6d+,routed (trial),12.2,,,,,,65668,"both first flops in the
 hold-trial-1,e979d9b,routed (trial on release 1.3's layout),,,,,0,10905,65717,"hold repair alone after routing on the SS and FF parasitics of signoff-12, margin 10 ps: 429 hold buffers and 8 cells resized on 341 ends, 30 of them under the aim; router to 0 violations; routed DEF 65a48906; not released"
 hold-trial-1/ztc,e979d9b,sign-off (whole; 1.0 GHz; trial variant),202.0,0,9.98,0,0,10905,65717,"SIGNOFF PASS (29; faults and rebuilt left out): hold +9.98 / +17.5 / +27.9 ps at FF / TT / SS, setup +202.0 / +298.5 ps func / shift, 79.66 mW, goals 6 of 6, record 18 of 18"
 hold-trial-1/ztc_1200,e979d9b,sign-off (whole; 1.2 GHz; trial variant),35.0,0,9.98,0,0,10905,65717,"SIGNOFF PASS (29; faults and rebuilt left out): setup +35.0 / +131.5 ps func / shift, hold as at 1.0 GHz, 91.90 mW, goals 8 of 8, record 18 of 18"
+rev-01-1,0a79f0c,metal-only change (revision 0x01) on release 1.3,41.6,0,20.1,,0,10880,65288,"dry run: 19 spares in islands x3y2, x3y3, x3y4, no NAND3, base slack through each of 19 tapped nets read at 833 ps (worst +107.3); sticky bit beside the register file broke the ENA slew limit (397.6 ps), at the midpoint island it passed; route kept the clock rule (nearest 53.1 nm on M3, 72 nm on M4 and M5), 42 nets with new wires, no neighbour moved; change's worst path +41.6 ps at 833, +208.6 ps at 1000"
+views-5,0a79f0c,views (revision 0x01),,,,,,33478,,"LEF equal to release 1.3's byte for byte; Liberty rebuilt, ports within 0.59 ps (SS) and 0.27 ps (FF) of release 1.3's, within 0.64 and 0.38 ps of the block but the 52 rop ports' hold (11.06 and 6.25 ps, traced); ring_clk min period +36.9 ps SS; SDC read clean, worst +20.5 ps at 833 on the views' extraction (the change's snapshot term); masks M1 to M7 and V1 to V6"
+ci-5,0a79f0c,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 0a79f0c: 19 passed, 0 failed (eco-bench and eco-bench-4state new); 16 min beside the release build"
+signoff-13,0a79f0c,sign-off (whole; both grades; clean clone; revision 0x01),35.0,0,6.57,0,0,10880,65288,"clean clone of 0a79f0c: base DEF 1b69937a checked, changed DEF ac46bb58 as in the main checkout, own checks of the change pass, ztc and ztc_1200 SIGNOFF PASS (30 each), frozen 0/0/0/0, 42 nets rerouted, runs/signoff.csv rewritten; 57 min"
