@@ -95,3 +95,5 @@ rev-01-1,0a79f0c,metal-only change (revision 0x01) on release 1.3,41.6,0,20.1,,0
 views-5,0a79f0c,views (revision 0x01),,,,,,33478,,"LEF equal to release 1.3's byte for byte; Liberty rebuilt, ports within 0.59 ps (SS) and 0.27 ps (FF) of release 1.3's, within 0.64 and 0.38 ps of the block but the 52 rop ports' hold (11.06 and 6.25 ps, traced); ring_clk min period +36.9 ps SS; SDC read clean, worst +20.5 ps at 833 on the views' extraction (the change's snapshot term); masks M1 to M7 and V1 to V6"
 ci-5,0a79f0c,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 0a79f0c: 19 passed, 0 failed (eco-bench and eco-bench-4state new); 16 min beside the release build"
 signoff-13,0a79f0c,sign-off (whole; both grades; clean clone; revision 0x01),35.0,0,6.57,0,0,10880,65288,"clean clone of 0a79f0c: base DEF 1b69937a checked, changed DEF ac46bb58 as in the main checkout, own checks of the change pass, ztc and ztc_1200 SIGNOFF PASS (30 each), frozen 0/0/0/0, 42 nets rerouted, runs/signoff.csv rewritten; 57 min"
+ci-6,5fcbfd9,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 5fcbfd9 (records, documents and the hold trial's stage after 0a79f0c): 19 passed, 0 failed; 16 min beside the release runs"
+release-1.4,0a79f0c,release (make signoff + make views + --release of both of the change's configurations on one clean clone),35.0,0,6.57,0,0,10880,65288,"signoff --release SIGNOFF PASS for eco/rev-01/ztc.toml (31: rebuilt 3 of 3, frozen 8 of 8, goals 6 of 6, record 18 of 18) and eco/rev-01/ztc_1200.toml (31: goals 8 of 8); base DEF 1b69937a, changed DEF ac46bb58; no pending list; the change's worst path +41.6 ps at 833 ps and +208.6 ps at 1.0 GHz"

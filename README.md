@@ -12,7 +12,9 @@ daisy-chained register ring on its own 100 MHz clock.
 
 ![Routed layout of ztc, release 1.3 (run signoff-11)](runs/layout.png)
 
-The picture is the routed layout of release 1.3 (run signoff-11). Cells are
+The picture is the routed layout of release 1.3 (run signoff-11), which
+release 1.4 keeps in its base layers; the change of release 1.4 is 19 spare
+cells of islands x3y2, x3y3 and x3y4 joined in metal. Cells are
 coloured by unit: raw banks in the west column, residual banks in the east
 column, the metadata SRAM north-centre, the four FIFO macros in two pairs in
 the south, the eight lanes across the north half in two highlight colours,
@@ -20,9 +22,95 @@ input and fitter south-west, packer and formatter south-east, the ring node
 and crossings beside the metadata SRAM, and the 40 spare islands as small
 blue blocks on their grid.
 
+## Release 1.4
+
+**Release 1.4 is commit 0a79f0c**: release 1.3's layout with one functional
+change made in metal alone, metal revision 0x01. STATUS bit 5, SPECIAL, says
+that a tile holding a NaN, an infinity or a denormal went through the coder
+since the last clear or core reset, and ID reads 0x5A7C0101 (interface,
+Metal revision 0x01; specification, Metal revision 0x01). The base layers,
+the pins, their order, the outline and the LEF abstract are release 1.3's,
+and both grades are signed off on the changed layout.
+
+The change follows the requirements' form of an ECO. Main's RTL, testbench
+and scripts stay as they were for release 1.3, so make still rebuilds release
+1.3's routed layout, and `make signoff` stops unless that layout's DEF is
+release 1.3's byte for byte (md5 1b69937a). Everything of the change is in
+`eco/rev-01/`: the RTL patch and the bench patch, which make applies to a copy
+under `build/eco/rev-01/`, the bench runs it adds (`runs.txt`), the change
+script, its committed Liberty views and its two sign-off configurations,
+`eco/rev-01/ztc.toml` (1.0 GHz) and `eco/rev-01/ztc_1200.toml` (833 ps, the
+grade's workload and goals), each with the locked limits, `[frozen]` against
+the rebuilt base and release 1.3's goals. CI applies both patches and runs
+the patched bench in the two-state and the four-state simulator.
+
+One clean clone of 0a79f0c with the locked limits beside it ran `make signoff`
+(run signoff-13: the base rebuilt with its DEF checked, the change made, its
+views, its own checks all passing, and both configurations `SIGNOFF PASS`,
+recorded), `make views` (the base's views, equal byte for byte to the
+committed files) and the sign-off's release run of both of the change's
+configurations: `SIGNOFF PASS ztc: 31 passed` and `SIGNOFF PASS ztc_1200: 31
+passed`, with no pending list (run release-1.4, `runs/release-1.4.rst`). The
+changed layout's DEF (md5 ac46bb58) is the same in the main checkout. Later
+commits add records, documents and the hold repair trial's stage, which
+builds nothing that the release uses.
+
+* The change in gates (`runs/rev-01-1.rst`): a dry run of the spare picker
+  (`make eco-dry-run`) counted 19 spares in three islands, no NAND3, by
+  tapping nets that the netlist has (the coder's summary enable, the
+  acknowledge decode, COMMAND's pending clear bit, the snapshot decode that
+  loads FRAMING, the read decode of STATUS), and read the slack through every
+  tapped net at 833 ps first. The sticky bit takes the island between the
+  coder and the core register file; beside the register file its set wire
+  broke the clock gate enable's slew limit.
+* Timing: every path of the change at both grades (`make eco-paths`): worst
+  +41.6 ps at 833 ps and +208.6 ps at 1.0 GHz, the snapshot term into the
+  status channel's held word. The ring copy's load and clear are crossings
+  from the held word, bounded at one core period.
+* Clock spacing: the stage now holds every wire that the change does not
+  touch, keeps the clock tree rule's double spacing to every clock wire and
+  stops on any new wire closer (run eco-spacing-1). Nearest new wire to a
+  clock wire: 144, 54, 53.1, 72, 72, 96 and 160 nm on M1 to M7 (rule 36, 36,
+  36, 48, 48, 64, 64 nm); 42 nets got new wires, no other net and no clock
+  net moved.
+* Tests (`eco/rev-01/tb.patch`): a new run, `special`, covers each case of the
+  specification; release 1.3's runs all run on the patched design (the
+  sign-off allows twelve runs, so `wide16` runs inside `corners`); every
+  mutant caught; coverage 99.9% of lines, 99.5% of branches.
+* The unreleased trial ECO (STATUS bit 4, which also took revision 0x01) left
+  the tree, so no two variants carry one revision; it stays in the history
+  at commit 0592fa5.
+
+| target | specification or goal | release 1.3 (1b30a6d), ztc_1200 / ztc | release 1.4, ztc_1200 (1.2 GHz) | release 1.4, ztc (1.0 GHz) |
+|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS (31 at --release) / PASS (31) | PASS (30; 31 at --release) | PASS (30; 31 at --release) |
+| metal revision, ID | 0x01, 0x5A7C0101 | 0x00, 0x5A7C0100 | 0x01, 0x5A7C0101 (bench and gate-level runs) | the same layout |
+| base layers ([frozen]) | no cell added, removed, resized or moved; pins, pin order, outline, V7 to M9 kept | | 0 / 0 / 0 / 0; 8 of 8 | 0 / 0 / 0 / 0; 8 of 8 |
+| spares taken, nets with new wires | from the spares alone | | 19 in islands x3y2, x3y3, x3y4; 42 nets, no other net moved | the same layout |
+| setup at SS, func / shift | not negative | +35.0 / +131.4 ps; +202.0 / +298.4 ps | +35.0 / +131.1 ps | +202.0 / +298.1 ps |
+| the change's worst path | not negative at both grades | | +41.6 ps (snapshot term) | +208.6 ps |
+| hold at FF, TT, SS | not negative | +6.8, +14.1, +24.0 ps | +6.57, +14.3, +24.0 ps | the same layout |
+| nearest new wire to a clock wire | the clock rule (36 to 64 nm) | | 53.1 nm on M3 (rule 36), 72 nm on M4 and M5 (48) | the same layout |
+| port register skew / clock slew at TT | 5% of the period / 60 ps | 21.4 / 51.5 ps | 21.4 / 51.5 ps | 21.4 / 51.5 ps |
+| workload power at TT | at most 100.8 mW at 1.2 GHz, 84 mW at 1.0 GHz | 91.87 / 79.64 mW | 91.89 mW | 79.65 mW |
+| of which outside the macros | at most 37.2 / 31 mW | 32.13 / 26.88 mW | 32.15 mW | 26.89 mW |
+| routed cells | at most 66,000 | 65,288 | 65,288 | the same layout |
+| static IR drop, VDD / VSS | at most 3% per rail | 1.54 / 1.43%; 1.32 / 1.23% | 1.54 / 1.43% | 1.32 / 1.23% |
+| tile interval, credit starved | 8 cycles, at least 20% | 8.000, 30.571% | 8.000, 30.571% | 8.000, 30.571% |
+| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 99.9%, 99.5%; 30 of 30, 20 of 20 | 99.9%, 99.5%; 30 of 30, 20 of 20 (patched RTL) | the same |
+| LEF abstract, Liberty | LEF equal to 1.3's; Liberty rebuilt | | LEF equal byte for byte; Liberty within 0.6 ps of 1.3's | the same |
+| crossing bound | one core period | 0.833 / 1.0 ns | 0.833 ns | 1.0 ns |
+
+Figures are from run signoff-13 (`make signoff` on the clean clone of
+0a79f0c, `runs/signoff-13.rst`), whose release runs gave the same, rev-01-1
+and views-5; release 1.3's from signoff-11.
+
 ## Release 1.3
 
-**Release 1.3 is commit 1b30a6d.** It adds a 1.2 GHz speed grade: one
+**Release 1.3 is commit 1b30a6d.** To rebuild it, clone the repository, check
+out 1b30a6d, put the locked limits beside the clone as for any build, and run
+`make signoff`; on main, `make signoff-base` signs off the same layout, which
+make rebuilds byte for byte. It adds a 1.2 GHz speed grade: one
 layout, in release 1.2's outline with its pins in the same places (the LEF
 abstract is the same file byte for byte), that signs off with core_clk at
 833 ps (`signoff/ztc_1200.toml`) and under the locked 1.0 GHz configuration
@@ -34,8 +122,9 @@ limits beside it ran `make signoff` (run signoff-12: both configurations
 sign-off's release run of each configuration, with no pending list (run
 release-1.3, `runs/release-1.3.rst`). Its routed DEF is signoff-11's byte for
 byte, and the figures below, from signoff-11 (`runs/signoff-11.rst`), are the
-release run's. Later commits change only records, documents and the
-metal-only ECO stage, which leaves the base layout as it is.
+release run's. Later commits change records, documents and the metal-only
+ECO stage, and add release 1.4 on top, all of which leave the base layout as
+it is.
 
 * Timing plan: release 1.2 timed at 833 ps failed 262 endpoints by up to
   54.8 ps, and every lane's adder loop was short in total, by 13.9 to 114.3
@@ -158,49 +247,56 @@ did on a clean clone of that commit.
 
 ## Views
 
-`make views` writes the hand-off views from the routed database into
-`build/views/`, and `make signoff` builds them before the sign-off, which
-checks the committed LEF and Liberty files against them. The integration
-notes (`doc/integration.rst`) say how the chip uses each, where the spare
-islands stand, the insertion, port timing and drop at each grade, and what
-changed for the chip from release 1.2.
+`make views` writes the hand-off views of the base layout from its routed
+database into `build/views/`, and `make eco-views` those of release 1.4 from
+the changed database into `build/eco/rev-01/views/`; `make signoff` builds
+the latter before the sign-off, which checks the committed LEF and Liberty
+files against them. The integration notes (`doc/integration.rst`) say how the
+chip uses each, where the spare islands stand, the insertion, port timing and
+drop at each grade, and what changed for software, the chip and test from
+release 1.3.
 
-| view | file | committed | release 1.3 |
+| view | file | committed | release 1.4 (views-5) |
 |---|---|---|---|
-| GDS | `build/flow/results/asap7/ztc/base/6_final.gds` | no | DRC and LVS pass |
-| LEF abstract | `ztc.lef` | `views/ztc.lef` | equal to the committed file and to releases 1.2, 1.1 and 1.0 |
-| Liberty, SS (0.63 V, 100 C) | `ztc_ss.lib` | `views/ztc_ss.lib` | equal; ports within 0.64 ps of the block but the hold of `rop_data` and `rop_row`, up to 11.1 ps more cautious (views-4) |
-| Liberty, FF (0.77 V, 0 C) | `ztc_ff.lib` | `views/ztc_ff.lib` | equal; within 0.38 ps, the same two up to 6.3 ps (views-4) |
-| netlist | `ztc.v` | no | the routed netlist, spares included |
+| GDS | `build/flow/results/asap7/ztc/eco-rev-01/6_final.gds` | no | DRC and LVS pass; M1 to M7 and V1 to V6 differ from release 1.3's (`make eco-masks`) |
+| LEF abstract | `ztc.lef` | `views/ztc.lef` | release 1.3's file byte for byte, and so 1.2's, 1.1's and 1.0's |
+| Liberty, SS (0.63 V, 100 C) | `ztc_ss.lib` | `eco/rev-01/views/ztc_ss.lib` | ports within 0.6 ps of release 1.3's view and within 0.64 ps of the block, but the hold of 52 `rop_data` and `rop_row` ports, up to 11.1 ps more cautious (traced in views-trace-1) |
+| Liberty, FF (0.77 V, 0 C) | `ztc_ff.lib` | `eco/rev-01/views/ztc_ff.lib` | within 0.3 ps of 1.3's and 0.38 ps of the block; the same 52 ports up to 6.3 ps |
+| netlist | `ztc.v` | no | the changed netlist, spares included |
 | SPEF | `ztc_ss.spef`, `ztc_ff.spef` | no | one extraction (the kit has one RC model) |
-| SDC by mode and grade | `ztc_func.sdc`, `ztc_shift.sdc` (1.2 GHz), `ztc_func_1000.sdc`, `ztc_shift_1000.sdc` (1.0 GHz) | no | each read clean by the open timer |
+| SDC by mode and grade | `ztc_func.sdc`, `ztc_shift.sdc` (1.2 GHz), `ztc_func_1000.sdc`, `ztc_shift_1000.sdc` (1.0 GHz) | no | each read clean by the open timer; as release 1.3's |
 | pin-order table | `ztc_pins.csv` | from `flow/pin_order.csv` | every pin in its committed order |
 
 ## What is closed and open
 
 Closed:
 
-- Specification, interface, review table (R1 to R25 and G1 to G5, each with its test or run) and integration notes (`doc/`).
+- Specification, interface, review table (R1 to R25, G1 to G5 and E1 to E4, each with its test or run) and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the vectors it writes (`model/`, `tests/cases/`).
-- RTL of every unit and the top with unit benches (`rtl/`, `tb/unit/`), frozen at 73a64bc and changed twice after the freeze, for the load gates of release 1.1 and the metal revision of release 1.2 (`runs/freeze.rst`).
-- Top-level testbench, locked as released, twelve runs in the two-state and the four-state simulator, with checks at the macro models; every drawn mutant caught; coverage 99.9% of lines and 99.5% of branches; both in CI.
+- RTL of every unit and the top with unit benches (`rtl/`, `tb/unit/`), frozen at 73a64bc and changed twice after the freeze, for the load gates of release 1.1 and the metal revision of release 1.2 (`runs/freeze.rst`); release 1.4's change is a patch in `eco/rev-01/`, not a change of `rtl/`.
+- Top-level testbench, locked as released, twelve runs in the two-state and the four-state simulator, with checks at the macro models; every drawn mutant caught; coverage 99.9% of lines and 99.5% of branches; both in CI. Release 1.4's bench patch adds the run `special` and keeps every run of release 1.3 (`wide16` inside `corners`), with the same results on the patched RTL; CI runs it in both simulators.
 - Four project faults (late freeze, credit counter at 17, one-flop synchronizers, a lane taking the neighbouring tile), each caught.
 - Constraints for both modes at both grades from one period variable, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
-- Floorplan on release 1.0's outline, pins from the committed pin table, power grid to M9, spare islands, scan swap and 17 chains stitched again by clock leaf, placement, clock trees with port registers held near their mean, routing, fill and GDS, with `make signoff` running the sign-off and the project's own checks (flow, floorplan, routed Vt mix, spares, drop-in of the LEF, scan shift, reset X, equivalence), each own check with a self-test that plants a fault.
-- Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`), kept in release 1.3; the stage now holds the clock nets' wires, and the trial runs under both grades (`runs/eco-trial-2.rst`). After the release the stage holds every wire that the change does not touch, keeps the clock rule's spacing to every clock wire and checks it, with a self-test (run eco-spacing-1).
-- Hand-off views (`make views`), their comparison with the routed block (`runs/views-4.rst`) and the drop-in comparison with release 1.2 (`make views-dropin`).
+- Floorplan on release 1.0's outline, pins from the committed pin table, power grid to M9, spare islands, scan swap and 17 chains stitched again by clock leaf, placement, clock trees with port registers held near their mean, routing, fill and GDS, with `make signoff-base` running the sign-off of the base and the project's own checks (flow, floorplan, routed Vt mix, spares, drop-in of the LEF, scan shift, reset X, equivalence), each own check with a self-test that plants a fault.
+- Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`, `runs/eco-trial-2.rst`), kept in releases 1.3 and 1.4.
 - Release 1.3's 1.2 GHz grade: one layout signed off at 833 ps and at 1.0 GHz (`runs/grade-1.rst`, `runs/signoff-11.rst`).
+- Release 1.4, metal revision 0x01 in metal alone, signed off at both grades with the base layers frozen (`runs/rev-01-1.rst`, `runs/signoff-13.rst`, `runs/release-1.4.rst`). The ECO stage holds every wire that the change does not touch and keeps and checks the clock rule's spacing, with a self-test (`runs/eco-spacing-1.rst`); the change's own checks (spares with the change's taken list and a self-test, drop-in against release 1.3, scan shift, reset X with the new ID, Vt mix, the spacing self-test) run in `make signoff`.
+- The views' extra hold at 52 ROP ports and ring_clk's later insertion in release 1.3 are traced (`runs/views-trace-1.rst`); neither asks more of the chip.
+- The post-route hold repair on release 1.3's own layout: 429 buffers, 65,717 routed cells, both grades signed off with +9.98 ps at FF (`runs/hold-trial-1.rst`). Not released, since release 1.4 adds no base cell.
 
 Open:
 
 - The kit's extraction rules hold one RC model, so the SS and FF SPEF files are one extraction and not a maximum and a minimum RC (views-1).
 - The open timer cannot time shift-mode setup on the hand-off netlist, since its clock-gate model passes no edge with `scan_en` high; the SDC read check therefore runs no setup check, and shift is signed off by the sign-off alone.
-- Hold at FF is +6.8 ps, under the repair's 10 ps aim, and the paths into the SRAMs rest on views that are typical only. The repair works on estimated wires; on the sign-off's extraction 32 ends sit under 10 ps at FF (23 scan links, six ROP input bits, two lane registers, one SRAM input; `runs/signoff-11.rst`). A repair on extracted wires reached the aim with 562 more buffers, for which the cell goal has no room.
-- Setup at 833 ps holds +35.0 ps; the worst paths are the lanes' adds. A fix in a lane's adder cone at 1.2 GHz cannot be made from the spares in most lanes (specification, Spare cells).
-- The views read up to 11.1 ps less hold than the block at single `rop_data` and `rop_row` ports; the cause was not traced (views-4). ring_clk's insertion grew 37 ps at SS over release 1.2's; which leaf sets it was not traced.
+- Hold at FF is +6.57 ps in release 1.4 (+6.8 in release 1.3), under the repair's 10 ps aim, and the paths into the SRAMs rest on views that are typical only; on the sign-off's extraction 32 ends of release 1.3 sit under 10 ps at FF (23 scan links, six ROP input bits, two lane registers, one SRAM input; `runs/signoff-11.rst`). A hold repair after routing on the sign-off's extraction of this layout reached the aim with 429 hold buffers, leaving 65,717 routed cells under the 66,000 goal, and both grades signed off on it with +9.98 ps at FF and unchanged setup (`runs/hold-trial-1.rst`). It changes base layers, so it waits for the next base-layer build. The 562 buffers quoted before were trial t1's, on a layout of 66,017 cells (`runs/grade-1.rst`).
+- Setup at 833 ps holds +35.0 ps; the worst paths are the lanes' adds, then release 1.4's snapshot term at +41.6 ps. A fix in a lane's adder cone at 1.2 GHz cannot be made from the spares in most lanes (specification, Spare cells).
+- After a ring reset, an acknowledge of the command that the core was running can be taken for a command written before IDLE reads 1: COMMAND then reads 0 early (revision 0x00 too), and in revision 0x01 SPECIAL can read 1 after COMMAND reads 0, or 0 for about 9 reads after a refused clear. Found by a probe, not by the bench; the interface tells software to wait for IDLE (interface, Metal revision 0x01), and no bench run covers the window.
+- SPECIAL's two flops are spares off the scan chains, tested by function only; the spares' own faults are not tested.
+- Three islands gave cells to release 1.4; 1,649 logic cells near them now lie more than 25 um (at most 31.5 um) from an island that gave nothing (`make check-spares` with the taken list prints it).
+- The project's own equivalence run on the changed netlist ended undecided (no relation found between the registers), so the sign-off's rtl and equiv checks alone prove it against the patched RTL (`runs/rev-01-1.rst`).
+- The ECO stage now holds every net that a change does not touch, so a change with no room stops with router violations instead of moving a neighbour; a long change across the lanes was not tried.
+- In shift mode core_rst_n reaches its synchronizer through 19 repair buffers (446.7 ps) round the metadata SRAM; a trial with the synchronizer's first flops in the ring node's region cut it to 3 buffers, so the next base-layer build should move the cell and keep the pin (`runs/reset-path-1.rst`).
 - No proof ties the RTL of release 1.2 to the frozen RTL; the unchanged port and macro behaviour rests on the locked testbench, its macro checks, the gate-level runs and the equivalence of the new RTL to release 1.1's netlist (`runs/freeze.rst`).
-- The spare flops stay off the scan chains, so a spare taken into use is a flop without scan; the spares' own faults are not tested.
-- Trial ECO 1 is not released and its RTL is not main's. Its spare flop got no scan test. While the ECO routes, the clock nets' wires are held as they are, but only to the normal spacing, not the clock rule's double spacing, and no check of ours or of the sign-off judges that rule on them.
 - The spares check reads the routed DEF only; it does not judge whether an island's cells are enough for a given fix.
 - The views were not tried in a chip's own floorplan, router or timing.
 
@@ -212,21 +308,34 @@ The test command, which CI runs, is
 
 It runs the model's tests, the unit benches, the sign-off's lock, design,
 bench, coverage and mutation checks, the bench in the four-state simulator,
-synthesis and the layout flow through placement with its checks and their
-self-tests, equivalence of the synthesized and placed netlists to the RTL, the
-sign-off's early check on the placed layout, and the scan and reset checks.
-`make signoff` rebuilds the routed layout, the GDS and the hand-off views and
-runs the whole sign-off of both grades side by side, with the project's own
-checks once (about 50 minutes); `make timing-plan` gives the grade's timing
-wall of a routed or placed database; and
-`make views` builds the views alone from the routed database. Build a
-release from a clean clone of its commit: the layout repeats byte for byte
-whatever else the machine runs (`runs/repeat-1.rst`), but a build reads the
-scripts of its checkout as it goes. `make eco ECO_NAME=trial-1` rebuilds the
-trial ECO on the routed database of the checkout and runs its two sign-off
-configurations side by side (`eco/trial-1/ztc.toml` at 1.0 GHz,
-`eco/trial-1/ztc_1200.toml` at 1.2 GHz). `CORE_PERIOD_PS=1000` synthesizes and lays
-out the block at 1.0 GHz instead; the sign-off still judges both grades.
+the patched bench of release 1.4 in both simulators (`make eco-bench`,
+`make eco-bench-4state`), synthesis and the layout flow through placement
+with its checks and their self-tests, equivalence of the synthesized and
+placed netlists to the RTL, the sign-off's early check on the placed layout,
+and the scan and reset checks.
+
+`make signoff` is release 1.4's: it rebuilds release 1.3's routed layout and
+stops unless its DEF is that release's (`make eco-base-check`), synthesizes
+the patched RTL, makes the change (`make flow-metal-eco`), writes the
+change's views (`make eco-views`) and its masks compare (`make eco-masks`),
+runs the change's own checks (`make eco-checks`), signs off both grades side
+by side with `--record` and times every path of the change at both grades
+(`make eco-paths`), in about an hour. `make eco-dry-run` lists the spares
+that the change takes and the slack through every net it taps, before it is
+made. `make signoff-base` signs off the base layout itself, as `make signoff`
+did for release 1.3; `make views` builds the base's views. Both sign-offs
+record under the configuration names ztc and ztc_1200, so `runs/signoff.csv`
+holds release 1.4's figures, and a run of `signoff/ztc.toml` without
+`--record` finds the base's 1,208 excepted endpoints against release 1.4's
+1,212. `make
+flow-hold-trial` and `make hold-trial-signoff` rebuild the hold repair trial
+on the base. `make timing-plan` gives the grade's timing wall of a routed or
+placed database. Build a release from a clean clone of its commit: the layout
+repeats byte for byte whatever else the machine runs (`runs/repeat-1.rst`),
+and so did the change, but a build reads the scripts of its checkout as it
+goes. `CORE_PERIOD_PS=1000` synthesizes and lays out the block at 1.0 GHz
+instead, which is no longer release 1.3's layout, so `make signoff` then
+stops at the base check; the sign-off still judges both grades.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
