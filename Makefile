@@ -51,6 +51,7 @@ include tools/checks.mk
 include flow/backend.mk
 include flow/views.mk
 include checks/spares.mk
+include flow/ztc_w.mk
 
 # CI
 CI_STEPS ?= model-test unit bench bench-4state eco-bench eco-bench-4state coverage mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest

@@ -5,11 +5,16 @@
 include $(FLOW_ROOT)/tools/backend.mk
 
 # CONTENT KEYS
-BACKEND_STAGE_CTS   = $(FLOW_KEYS)/place $(FLOW_INPUTS)/ztc.sdc $(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/cts.tcl \
-  flow/post_cts.tcl tools/backend.mk)
-BACKEND_STAGE_GRT   = $(FLOW_KEYS)/cts $(FLOW_ROOT)/flow/pre_global_route.tcl
-BACKEND_STAGE_ROUTE = $(FLOW_KEYS)/grt $(FLOW_ROOT)/flow/route.tcl
-BACKEND_STAGE_FINAL = $(FLOW_KEYS)/route $(FLOW_ROOT)/flow/layer_rc.tcl
+# A level's own make include may name other scripts for each stage.
+FLOW_CTS_FILES   ?= $(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/cts.tcl flow/post_cts.tcl tools/backend.mk)
+FLOW_GRT_FILES   ?= $(FLOW_ROOT)/flow/pre_global_route.tcl
+FLOW_ROUTE_FILES ?= $(FLOW_ROOT)/flow/route.tcl
+FLOW_FINAL_FILES ?= $(FLOW_ROOT)/flow/layer_rc.tcl
+
+BACKEND_STAGE_CTS   = $(FLOW_KEYS)/place $(FLOW_INPUTS)/ztc.sdc $(FLOW_CTS_FILES)
+BACKEND_STAGE_GRT   = $(FLOW_KEYS)/cts $(FLOW_GRT_FILES)
+BACKEND_STAGE_ROUTE = $(FLOW_KEYS)/grt $(FLOW_ROUTE_FILES)
+BACKEND_STAGE_FINAL = $(FLOW_KEYS)/route $(FLOW_FINAL_FILES)
 
 $(FLOW_KEYS)/cts: $(BACKEND_STAGE_CTS) FORCE
 	$(call flow_key,cts,$(BACKEND_STAGE_CTS))

@@ -8,8 +8,18 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/ztc/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/ztc/base
 FLOW_KEYS     = $(FLOW_WORK)/keys
 
+# LEVEL
+# The flow's settings and the scripts that each stage's key reads, ztc's
+# unless a level's own make include names its own.
+FLOW_CONFIG          ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_FLOORPLAN_FILES ?= $(addprefix $(FLOW_ROOT)/flow/,metal_rev.tcl floorplan.tcl scan_swap.tcl \
+  pdn.tcl post_pdn.tcl pins.tcl pin_order.csv spares.tcl spares.csv ties.tcl)
+FLOW_GP_FILES        ?= $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/tools/place_settings.tcl
+FLOW_PLACE_FILES     ?= $(addprefix $(FLOW_ROOT)/flow/,pre_detail_place.tcl release_strips.tcl \
+  spare_clocks.tcl post_detail_place.tcl)
+
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   FLOW_NETLIST=$(FLOW_INPUTS)/ztc.v FLOW_SDC=$(FLOW_INPUTS)/ztc.sdc \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -35,12 +45,10 @@ endef
 # copy of the constraints starts with the grade's period, so the key follows
 # the grade.
 FLOW_INPUTS          = $(FLOW_WORK)/inputs
-FLOW_STAGE_SYNTH     = $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc $(FLOW_ROOT)/flow/config.mk
-FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(addprefix $(FLOW_ROOT)/flow/,metal_rev.tcl floorplan.tcl scan_swap.tcl \
-  pdn.tcl post_pdn.tcl pins.tcl pin_order.csv spares.tcl spares.csv ties.tcl)
-FLOW_STAGE_GP        = $(FLOW_KEYS)/floorplan $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/tools/place_settings.tcl
-FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(addprefix $(FLOW_ROOT)/flow/,pre_detail_place.tcl release_strips.tcl \
-  spare_clocks.tcl post_detail_place.tcl)
+FLOW_STAGE_SYNTH     = $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc $(FLOW_CONFIG)
+FLOW_STAGE_FLOORPLAN = $(FLOW_KEYS)/synth $(FLOW_FLOORPLAN_FILES)
+FLOW_STAGE_GP        = $(FLOW_KEYS)/floorplan $(FLOW_GP_FILES)
+FLOW_STAGE_PLACE     = $(FLOW_KEYS)/gp $(FLOW_PLACE_FILES)
 
 $(FLOW_INPUTS)/ztc.v $(FLOW_INPUTS)/ztc.sdc &: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 	@mkdir -p $(FLOW_INPUTS)
@@ -127,6 +135,12 @@ flow-check-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	done
 	@echo "flow check self-test: every planted fault found"
 
+# A level's own limits for the floorplan check, and the findings that its
+# self-test looks for, stand beside its flow settings. ztc's are the defaults.
+-include $(dir $(FLOW_CONFIG))floorplan_check.mk
+FLOORPLAN_CHECK_FINDINGS ?= 'starting utilization' 'core aspect' 'faces west with' 'the table says' \
+  'within the halo' 'on no chain' 'full, more than' 'SLVT on'
+
 flow-floorplan-check: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check run
 
@@ -136,8 +150,7 @@ flow-floorplan-check-selftest: $(FLOW_RESULTS)/3_place.odb
 	  RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults run
 	! $(FLOW_ORFS) CHECK_DB=$(FLOW_FAULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(FLOW_FAULTS)/2_floorplan.odb \
 	  RUN_SCRIPT=$(FLOW_ROOT)/checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_selftest run
-	for finding in 'starting utilization' 'core aspect' 'faces west with' 'the table says' 'within the halo' \
-	    'on no chain' 'full, more than' 'SLVT on'; do \
+	for finding in $(FLOORPLAN_CHECK_FINDINGS); do \
 	  grep -q "$$finding" $(FLOW_LOGS)/floorplan_check_selftest.log || { echo "not found: $$finding"; exit 1; }; \
 	done
 	@echo "floorplan check self-test: every planted fault found"
