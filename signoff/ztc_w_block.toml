@@ -1,0 +1,44 @@
+# Level ztc_w's files, macros, scan ports and views, the same in both of its
+# grades' configurations. The design is the patched copy that make ztc_w-rtl
+# writes; the layout is the hold repair's variant of ztc_w's work folder.
+design = "build/ztc_w/design.json"
+
+[files]
+synth = "build/ztc_w/synth/ztc.v"
+def = "build/ztc_w/flow/results/asap7/ztc/hold/6_final.def"
+gds = "build/ztc_w/flow/results/asap7/ztc/hold/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# VIEWS
+# make ztc_w-views writes them from the routed database, and make
+# ztc_w-views-update copies them here.
+[[rebuilt]]
+committed = "views/ztc_w/ztc.lef"
+built = "build/ztc_w/views/ztc.lef"
+
+[[rebuilt]]
+committed = "views/ztc_w/ztc_ss.lib"
+built = "build/ztc_w/views/ztc_ss.lib"
+
+[[rebuilt]]
+committed = "views/ztc_w/ztc_ff.lib"
+built = "build/ztc_w/views/ztc_ff.lib"
