@@ -2,10 +2,20 @@ set results $::env(RESULTS_DIR)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb"}]
 set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$results/2_floorplan.odb"}]
 
-set target_utilization 0.54
+# LEVEL SETTINGS
+# Each level's own limits come from its settings, ztc's by default
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set target_utilization [setting FLOORPLAN_CHECK_UTILIZATION 0.54]
 set utilization_tolerance 0.01
-set target_aspect 1.6
-set aspect_tolerance 0.02
+set target_aspect [setting FLOORPLAN_CHECK_ASPECT 1.6]
+set aspect_tolerance [setting FLOORPLAN_CHECK_ASPECT_TOLERANCE 0.02]
+set aspect_sides [setting FLOORPLAN_CHECK_ASPECT_SIDES "width height"]
+set orientations [setting FLOORPLAN_CHECK_ORIENTATIONS "R0 MY"]
+set edges [setting FLOORPLAN_CHECK_PIN_EDGES "south north"]
+lassign [setting FLOORPLAN_CHECK_PIN_ORDER "west east"] order_from order_to
 set halo $::env(MACRO_ROWS_HALO_X)
 set channel 14.0
 set core_chains 16
@@ -59,14 +69,15 @@ set start_free [free_area $block $halo]
 set utilization [expr {$start_cells / $start_free}]
 puts [format "utilization at the floorplan: %.0f um2 of cells in %.0f um2 free, %.1f%%" \
   $start_cells $start_free [expr {100 * $utilization}]]
-# The outline is release 1.0's, kept so that later releases drop in, so the
-# cells must fit it at no more than the planned start.
+# A level's outline is fixed for later releases to drop in, and the cells
+# must fit it at no more than the planned start.
 if {$utilization > $target_utilization + $utilization_tolerance} {
   finding [format "starting utilization %.1f%% is more than 1 point over %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 set core [$block getCoreArea]
-set aspect [expr {double([$core dx]) / [$core dy]}]
+set size [dict create width [$core dx] height [$core dy]]
+set aspect [expr {double([dict get $size [lindex $aspect_sides 0]]) / [dict get $size [lindex $aspect_sides 1]]}]
 puts [format "core outline: %.3f x %.3f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
 if {abs($aspect - $target_aspect) > $aspect_tolerance} {
   finding [format "core aspect %.3f is not within %.2f of %.1f" $aspect $aspect_tolerance $target_aspect]
@@ -115,7 +126,8 @@ if {$intruders > 5} {
 }
 
 # MACRO ORIENTATION
-# A macro's signal pins all lie on one edge. That edge must face the logic:
+# Every macro stands in one of the level's orientations, never a quarter
+# turn. A macro's signal pins all lie on one edge. That edge must face the logic:
 # toward the core with a channel of at least two halos and 14 um of rows in
 # front of it, clear of other macros and of the core's edge.
 proc pin_side {macro} {
@@ -148,6 +160,9 @@ proc pin_side {macro} {
 set needed [expr {round((2 * $halo + $channel) * $dbu)}]
 set pin_edges {}
 foreach macro $macros {
+  if {[$macro getOrient] ni $orientations} {
+    finding "[$macro getName] stands [$macro getOrient], not one of $orientations"
+  }
   set side [pin_side $macro]
   set box [$macro getBBox]
   switch -- $side {
@@ -242,8 +257,8 @@ dict for {macro side} $pin_edges {
 }
 
 # PINS
-# Each pin on its edge and layer, and each edge's pins in the table's order
-# from west to east.
+# Each pin on its edge and layer, only the level's edges in use, and each
+# edge's pins in the table's order in the level's direction.
 set table [open $::env(PIN_ORDER_FILE)]
 set expected {}
 while {[gets $table line] >= 0} {
@@ -283,16 +298,23 @@ foreach bterm [$block getBTerms] {
   if {[[$shape getTechLayer] getName] ne $layer} {
     finding "pin $pin is on [[$shape getTechLayer] getName], the table says $layer"
   }
-  dict lappend placed $side [list $x $order $pin]
+  switch -- $order_from {
+    west  { set position $x }
+    east  { set position [expr {-$x}] }
+    south { set position $y }
+    north { set position [expr {-$y}] }
+    default { error "pin order runs from $order_from, which is not an edge" }
+  }
+  dict lappend placed $side [list $position $order $pin]
 }
 dict for {edge pins} $placed {
   set previous -1
   set out_of_order 0
   foreach item [lsort -integer -index 0 $pins] {
-    lassign $item x order pin
+    lassign $item position order pin
     if {$order < $previous} {
       if {$out_of_order < 3} {
-        finding "pin $pin (order $order) stands east of a pin of order $previous on the $edge edge"
+        finding "pin $pin (order $order) stands $order_to of a pin of order $previous on the $edge edge"
       }
       incr out_of_order
     }
@@ -300,8 +322,8 @@ dict for {edge pins} $placed {
   }
   puts "$edge edge: [llength $pins] pins, $out_of_order out of order"
 }
-if {[dict size $placed] != 2 || ![dict exists $placed south] || ![dict exists $placed north]} {
-  finding "pins stand on the edges [dict keys $placed], not on south and north alone"
+if {[lsort [dict keys $placed]] ne [lsort $edges]} {
+  finding "pins stand on the edges [dict keys $placed], not on [join $edges " and "] alone"
 }
 
 # ROUTING LAYERS
