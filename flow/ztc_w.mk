@@ -16,7 +16,10 @@ ZTC_W_VARS = BUILD=$(ZTC_W_BUILD) RTL_FILES="$(ZTC_W_RTL)" FLOW_WORK=$(ZTC_W_WOR
     ztc_w/post_pdn.tcl ztc_w/pins.tcl ztc_w/pin_order.csv spares.tcl spares.csv ties.tcl) $(ZTC_W_FLOW)/config.mk" \
   FLOW_PLACE_FILES="$(addprefix $(FLOW_ROOT)/flow/,ztc_w/pre_detail_place.tcl pre_detail_place.tcl \
     release_strips.tcl spare_clocks.tcl post_detail_place.tcl)" \
-  CONFIG=signoff/ztc_w.toml GRADE_CONFIG=$(if $(filter 1000,$(CORE_PERIOD_PS)),signoff/ztc_w.toml,signoff/ztc_w_1200.toml)
+  FLOW_CTS_FILES="$(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/ztc_w/pre_cts.tcl flow/cts.tcl \
+    flow/post_cts.tcl tools/backend.mk tools/repair_missed.tcl)" \
+  FLOW_GRT_FILES="$(addprefix $(FLOW_ROOT)/flow/,ztc_w/pre_global_route.tcl pre_global_route.tcl)" \
+  RESET_ID=5A7C0200 CONFIG=signoff/ztc_w.toml GRADE_CONFIG=$(if $(filter 1000,$(CORE_PERIOD_PS)),signoff/ztc_w.toml,signoff/ztc_w_1200.toml)
 
 # The patched copy: revision 0x01's, then ztc_w's own patches. A patch that
 # no longer applies stops here.
@@ -45,3 +48,14 @@ ztc_w-bench-4state: $(ZTC_W_BUILD)/patched
 
 ztc_w-%: $(ZTC_W_BUILD)/patched FORCE
 	$(MAKE) --no-print-directory $* $(ZTC_W_VARS)
+
+# RAW-READ REPORT
+# The raw row register's place against the raw banks' read pins, and the
+# worst paths through it, on a placed or globally routed database:
+# make ztc_w-flow-raw-read REPORT_STAGE=3_place
+REPORT_STAGE ?= 3_place
+.PHONY: flow-raw-read
+flow-raw-read: $(FLOW_RESULTS)/$(REPORT_STAGE).odb $(FLOW_ROOT)/flow/ztc_w/report_raw_read.tcl
+	$(FLOW_ORFS) REPORT_DB=$(REPORT_STAGE).odb REPORT_SDC=$(REPORT_STAGE).sdc REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/ztc_w/report_raw_read.tcl RUN_LOG_NAME_STEM=raw_read_$(REPORT_STAGE) run
+	cat $(FLOW_REPORTS)/raw_read_$(REPORT_STAGE).txt

@@ -3,10 +3,15 @@
 # writes; the layout is the hold repair's variant of ztc_w's work folder.
 design = "build/ztc_w/design.json"
 
+# The hold repair after routing reads the sign-off's extraction of the
+# routed layout before it, which -D stage=base names.
+[vars]
+stage = "hold"
+
 [files]
 synth = "build/ztc_w/synth/ztc.v"
-def = "build/ztc_w/flow/results/asap7/ztc/hold/6_final.def"
-gds = "build/ztc_w/flow/results/asap7/ztc/hold/6_final.gds"
+def = "build/ztc_w/flow/results/asap7/ztc/$stage/6_final.def"
+gds = "build/ztc_w/flow/results/asap7/ztc/$stage/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -3,6 +3,9 @@
 ZTC_W_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(ZTC_W_FLOW_DIR)../config.mk
 
+# Seven threads, so that ztc's flow and this one share the cores side by side
+export NUM_CORES = 7
+
 # FLOORPLAN
 # Upright outline: core 2,610 sites by 837 rows (140.94 x 225.99 um), 2.16 um
 # from the die edge as in ztc. 838 rows would put the die over 33,480 um2.
@@ -27,3 +30,9 @@ export IO_PLACER_V = M5 M7
 # ztc's hook before legalization, then the core reset synchronizer beside its pin
 export PRE_DETAIL_PLACE_TCL = $(ZTC_W_FLOW_DIR)pre_detail_place.tcl
 -include $(ZTC_W_FLOW_DIR)floorplan_check.mk
+
+# TIMING REPAIR
+# After the tree and after global routing, hold cells go only to the ends
+# that miss the margin (runs/ztc_w-place-1.rst).
+export PRE_CTS_TCL          = $(ZTC_W_FLOW_DIR)pre_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ZTC_W_FLOW_DIR)pre_global_route.tcl

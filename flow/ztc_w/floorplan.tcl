@@ -85,8 +85,11 @@ puts [format "east column: gap of %.2f um between the bank pairs, %.2f to %.2f" 
 
 # METADATA SRAM
 # West of the gap, centred on it, mirrored so that its pins face east into
-# the gap. It stands clear of the banks' buffer strips.
-set meta_x [expr {$bank_x - $halo - $buffer_depth - $halo - $meta_w}]
+# the gap. It is taller than the gap, so its pin edge faces the banks at
+# both ends: the channel to them holds two halos and 14 um of rows, as in
+# front of every pin edge.
+set pin_channel [expr {2 * $halo + 14.0}]
+set meta_x [expr {$bank_x - $pin_channel - $meta_w}]
 set meta_y [expr {($gap_y0 + $gap_y1 - $meta_h) / 2}]
 place_macro -macro_name [$meta getName] -orientation MY -location [list $meta_x $meta_y]
 
@@ -96,7 +99,7 @@ place_macro -macro_name [$meta getName] -orientation MY -location [list $meta_x 
 # east one the packer; 14 um of rows between the pairs keep their taps.
 set fifo_channel 14.0
 set fifo_y [expr {$core_y0 + $halo}]
-set pair_x(0) [expr {$core_x0 + $west_band + $halo}]
+set pair_x(0) [expr {$core_x0 + $west_band + 2 * $halo}]
 set pair_x(1) [expr {$pair_x(0) + 2 * $fifo_w + 2 * $halo + $fifo_channel}]
 foreach pair {0 1} {
   place_macro -macro_name [$fifo([expr {2 * $pair}]) getName] -orientation R0 \
@@ -238,8 +241,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 puts [format "input and fitter: %.0f um2 in the band north of %.1f um" $north_area $lane_y1]
 
 # RING NODE REGION
-# The gap between the bank pairs, east of the metadata SRAM, behind the east
-# edge's pins
+# The gap between the bank pairs, with the channel east of the metadata
+# SRAM, behind the east edge's pins
 set control_box [list [expr {$meta_x + $meta_w + $halo}] [expr {$gap_y0 + $halo}] \
   $core_x1 [expr {$gap_y1 - $halo}]]
 set control {}
