@@ -449,4 +449,5 @@ signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-record || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory ztc_w-signoff || status=1; \
 	exit $$status

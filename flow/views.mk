@@ -7,6 +7,8 @@ VIEWS_DIR   ?= $(BUILD)/views
 VIEWS_WORK  ?= $(BUILD)/views_work
 VIEWS_DB    ?= $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_RESULTS))/6_final.odb
 VIEWS_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_PIN_ORDER ?= flow/pin_order.csv
+VIEWS_COMMITTED ?= views
 STA_EXE     ?= sta
 
 # Cells at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the macros in their typical view only
@@ -31,8 +33,8 @@ VIEWS = $(addprefix $(VIEWS_DIR)/,ztc.lef ztc_pins.csv ztc.v ztc_ss.spef ztc_ff.
 views: $(VIEWS)
 
 # ABSTRACT AND PIN ORDER
-$(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_pins.csv &: $(VIEWS_DB) flow/views/abstract.tcl flow/pin_order.csv
-	$(call views_run,flow/views/abstract.tcl,abstract,VIEWS_PIN_ORDER=flow/pin_order.csv)
+$(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_pins.csv &: $(VIEWS_DB) flow/views/abstract.tcl $(VIEWS_PIN_ORDER)
+	$(call views_run,flow/views/abstract.tcl,abstract,VIEWS_PIN_ORDER=$(VIEWS_PIN_ORDER))
 
 # NETLIST AND PARASITICS
 $(VIEWS_DIR)/ztc.v $(VIEWS_DIR)/ztc_ss.spef $(VIEWS_DIR)/ztc_ff.spef &: $(VIEWS_DB) flow/views/parasitics.tcl
@@ -113,8 +115,8 @@ views-compare: $(VIEWS_DIR)/compare_ss.txt $(VIEWS_DIR)/compare_ff.txt
 # with the committed files. After a deliberate change of the layout, this
 # copies the new ones for a commit of their own.
 views-update: $(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_ss.lib $(VIEWS_DIR)/ztc_ff.lib
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 # DROP-IN
 # The abstract's outline, pins, pin order and pin shapes, everything ahead of

@@ -19,6 +19,8 @@ ZTC_W_VARS = BUILD=$(ZTC_W_BUILD) RTL_FILES="$(ZTC_W_RTL)" FLOW_WORK=$(ZTC_W_WOR
   FLOW_CTS_FILES="$(addprefix $(FLOW_ROOT)/,flow/config_backend.mk flow/ztc_w/pre_cts.tcl flow/cts.tcl \
     flow/post_cts.tcl tools/backend.mk tools/repair_missed.tcl)" \
   FLOW_GRT_FILES="$(addprefix $(FLOW_ROOT)/flow/,ztc_w/pre_global_route.tcl pre_global_route.tcl)" \
+  VIEWS_DB=$(ZTC_W_BUILD)/flow/results/asap7/ztc/hold/6_final.odb VIEWS_PIN_ORDER=flow/ztc_w/pin_order.csv \
+  VIEWS_COMMITTED=views/ztc_w ZTC_W_LEVEL=1 \
   RESET_ID=5A7C0200 CONFIG=signoff/ztc_w.toml GRADE_CONFIG=$(if $(filter 1000,$(CORE_PERIOD_PS)),signoff/ztc_w.toml,signoff/ztc_w_1200.toml)
 
 # The patched copy: revision 0x01's, then ztc_w's own patches. A patch that
@@ -59,3 +61,85 @@ flow-raw-read: $(FLOW_RESULTS)/$(REPORT_STAGE).odb $(FLOW_ROOT)/flow/ztc_w/repor
 	$(FLOW_ORFS) REPORT_DB=$(REPORT_STAGE).odb REPORT_SDC=$(REPORT_STAGE).sdc REPORT_STAGE=$(REPORT_STAGE) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/ztc_w/report_raw_read.tcl RUN_LOG_NAME_STEM=raw_read_$(REPORT_STAGE) run
 	cat $(FLOW_REPORTS)/raw_read_$(REPORT_STAGE).txt
+
+# HOLD REPAIR AFTER ROUTING
+# The sign-off's extraction of the routed layout (stage base), then the repair
+# of the ends under the hold aim on it, whose database becomes the variant
+# hold; its final report and GDS follow there, and the sign-off reads them.
+HOLD_EXTRACT = $(BUILD)/signoff/extract
+HOLD_RESULTS = $(FLOW_WORK)/results/asap7/ztc/hold
+HOLD_REPORTS = $(FLOW_WORK)/reports/asap7/ztc/hold
+
+$(HOLD_EXTRACT)/parasitics/SS.spef $(HOLD_EXTRACT)/parasitics/FF.spef &: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(dir $(HOLD_EXTRACT))
+	$(SIGNOFF) run $(GRADE_CONFIG) -D stage=base --only parasitics -j 4 --out $(HOLD_EXTRACT) \
+	  > $(HOLD_EXTRACT).log 2>&1 || { tail -5 $(HOLD_EXTRACT).log; exit 1; }
+	test -s $(HOLD_EXTRACT)/parasitics/SS.spef && test -s $(HOLD_EXTRACT)/parasitics/FF.spef
+
+$(HOLD_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(HOLD_EXTRACT)/parasitics/FF.spef \
+    $(FLOW_ROOT)/flow/ztc_w/hold_repair.tcl
+	rm -rf $(HOLD_RESULTS) $(HOLD_REPORTS)
+	$(FLOW_ORFS) HOLD_REPAIR_SPEF_DIR=$(abspath $(HOLD_EXTRACT))/parasitics HOLD_REPAIR_RESULTS=$(HOLD_RESULTS) \
+	  HOLD_REPAIR_REPORTS=$(HOLD_REPORTS) RUN_SCRIPT=$(FLOW_ROOT)/flow/ztc_w/hold_repair.tcl \
+	  RUN_LOG_NAME_STEM=7_hold run
+	grep -h "^hold repair:" $(FLOW_LOGS)/7_hold.log
+	grep -q "^hold repair: database written" $(FLOW_LOGS)/7_hold.log
+
+$(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS)/6_final.def $(HOLD_RESULTS)/6_final.v $(HOLD_RESULTS)/6_final.gds &: \
+    $(HOLD_RESULTS)/6_1_fill.odb
+	$(FLOW_ORFS) FLOW_VARIANT=hold do-6_report do-gds
+
+.PHONY: flow-hold
+flow-hold: $(HOLD_RESULTS)/6_final.def $(HOLD_RESULTS)/6_final.gds
+
+# OWN CHECKS OF THE LEVEL
+# ztc's checks on ztc_w's routed layout after the hold repair: flow and
+# floorplan, Vt mix, spares, scan shift through every chain, the placed reset
+# check and the equivalence of the routed netlist with ztc_w's RTL.
+LEVEL_CHECKS ?= flow-check flow-floorplan-check check-vt-routed check-vt-routed-selftest check-spares \
+  check-spares-selftest check-scan check-reset-x-placed equiv-flow
+LEVEL_CHECK_ARGS = VT_DEF=$(HOLD_RESULTS)/6_final.def SPARES_DEF=$(HOLD_RESULTS)/6_final.def \
+  SCAN_DEF=$(HOLD_RESULTS)/6_final.def SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.txt \
+  FLOW_FINAL_NETLIST=$(HOLD_RESULTS)/6_final.v
+
+.PHONY: level-checks
+level-checks:
+	@failed=""; \
+	for check in $(LEVEL_CHECKS); do \
+	  echo "=== $$check (ztc_w)"; \
+	  $(MAKE) --no-print-directory $$check $(LEVEL_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	echo "own checks of ztc_w that failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# SIGN-OFF OF THE LEVEL
+# The layout through the hold repair, its views, its own checks, and both
+# grades' configurations side by side with --record.
+ZTC_W_GRADES ?= ztc_w ztc_w_1200
+
+.PHONY: ztc_w-signoff ztc_w-grades
+ztc_w-signoff: $(ZTC_W_BUILD)/patched
+	$(MAKE) --no-print-directory ztc_w-flow-hold
+	@status=0; \
+	$(MAKE) --no-print-directory ztc_w-views || status=1; \
+	$(MAKE) --no-print-directory ztc_w-level-checks || status=1; \
+	$(MAKE) --no-print-directory ztc_w-grades || status=1; \
+	exit $$status
+
+ztc_w-grades: $(ZTC_W_BUILD)/patched
+	@mkdir -p $(BUILD)/signoff; status=0; pids=""; \
+	for grade in $(ZTC_W_GRADES); do \
+	  $(SIGNOFF) run signoff/$$grade.toml --record --out $(BUILD)/signoff/$$grade -j 4 \
+	    > $(BUILD)/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(ZTC_W_GRADES); do \
+	  echo "=== sign-off $$grade"; tail -40 $(BUILD)/signoff/$$grade.log; \
+	  grep -q "^$$grade," runs/signoff.csv || { echo "runs/signoff.csv has no row of $$grade"; status=1; }; \
+	done; \
+	exit $$status
+
+# make views and make signoff take in ztc_w
+ifeq ($(ZTC_W_LEVEL),)
+views: ztc_w-views
+endif
