@@ -54,16 +54,41 @@ include checks/spares.mk
 include flow/ztc_w.mk
 
 # CI
-CI_STEPS ?= model-test unit bench bench-4state eco-bench eco-bench-4state coverage mutants synth equiv-synth equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
+# The steps of ztc_w run in a second line beside ztc's, once revision 0x01's
+# patched copy, which both read, is made, so that the two flows share the
+# cores. Each line counts its own steps, and every step of both counts.
+CI_STEPS ?= model-test unit eco-rtl bench bench-4state eco-bench eco-bench-4state coverage mutants synth equiv-synth \
+  equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
+CI_ZTC_W_STEPS ?= ztc_w-bench ztc_w-bench-4state ztc_w-synth ztc_w-check-reset-x ztc_w-flow-ci ztc_w-flow-def \
+  ztc_w-equiv-flow ztc_w-flow-early
+CI_ZTC_W_AFTER ?= eco-rtl
+CI_LOG = $(BUILD)/ci
 
 ci:
-	@pass=0; fail=0; failed=""; \
+	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/*.status; start=$$(date +%s); \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "$$step 0" >> $(CI_LOG)/$$line.status; \
+	    else echo "$$step 1" >> $(CI_LOG)/$$line.status; fi; \
+	  done; \
+	}; \
+	line=ztc; side=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	  run_steps $$step; \
+	  if [ "$$step" = "$(CI_ZTC_W_AFTER)" ] && [ -n "$(CI_ZTC_W_STEPS)" ]; then \
+	    (line=ztc_w; run_steps $(CI_ZTC_W_STEPS) > $(CI_LOG)/ztc_w.log 2>&1) & side=$$!; \
+	  fi; \
 	done; \
-	echo "ci steps that failed:$${failed:- none}"; \
+	if [ -n "$$side" ]; then wait $$side; echo "=== steps of ztc_w, run beside ztc's"; cat $(CI_LOG)/ztc_w.log; fi; \
+	cat $(CI_LOG)/*.status > $(CI_LOG)/all.status; \
+	expected=$$(echo $(CI_STEPS) $(if $(CI_ZTC_W_STEPS),$(CI_ZTC_W_STEPS)) | wc -w); \
+	test "$$(wc -l < $(CI_LOG)/all.status)" -eq "$$expected" \
+	  || { echo "ci: $$(wc -l < $(CI_LOG)/all.status) of $$expected steps gave a status"; echo "missing 1" >> $(CI_LOG)/all.status; }; \
+	pass=$$(grep -c ' 0$$' $(CI_LOG)/all.status); fail=$$(grep -c ' 1$$' $(CI_LOG)/all.status); \
+	awk '$$2 == 1 { failed = failed " " $$1 } END { print "ci steps that failed:" (failed == "" ? " none" : failed) }' \
+	  $(CI_LOG)/all.status; \
+	echo "ci time: $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
