@@ -89,19 +89,38 @@ for {set lane 0} {$lane < 8} {incr lane} {
   puts $out $row
 }
 
-# SOUTH EDGE
-# Neighbours alternate between M5 and M7, so the pitch that the chip's wires
+# BUS EDGE
+# Neighbours alternate between two layers, so the pitch that the chip's wires
 # see is the one within a layer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set bottom [[$block getDieArea] yMin]
+set die [$block getDieArea]
+proc edge_of {box die} {
+  foreach {edge near} [list south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}] \
+      west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}]] {
+    if {$near} {
+      return $edge
+    }
+  }
+  return ""
+}
+
+# The bus edge is the one that holds rop_valid.
+set bus_box [lindex [[lindex [[$block findBTerm rop_valid] getBPins] 0] getBoxes] 0]
+set bus_edge [edge_of $bus_box $die]
 set centres {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box yMin] == $bottom} {
-        dict lappend centres [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[edge_of $box $die] ne $bus_edge} {
+        continue
       }
+      if {$bus_edge in {south north}} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      dict lappend centres [[$box getTechLayer] getName] $centre
     }
   }
 }
@@ -118,9 +137,9 @@ proc pitches {positions} {
     [expr {double([tcl::mathfunc::min {*}$gaps]) / $dbu}] [expr {$span / ([llength $positions] - 1)}] $span
 }
 
-puts $out "south all [pitches [concat {*}[dict values $centres]]]"
+puts $out "$bus_edge all [pitches [concat {*}[dict values $centres]]]"
 foreach layer [lsort [dict keys $centres]] {
-  puts $out "south $layer [pitches [dict get $centres $layer]]"
+  puts $out "$bus_edge $layer [pitches [dict get $centres $layer]]"
 }
 
 # PORT PATHS
