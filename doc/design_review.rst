@@ -14,7 +14,10 @@ grade of release 1.3 (one layout signed off at 833 ps and at 1.0 GHz), read
 against the budgets and the limits before that work began. E1 to E4 come from
 a review of the plan for release 1.4 (STATUS bit 5 SPECIAL in metal alone on
 release 1.3, metal revision 0x01), read against the requirements, the
-specification, the RTL and the ECO stage before that work began.
+specification, the RTL and the ECO stage before that work began. D1 to D5
+come from a review of the plan for release 1.5 (level ztc_w, the block laid
+out again in an upright outline for a second chip), read against the
+specification, the limits and the flow.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
@@ -488,3 +491,61 @@ rule that the RTL does not meet.
        list, and the shift mode's hold in both configurations
        (``runs/signoff-13.rst``); the two flops listed in
        ``runs/release-1.4.rst``.
+   * - D1
+     - Built from release 1.4's sources as they are, ztc_w reads ID
+       0x5A7C0101, as ztc's revision 0x01 does. The next
+       metal change of either level then reads 0x5A7C0102, on two netlists
+       of different layouts, and software cannot tell which block it reads.
+     - serious
+     - ztc_w has its own block identifier, 0x5A7C02, and reads 0x5A7C0200;
+       its metal changes count bits 7:0 on from 0x00. The interface lists
+       the IDs that carry SPECIAL (Level ztc_w).
+     - The ID read in ztc_w's patched bench, on the RTL and on both
+       netlists; the reset X check with ztc_w's ID,
+       ``make ztc_w-check-reset-x``, which passed on the synthesized
+       netlist.
+   * - D2
+     - The routed-cell goal of 66,000 is 712 cells above release 1.3's
+       65,288. SPECIAL takes about 20, and a hold repair after routing like
+       release 1.3's trial (429 buffers, though only 30 ends were under the
+       aim) leaves about 260 for all that the new floorplan adds.
+     - serious
+     - The spares stay at 880. The hold repairs in the flow and after
+       routing buffer only the ends under the aim. The specification
+       budgets the routed cells by part (Derivative ztc_w, Cell budget), and
+       the first placement is read against the budget.
+     - The placed_cells goal in both of ztc_w's configurations
+       (``signoff/ztc_w.toml``, ``signoff/ztc_w_1200.toml``); the budget in
+       ``runs/ztc_w-place-1.rst``.
+   * - D3
+     - A stage added to the shared flow for ztc_w (floorplan, pins, a
+       placement or repair hook) changes ztc's base routed DEF, and
+       ``make signoff`` stops on its md5 (1b69937a), so release 1.3's layout
+       could no longer be rebuilt from main.
+     - serious
+     - ztc_w's settings and stage scripts are files of its own, which make
+       passes to the shared flow through level variables whose defaults are
+       ztc's files; ztc's commands stay as they were.
+     - The base DEF's md5 check in ``make signoff``'s release run.
+   * - D4
+     - The upright outline was expected to bring the clock entry nearer the
+       core's centre and to shorten the raw-read bus. core_clk enters at
+       mid-height of the east edge, about 70 um from the centre as in ztc,
+       and the raw-read bus runs 130 to 175 um from raw banks 1 and 0 to the
+       packer, not 110 um.
+     - minor
+     - No change of plan. ztc's insertion is expected, and the raw-read bus
+       keeps its register halfway, placed for the longer run from raw bank
+       1 (the specification, Derivative ztc_w).
+     - ztc_w's insertion and raw-read paths (``make ztc_w-flow-raw-read``)
+       in ``runs/ztc_w-place-1.rst``.
+   * - D5
+     - The plan's core height came to 837.6 rows. Rounded up to 838 rows the
+       die is 145.26 x 230.58 um, 33,494 um2, over the specification's
+       33,480 um2.
+     - minor
+     - 837 rows: a core of 140.94 x 225.99 um and a die of 145.26 x 230.31
+       um, 33,455 um2. The starting utilization, 54.05%, stays within the
+       floorplan check's one point over 54%.
+     - The die_area_um2 and die_aspect goals in ztc_w's sign-off
+       configurations; the floorplan check of ztc_w.

@@ -267,6 +267,38 @@ acknowledge                                 access.
 ==========================================  ==================================================
 
 
+Level ztc_w
+-----------
+
+``ztc_w`` is the block laid out again in an upright outline for a second chip
+(the specification, Derivative ztc_w). Its ports, their timing, the ring
+messages and the registers are those of revision 0x01 above, STATUS bit 5
+SPECIAL included, and only the ID differs. Its pins stand on the west edge
+(the ROP and L2 links) and the east edge (clocks, resets, ring and scan).
+
+======  ==========  ==========  ==========  ===================================================
+index   name        access      reset       fields in ztc_w
+======  ==========  ==========  ==========  ===================================================
+0x00    ID          R           0x5A7C0200  bits 31:8 block identifier 0x5A7C02, bits 7:0
+                                            metal revision of ztc_w, 0x00 as laid out
+======  ==========  ==========  ==========  ===================================================
+
+A metal change of ztc_w counts bits 7:0 on from 0x00, and one of ztc counts on
+from 0x01, so no ID belongs to both levels. Software tells from the ID what
+STATUS bit 5 holds:
+
+===============  ==========================  ==========================
+ID               level and revision          STATUS bit 5
+===============  ==========================  ==========================
+0x5A7C0100       ztc, revision 0x00          reserved, reads 0
+0x5A7C0101       ztc, revision 0x01          SPECIAL
+0x5A7C02xx       ztc_w, every revision       SPECIAL
+===============  ==========================  ==========================
+
+In ztc_w SPECIAL's two flops are scan flops on the chains, so its chains are
+not those of ztc. The scan ports and their use are the same.
+
+
 Scan
 ====
 

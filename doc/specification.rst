@@ -1144,3 +1144,237 @@ number of cycles in the window and F the number of frozen cycles in it.
 
 Every sector of the run must match the model bit for bit, and none may be lost
 or duplicated.
+
+
+Derivative ztc_w
+================
+
+A second chip of the family puts the block beside an L2 slice to its west, in
+a slot taller than wide. The macro cannot be turned a quarter for it, because
+ASAP7 rows run east to west and every SRAM has its pins as M4 shapes on one
+vertical edge, which a quarter turn would lay across M4's direction. Release
+1.5 therefore lays the block out afresh as a second level, ``ztc_w``, in an
+upright outline with the bus pins on the west edge and the clock, reset, ring
+and scan pins on the east edge.
+
+The module and the cell of the views keep the name ``ztc``. ztc_w's views
+stand in ``views/ztc_w/``, and a chip loads one library or the other. Level
+ztc, releases 1.0 to 1.4 and metal revision 0x01 stay as they are, and make
+still rebuilds them, with the base routed DEF at md5 1b69937a. ztc_w's
+settings and stage scripts are files of its level, which make passes to the
+shared flow through level variables whose defaults are ztc's files.
+``make ztc_w-TARGET`` runs any target for ztc_w in ``build/ztc_w``.
+
+Function and scan
+-----------------
+
+ztc_w has release 1.4's function, STATUS bit 5 SPECIAL included (Metal
+revision 0x01), and ID 0x5A7C0200. Bits 31:8 are its block identifier,
+0x5A7C02. Bits 7:0 come from the eight tie pairs of Metal revision and count
+ztc_w's metal changes from 0x00, the value of this layout. The interface,
+Level ztc_w, gives the software view.
+
+make builds the sources in a copy in ``build/ztc_w``: main's RTL and bench,
+revision 0x01's patches on them, then ztc_w's RTL and bench patches for the
+ID. A patch that no longer applies stops the build.
+
+SPECIAL's two flops are flops of the RTL here, so they are swapped for scan
+flops and stitched like any other into the 16 chains on core_clk and chain 16
+on ring_clk (Scan). In ztc's revision 0x01 they are spares off the chains.
+
+Outline
+-------
+
+=====================  ====================  ====================
+                       ztc                   ztc_w
+=====================  ====================  ====================
+core (um)              226.152 x 140.94      140.94 x 225.99
+sites by rows          4,188 by 522          2,610 by 837
+die (um)               230.472 x 145.26      145.26 x 230.31
+die area (um2)         33,478                33,455
+long edges             north and south       west and east
+=====================  ====================  ====================
+
+The core keeps ztc's 2.16 um margin and ztc's sizing rule. The 11,090 um2 of
+cells that fixed ztc's outline (Floorplan, Sizes) take 54.05% of the 20,518
+um2 that the upright core leaves after the nine macros and their 3 um halos.
+The rule asks for 837.6 rows, and 838 rows would give a die of 145.26 x
+230.58 um, 33,494 um2. The specification bounds ztc_w's die at 33,480 um2 and
+its height over its width at 1.5 to 1.7, so the core stops at 837 rows. The
+floorplan check (``flow/ztc_w/floorplan_check.mk``) holds the starting
+utilization to 54% plus one point and the core's height over its width to 1.5
+to 1.7, and allows the SRAMs R0, MY, MX and R180.
+
+Pin edges
+---------
+
+=====  =====  ==============================================  ================
+edge   pins   order from north to south                       layers
+=====  =====  ==============================================  ================
+west   570    ``rop_*`` (273 pins), then ``l2_*`` with        M4 and M6 in
+              ``l2_credit`` (297 pins), in the L2 slice's     turn
+              order, which is ztc's south edge from west to
+              east with ``rop_valid`` at the north end
+east   137    scan ports of bands 0 and 1, ``ring_in_*``,     M6, with
+              ``core_rst_n``, ``core_clk``, ``scan_en``,      ``core_clk`` and
+              ``ring_clk``, ``ring_rst_n``, chain 16's scan   ``ring_clk`` on
+              ports, ``ring_out_*``, scan ports of bands 2    M4
+              and 3
+=====  =====  ==============================================  ================
+
+The scan ports follow the stitch's bands from north to south. Band k from the
+north holds chains k, 4 + k, 8 + k and 12 + k, each as ``scan_in`` and then
+``scan_out``, and the ring chain's ports stand beside the clocks.
+
+The pins of an edge are spread evenly over the core's height in table order,
+each on the free track of its layer nearest its share (0.40 um on the west
+edge, 1.65 um on the east edge). An M6 strap pair closes 0.8 um of tracks, so
+a pin may stand up to two shares from its own. An M4 pin stands only where no
+SRAM within 10 um of the edge blocks M4, and the pin script stops on an M4 pin
+beside an SRAM, which on the east edge leaves M4 to the gap where the two
+clocks enter. ``flow/pin_order.tcl`` writes ztc_w's pin table
+(``flow/ztc_w/pin_order.csv``) from the same lists as ztc's, and both tables
+are committed.
+
+Macro placement
+---------------
+
+The floorplan follows the data flow from north to south along the west edge.
+Places are in um from the die's lower left corner, as ztc_w's build of commit
+16d3242 set them.
+
+===================  ======  ================  ================  =========
+macro                orient  x (um)            y (um)            pins face
+===================  ======  ================  ================  =========
+raw bank 1           R0      109.85 to 143.10  181.34 to 228.14  west
+raw bank 0           R0      109.85 to 143.10  133.49 to 180.29  west
+residual bank 1      R0      109.85 to 143.10  50.06 to 96.86    west
+residual bank 0      R0      109.85 to 143.10  2.16 to 48.96     west
+metadata SRAM        MY      73.13 to 89.85    94.18 to 136.18   east
+FIFO macro 0         R0      22.16 to 30.52    5.18 to 33.18     west
+FIFO macro 1         MY      30.52 to 38.88    5.18 to 33.18     east
+FIFO macro 2         R0      58.88 to 67.24    5.18 to 33.18     west
+FIFO macro 3         MY      67.24 to 75.60    5.18 to 33.18     east
+===================  ======  ================  ================  =========
+
+* The banks of a pair are set 1.08 um apart (1.06 and 1.10 um once their pins
+  sit on M4 tracks), since a bank's lowest read pin lies 60 nm above its
+  edge. The 36.6 um gap between the pairs takes the east pins.
+* The metadata SRAM is 42 um tall, taller than the gap, so its pin edge
+  stands 20 um (two halos and 14 um of rows) from the banks.
+* The FIFO pairs stand back to back inside the band of the L2 port registers,
+  14 um of rows and two halos from the west core edge, with 14 um of rows
+  between them. The west macro of each pair faces the formatter and the east
+  one the packer.
+* Strips of 5 um at 40% density in front of every SRAM pin edge keep room for
+  the hold buffers, as in ztc (Hold buffers at the macros).
+
+Regions
+-------
+
+The lanes take two columns of four, west of the metadata SRAM and north of
+the FIFO band, lane r in column r mod 2 and row r/2 from the north. Row
+heights and lane widths follow the lanes' cell areas at 62% density. The band
+north of the lanes is left to the input and the fitter and sized from their
+cell area at the same density. The ring node's region covers the gap and the
+channel east of the metadata SRAM, behind the east pins. The floorplan log of
+the same build gives:
+
+================  ======  ======  ===============================
+region            cells   um2     box (x, y to x, y, um)
+================  ======  ======  ===============================
+lane 0            3,451   615     16.2, 171.8 to 42.5, 209.4
+lane 1            3,609   643     42.5, 171.8 to 70.1, 209.4
+lane 2            3,735   669     16.2, 131.0 to 42.6, 171.8
+lane 3            3,911   697     42.6, 131.0 to 70.1, 171.8
+lane 4            3,868   716     16.2, 87.4 to 42.6, 131.0
+lane 5            4,026   743     42.6, 87.4 to 70.1, 131.0
+lane 6            4,149   769     16.2, 41.8 to 43.4, 87.4
+lane 7            4,099   756     43.4, 41.8 to 70.1, 87.4
+ring node         2,121           92.8, 99.8 to 143.1, 130.5
+input and fitter          1,159   north of 209.4, no region
+================  ======  ======  ===============================
+
+The core reset synchronizer's cells are moved beside ``core_rst_n``'s pin
+before legalization. In release 1.3 the reset reached them through 19 buffers
+and 329 um of wire round the metadata SRAM (``runs/reset-path-1.rst``).
+
+Clock, raw-read bus and power
+-----------------------------
+
+``core_clk`` enters at mid-height of the east edge, about 70 um from the
+core's centre, as it does in ztc from the north edge, so we expect ztc's
+insertion. The tree keeps ztc's settings: buffers from BUFx4f to BUFx12f, leaf
+clusters of 30 sinks within 25 um, and the SRAM clock pins hung on the
+register tree two levels above its leaves. Clocking holds for ztc_w, with the
+clock pins on the east edge.
+
+The raw-read bus runs from the read pins of raw banks 1 and 0 in the
+north-east to the packer in the south, 130 to 175 um against about 110 um in
+ztc. It keeps its register halfway, which has to sit for the longer run, from
+raw bank 1. ``make ztc_w-flow-raw-read`` reports where the register stands and
+the worst paths through it.
+
+The power grid is ztc's grid script, unchanged, on the new outline: M1 and M2
+rails, straps on M5 to M7, the M8 and M9 mesh and the macro grids.
+
+The 880 spares stand in 40 islands of the same 22 cells (Spare cells), on a
+grid of 5 columns by 8 rows (8 by 5 in ztc), 28.2 um apart both ways.
+Islands on or near a macro move off it as in ztc, and the spare flops stay off
+the chains.
+
+Timing repair
+-------------
+
+After the tree and after global routing the flow repairs hold only at the ends
+that miss the 10 ps margin. The flow's usual repair after global routing put
+1,770 buffers on 567 failing ends, and the routed cells went over 66,000
+(``runs/ztc_w-place-1.rst``).
+
+After routing, a hold repair on the sign-off's extraction brings the ends at
+FF to the 10 ps aim. It reads the sign-off's SS and FF parasitics of the
+routed layout and buffers only the ends under the aim at either corner, one
+delay cell in front of each, grown from HB1xp67 up to HB4xp67 before a second
+goes in. A cell that costs its end the setup is taken back. The stage then
+legalizes the new cells alone, routes again only the nets whose pins changed,
+and stops if an end stays under the aim. The sign-off reads the repaired
+layout.
+
+Cell budget
+-----------
+
+The routed-cell goal is ztc's 66,000. The budget starts from release 1.3's
+65,288 routed cells (run signoff-11). Its clock and scan-enable trees are
+taken from the flow logs of that layout (routed DEF md5 1b69937a), and its
+repair buffers are the rest of its routed cells.
+
+====================================  ===========  ======
+part                                  release 1.3  budget
+====================================  ===========  ======
+synthesized cells, less the 480 ties  55,481       55,500
+that shared macro ties replace and
+the revision ties
+spares and revision ties              896          896
+clock tree and scan-enable tree       1,657        1,660
+repair buffers                        4,845        4,850
+hold cells in the flow                2,409        2,410
+hold repair after routing                          429
+routed cells                          65,288       65,745
+====================================  ===========  ======
+
+SPECIAL adds about 20 synthesized cells. The flow's hold cells keep release
+1.3's count, now spent only on ends that miss the margin. The hold repair
+after routing is budgeted at the 429 buffers of release 1.3's trial
+(``runs/hold-trial-1.rst``), which buffered 341 ends although only 30 were
+under the aim. That leaves about 255 cells under the goal. The first placement
+record (``runs/ztc_w-place-1.rst``) reads each part against this budget.
+
+Grades
+------
+
+ztc_w is built at 833 ps, and one layout is signed off at 1.2 GHz
+(``signoff/ztc_w_1200.toml``, core_clk and the crossing bound at 833 ps) and
+at 1.0 GHz (``signoff/ztc_w.toml``). Each grade has ztc's goals: at most
+66,000 routed cells, and workload power at TT of at most 100.8 mW with 37.2
+mW outside the macros at 1.2 GHz, 84 mW with 31 mW at 1.0 GHz. Both bound the
+die at 33,480 um2 and its height over its width at 1.5 to 1.7.
