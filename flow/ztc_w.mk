@@ -143,3 +143,14 @@ ztc_w-grades: $(ZTC_W_BUILD)/patched
 ifeq ($(ZTC_W_LEVEL),)
 views: ztc_w-views
 endif
+
+# CELL BUDGET
+# Routed cells by part, as the specification's budget counts them, on the
+# hold repair's variant (BUDGET_DB names another database)
+BUDGET_DB ?= $(HOLD_RESULTS)/6_final.odb
+.PHONY: flow-budget
+flow-budget: $(FLOW_ROOT)/flow/ztc_w/report_budget.tcl
+	test -f $(BUDGET_DB)
+	BUDGET_DB=$(BUDGET_DB) $(OPENROAD_EXE) -exit -no_init -no_splash $< > $(FLOW_REPORTS)/budget.log 2>&1 \
+	  || { tail -5 $(FLOW_REPORTS)/budget.log; exit 1; }
+	grep '^budget' $(FLOW_REPORTS)/budget.log
