@@ -1344,29 +1344,29 @@ Cell budget
 -----------
 
 The routed-cell goal is ztc's 66,000. The budget starts from release 1.3's
-65,288 routed cells (run signoff-11). Its clock and scan-enable trees are
-taken from the flow logs of that layout (routed DEF md5 1b69937a), and its
-repair buffers are the rest of its routed cells.
+65,288 routed cells (run signoff-11), counted by part as ``make
+ztc_w-flow-budget`` counts them: the scan-enable tree is every repeater that
+scan_en reaches, and the other parts go by the names that each step gives its
+cells.
 
 ====================================  ===========  ======
 part                                  release 1.3  budget
 ====================================  ===========  ======
-synthesized cells, less the 480 ties  55,481       55,500
-that shared macro ties replace and
-the revision ties
+synthesized cells                     55,473       55,500
 spares and revision ties              896          896
-clock tree and scan-enable tree       1,657        1,660
-repair buffers                        4,845        4,850
+clock tree                            1,250        1,260
+scan-enable tree                      425          430
+repair buffers                        4,835        4,850
 hold cells in the flow                2,409        2,410
 hold repair after routing                          429
-routed cells                          65,288       65,745
+routed cells                          65,288       65,775
 ====================================  ===========  ======
 
 SPECIAL adds about 20 synthesized cells. The flow's hold cells keep release
 1.3's count, now spent only on ends that miss the margin. The hold repair
 after routing is budgeted at the 429 buffers of release 1.3's trial
 (``runs/hold-trial-1.rst``), which buffered 341 ends although only 30 were
-under the aim. That leaves about 255 cells under the goal. The first placement
+under the aim. That leaves about 225 cells under the goal. The first placement
 record (``runs/ztc_w-place-1.rst``) reads each part against this budget.
 
 Grades
