@@ -139,8 +139,9 @@ ztc_w-grades: $(ZTC_W_BUILD)/patched
 	done; \
 	exit $$status
 
-# make views and make signoff take in ztc_w
-ifeq ($(ZTC_W_LEVEL),)
+# make views takes in ztc_w's views, unless it was given another folder, as
+# a metal change's views are
+ifeq ($(ZTC_W_LEVEL)$(filter-out file,$(origin VIEWS_DIR)),)
 views: ztc_w-views
 endif
 
