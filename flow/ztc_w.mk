@@ -155,3 +155,12 @@ flow-budget: $(FLOW_ROOT)/flow/ztc_w/report_budget.tcl
 	BUDGET_DB=$(BUDGET_DB) $(OPENROAD_EXE) -exit -no_init -no_splash $< > $(FLOW_REPORTS)/budget.log 2>&1 \
 	  || { tail -5 $(FLOW_REPORTS)/budget.log; exit 1; }
 	grep '^budget' $(FLOW_REPORTS)/budget.log
+
+# FAULT BUILD
+# A planted crossing fault needs only a netlist, so the synthesized netlist is
+# written as the DEF that ztc_w's sign-off reads, the hold repair's.
+.PHONY: level-fault-def
+level-fault-def: $(FLOW_RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/netlist_def.tcl
+	mkdir -p $(HOLD_RESULTS)
+	cp $(FLOW_RESULTS)/1_synth.odb $(HOLD_RESULTS)/1_synth.odb
+	cd $(FLOW_WORK) && FLOW_RESULTS=$(HOLD_RESULTS) $(OPENROAD_EXE) -exit -no_init -no_splash $(FLOW_ROOT)/flow/netlist_def.tcl

@@ -33,6 +33,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 17 chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# FAULTS
+# ztc's planted hazards, each a patch of the RTL that ztc_w's patched copy is
+# made from again. The crossing fault writes its synthesized netlist as the
+# DEF that this configuration reads.
+[[fault]]
+patch = "tests/faults/late_freeze.patch"
+build = "make ztc_w-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_17.patch"
+build = "make ztc_w-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_wrong_tile.patch"
+build = "make ztc_w-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/one_flop_sync.patch"
+build = "make ztc_w-level-fault-def"
+fails = "crossings"
+
 # VIEWS
 # make ztc_w-views writes them from the routed database, and make
 # ztc_w-views-update copies them here.
