@@ -97,3 +97,7 @@ ci-5,0a79f0c,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on 
 signoff-13,0a79f0c,sign-off (whole; both grades; clean clone; revision 0x01),35.0,0,6.57,0,0,10880,65288,"clean clone of 0a79f0c: base DEF 1b69937a checked, changed DEF ac46bb58 as in the main checkout, own checks of the change pass, ztc and ztc_1200 SIGNOFF PASS (30 each), frozen 0/0/0/0, 42 nets rerouted, runs/signoff.csv rewritten; 57 min"
 ci-6,5fcbfd9,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 5fcbfd9 (records, documents and the hold trial's stage after 0a79f0c): 19 passed, 0 failed; 16 min beside the release runs"
 release-1.4,0a79f0c,release (make signoff + make views + --release of both of the change's configurations on one clean clone),35.0,0,6.57,0,0,10880,65288,"signoff --release SIGNOFF PASS for eco/rev-01/ztc.toml (31: rebuilt 3 of 3, frozen 8 of 8, goals 6 of 6, record 18 of 18) and eco/rev-01/ztc_1200.toml (31: goals 8 of 8); base DEF 1b69937a, changed DEF ac46bb58; no pending list; the change's worst path +41.6 ps at 833 ps and +208.6 ps at 1.0 GHz"
+ztc_w-place-1a,de76e88,placement and global route (ztc_w trial a),-2.3,,,72,,,66417,"first floorplan: the floorplan check found four pin edges short of room (metadata SRAM 11 um from the banks, FIFO pair one halo in); 3,869 hold buffers"
+ztc_w-place-1b,6b82a73,placement and global route (ztc_w trial b),23.5,0,,31,,,66397,"floorplan check PASS; the stock repair after global routing put 1,770 hold buffers on 567 failing ends, 3,650 in all"
+ztc_w-place-1c,16d3242,route and hold repair after routing (ztc_w trial c),23.5,0,10.03,32,0,10900,65365,"hold repair of missed ends only: 65,113 cells at global route (2,390 hold buffers), setup +13.7 ps at global route; router 0 violations; hold repair after routing 217 ends, 252 cells; placed WNS at 833 ps"
+ztc_w-signoff-1,e7ec9ae,sign-off (whole; both grades of ztc_w; main checkout),24.4,0,6.8,0,0,10900,65365,"29 passed in each, record failed for want of a row (no --record); hold +6.8 ps at FF from the hold stage's first version; power 79.36 / 91.55 mW, IR 1.24 / 1.44%"
