@@ -320,6 +320,75 @@ the pins and the outline unchanged, and with the clock nets' wires as
 released; release 1.4 is the first change made so. At 1.2 GHz a fix inside a lane's adder cone is out of the spares'
 reach in most lanes (the specification, Spare cells).
 
+ztc_w against ztc
+=================
+
+``ztc_w`` is the block laid out again for a second chip, whose L2 slice lies
+to the west of the block in a slot taller than it is wide (the
+specification, Derivative ztc_w). It is a second library of the same cell,
+``ztc``, in ``views/ztc_w/`` (LEF and Liberty) and ``build/ztc_w/views/``
+(the rest), built by ``make ztc_w-views``. A chip loads one library or the
+other, never both, since the two abstracts share the cell's name.
+
+=================  ==============================  ==============================
+item               ztc (release 1.4)               ztc_w
+=================  ==============================  ==============================
+die                230.472 x 145.26 um, 33,478     145.26 x 230.31 um, 33,455 um2
+                   um2
+bus pins           570 on the south edge, M5 and   570 on the west edge, M4 and
+                   M7, west to east                M6, north to south
+other pins         137 on the north edge, M5 and   137 on the east edge, M6, and
+                   M7                              core_clk and ring_clk on M4
+ID                 0x5A7C0101                      0x5A7C0200
+function           revision 0x01, STATUS bit 5     the same
+                   SPECIAL
+scan chains        17; SPECIAL's flops off them    17; SPECIAL's flops on them
+=================  ==============================  ==============================
+
+The bus order is the L2 slice's, the same sequence as ztc's south edge with
+``rop_valid`` at the north end, so a bus that runs from the slice's east
+side reaches the pins in order. The pin table with positions is
+``build/ztc_w/views/ztc_pins.csv``, and ``flow/ztc_w/pin_order.csv`` is its
+committed source. The M4 pins on the east edge stand in the 36.6 um gap
+between the two SRAM pairs, so the chip's clock wires may come in on M4 only
+there; every other east pin is on M6, over the banks.
+
+Software reads ID 0x5A7C0200 and finds ztc revision 0x01's registers, STATUS
+bit 5 SPECIAL included (interface, Level ztc_w). A test of "revision 0x01 or
+later" must read the block identifier in bits 31:8 first, since ztc_w counts
+its own metal changes in bits 7:0 from 0x00.
+
+Clocks, port timing, power and drop, from run ztc_w-signoff-1 at SS unless
+stated. The insertion is that of ztc within 11 ps, since core_clk enters at
+the middle of the east edge about as far from the core's centre as it does
+from the north in ztc; ring_clk, whose node now sits beside its pins, comes
+33 ps earlier.
+
+=====================================  ===================  ===================
+figure                                 ztc (signoff-11)     ztc_w
+=====================================  ===================  ===================
+core_clk mean at the port registers,   257 / 154 ps         267 / 159 ps
+SS / FF
+ring_clk mean at the port registers,   141 / 78 ps          108 / 63 ps
+SS / FF
+port-register skew, core_clk           21.4 ps              26.6 ps (limit
+                                                            41.65 at 833 ps)
+workload power at TT, 1.2 / 1.0 GHz    91.89 / 79.65 mW     91.55 / 79.36 mW
+static drop VDD, VSS at 1.2 GHz        1.54%, 1.43%         1.30%, 1.44%
+static drop VDD, VSS at 1.0 GHz        1.32%, 1.23%         1.12%, 1.24%
+routed cells                           65,288               65,365
+=====================================  ===================  ===================
+
+The chip's share of the 3% drop is set at 1.2 GHz as for ztc (Power). With
+ztc_w's own drop the chip's grid keeps its drop to the block's straps within
+1.70% on VDD and 1.56% on VSS. A chip that may carry either library keeps
+the smaller share of each rail, 1.46% on VDD and 1.56% on VSS.
+
+For test, ztc_w's chains have their own lengths and order and take
+SPECIAL's two flops, so its patterns are made from its own netlist. The scan
+ports, their timing and the shift mode are ztc's.
+
+
 Release 1.4 against 1.3
 =======================
 

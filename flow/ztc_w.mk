@@ -164,3 +164,17 @@ level-fault-def: $(FLOW_RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/netlist_def.tcl
 	mkdir -p $(HOLD_RESULTS)
 	cp $(FLOW_RESULTS)/1_synth.odb $(HOLD_RESULTS)/1_synth.odb
 	cd $(FLOW_WORK) && FLOW_RESULTS=$(HOLD_RESULTS) $(OPENROAD_EXE) -exit -no_init -no_splash $(FLOW_ROOT)/flow/netlist_def.tcl
+
+# PICTURES
+# Drawn by OpenROAD's viewer from the hold repair's routed DEF and the placed
+# DEF, then cut to 64 colours so that they stay small for the README
+ZTC_W_PICTURE_COLOURS = convert $(1) -colors 64 -strip PNG8:$(1)
+
+.PHONY: level-pictures
+level-pictures: $(HOLD_RESULTS)/6_final.def $(FLOW_WORK)/ztc_placed.def $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(HOLD_RESULTS)/6_final.def FLOW_PICTURE=$(FLOW_ROOT)/runs/ztc_w-layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -gui $(FLOW_ROOT)/flow/picture.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_WORK)/ztc_placed.def FLOW_PICTURE=$(FLOW_ROOT)/runs/ztc_w-placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -gui $(FLOW_ROOT)/flow/picture.tcl
+	$(call ZTC_W_PICTURE_COLOURS,$(FLOW_ROOT)/runs/ztc_w-layout.png)
+	$(call ZTC_W_PICTURE_COLOURS,$(FLOW_ROOT)/runs/ztc_w-placement.png)
