@@ -8,7 +8,9 @@ or 16 bits), or the tile raw when it does not fit. It keeps a 4-bit code for
 each of 4,096 tiles and flushes them as metadata sectors. The block is one flat
 ASAP7 hard macro, `ztc`, in two speed grades from one layout, 1.2 GHz and
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with nine SRAM macros and a
-daisy-chained register ring on its own 100 MHz clock.
+daisy-chained register ring on its own 100 MHz clock. A second level,
+`ztc_w`, is the same block laid out in an upright outline for a chip whose L2
+slice lies to the block's west.
 
 ![Routed layout of ztc, release 1.3 (run signoff-11)](runs/layout.png)
 
@@ -21,6 +23,66 @@ the south, the eight lanes across the north half in two highlight colours,
 input and fitter south-west, packer and formatter south-east, the ring node
 and crossings beside the metadata SRAM, and the 40 spare islands as small
 blue blocks on their grid.
+
+## Release 1.5
+
+![Routed layout of ztc_w, release 1.5](runs/ztc_w-layout.png)
+
+Release 1.5 adds level `ztc_w`: release 1.4's function laid out afresh in an
+upright outline, 145.26 x 230.31 um, with the 570 ROP and L2 pins on the west
+edge in the L2 slice's order from north to south and the 137 clock, reset,
+ring and scan pins on the east edge (specification, Derivative ztc_w;
+integration notes, ztc_w against ztc). It reads ID 0x5A7C0200 and carries
+STATUS bit 5 SPECIAL. One layout is signed off at 1.2 GHz
+(`signoff/ztc_w_1200.toml`) and at 1.0 GHz (`signoff/ztc_w.toml`), with the
+locked limits of ztc_w and ztc's goals of each grade. Level ztc, its releases
+and revision 0x01 are unchanged: make still rebuilds release 1.3's layout
+with DEF md5 1b69937a and signs off revision 0x01 on it.
+
+In the picture the raw banks stand in the north-east and the residual banks
+in the south-east, with the ring node (purple) in the gap between them behind
+the east pins; the metadata SRAM stands west of the gap, the FIFO pairs in
+the south-west, and the lanes (green and yellow) in two columns of four, with
+the input (cyan) down the west band, the fitter (magenta) north of the lanes
+and the packer (red) in the channel beside the banks.
+
+* Sources: `ztc_w/rtl.patch` and `ztc_w/tb.patch` go on top of revision
+  0x01's patches in a copy (`make ztc_w-rtl`); main's RTL and bench are
+  release 1.3's. The twelve bench runs pass on ztc_w's RTL in the two-state
+  and four-state simulators, and on both netlists.
+* Layout: ztc_w's floorplan, pins, placement hook and repair hooks are files
+  of its own under `flow/ztc_w/`, which make passes to the shared flow
+  (`make ztc_w-TARGET` runs any target for ztc_w in `build/ztc_w`). The
+  floorplan check holds it to its own pin edges, order, aspect and SRAM
+  orientations, with a self-test of twelve planted faults.
+* Cells: the flow's hold repair after the tree and after global routing
+  buffers only ends that miss the margin, and a hold repair after routing
+  on the sign-off's extraction buffers only the ends under the 10 ps aim at
+  FF (runs/ztc_w-place-1.rst).
+* The core reset synchronizer stands beside its pin; 880 spares in 40
+  islands; the ID's bits 7:0 on tie pairs, reading 0x00.
+
+| target | specification or goal | ztc, release 1.4: ztc_1200 / ztc | ztc_w_1200 (1.2 GHz) | ztc_w (1.0 GHz) |
+|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS (31 at --release) / PASS (31) | all but record (29 of 30; no row yet) | all but record (29 of 30; no row yet) |
+| die, height over width | at most 33,480 um2, 1.5 to 1.7 | 33,478 um2, 0.63 | 33,455 um2, 1.5855 | the same layout |
+| pins | bus west, others east, pin table order | south and north | 570 west, 137 east, none out of order | the same layout |
+| ID | 0x5A7C0200 | 0x5A7C0101 | 0x5A7C0200 (bench, netlists, reset X check) | the same |
+| setup at SS, func / shift | not negative | +35.0 / +131.1 ps; +202.0 / +298.1 ps | +24.4 / +262.3 ps | +191.4 / +429.3 ps |
+| hold at FF, TT, SS | not negative; 10 ps aim at FF | +6.57, +14.3, +24.0 ps | +6.8, +14.2, +20.1 ps | the same layout |
+| port register skew, clock slew at TT | 5% of the period, 60 ps | 21.4 / 51.5 ps | 26.6 / 46.5 ps | 26.6 / 46.5 ps |
+| routed cells | at most 66,000 | 65,288 | 65,365 | the same layout |
+| hold cells in the flow | at most 4,000 | 2,409 | 2,390 | the same layout |
+| workload power at TT (outside the macros) | at most 100.8 (37.2) / 84 (31) mW | 91.89 (32.15) / 79.65 (26.89) mW | 91.55 (31.75) mW | 79.36 (26.56) mW |
+| static IR drop, VDD / VSS | at most 3% per rail | 1.54 / 1.43%; 1.32 / 1.23% | 1.30 / 1.44% | 1.12 / 1.24% |
+| SLVT share | at most 35% | 1.6% | 2.2% | the same layout |
+| tile interval, credit starved | 8 cycles, at least 20% | 8.000, 30.571% | 8.000, 30.571% | the same |
+| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 99.9%, 99.5%; 30 of 30, 20 of 20 | 99.9%, 99.5%; 100%, 100% | the same |
+
+ztc_w's figures are from run ztc_w-signoff-1 (`runs/ztc_w-signoff-1.rst`), the
+first whole sign-off of both grades, on the layout whose hold repair after
+routing was the stage's first version; its hold at FF, +6.8 ps, is under the
+10 ps aim, which the stage's final version mends. ztc's are from signoff-13.
 
 ## Release 1.4
 
@@ -267,9 +329,23 @@ release 1.3.
 | SDC by mode and grade | `ztc_func.sdc`, `ztc_shift.sdc` (1.2 GHz), `ztc_func_1000.sdc`, `ztc_shift_1000.sdc` (1.0 GHz) | no | each read clean by the open timer; as release 1.3's |
 | pin-order table | `ztc_pins.csv` | from `flow/pin_order.csv` | every pin in its committed order |
 
+`make views` also writes ztc_w's views into `build/ztc_w/views/`, the same
+set of files from ztc_w's routed layout after its hold repair
+(`make ztc_w-views`); its LEF (cell `ztc`, 145.26 x 230.31 um) and Liberty
+views are committed under `views/ztc_w/` and checked by its configurations,
+and its pin table comes from `flow/ztc_w/pin_order.csv`. ztc's views are
+unchanged byte for byte.
+
 ## What is closed and open
 
 Closed:
+
+- Release 1.5's level ztc_w: specification (Derivative ztc_w), interface
+  (Level ztc_w), review rows D1 to D5, integration notes (ztc_w against
+  ztc); its own patches, floorplan, pins, hooks, hold repair after routing,
+  views, floorplan check settings, own checks and two configurations, all in
+  `make signoff`; its steps in CI beside ztc's (`runs/ztc_w-place-1.rst`,
+  `runs/ztc_w-signoff-1.rst`).
 
 - Specification, interface, review table (R1 to R25, G1 to G5 and E1 to E4, each with its test or run) and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the vectors it writes (`model/`, `tests/cases/`).
@@ -285,6 +361,16 @@ Closed:
 - The post-route hold repair on release 1.3's own layout: 429 buffers, 65,717 routed cells, both grades signed off with +9.98 ps at FF (`runs/hold-trial-1.rst`). Not released, since release 1.4 adds no base cell.
 
 Open:
+
+- ztc_w's figures in this README are from its first whole sign-off, which
+  ran the hold stage's first version; the release build with the final
+  version is recorded in `runs/` when it ends.
+- ztc_w's clock tree has 67 ps of skew at the tree against ztc's 54 ps, and a
+  tree bound of 20 ps gave more hold cells, not fewer (`runs/ztc_w-place-1.rst`);
+  the tree was not traced further.
+- Global routing of ztc_w leaves 32 tracks of overflow on 26 edges at the
+  south-east corner of lanes 5 and 7, beside the metadata SRAM; detailed
+  routing clears it.
 
 - The kit's extraction rules hold one RC model, so the SS and FF SPEF files are one extraction and not a maximum and a minimum RC (views-1).
 - The open timer cannot time shift-mode setup on the hand-off netlist, since its clock-gate model passes no edge with `scan_en` high; the SDC read check therefore runs no setup check, and shift is signed off by the sign-off alone.
@@ -314,7 +400,15 @@ with its checks and their self-tests, equivalence of the synthesized and
 placed netlists to the RTL, the sign-off's early check on the placed layout,
 and the scan and reset checks.
 
-`make signoff` is release 1.4's: it rebuilds release 1.3's routed layout and
+`make signoff` signs off every level: after release 1.4's steps below it
+runs `make ztc_w-signoff`, which builds ztc_w's layout through its hold
+repair after routing (`make ztc_w-flow-hold`), its views, its own checks
+(`make ztc_w-level-checks`) and both of its grades side by side with
+`--record`. CI runs ztc_w's patched bench in both simulators, its synthesis,
+its flow through placement with the floorplan check, its early sign-off and
+the equivalence of its placed netlist in a second line beside ztc's steps.
+
+Release 1.4's part of `make signoff` rebuilds release 1.3's routed layout and
 stops unless its DEF is that release's (`make eco-base-check`), synthesizes
 the patched RTL, makes the change (`make flow-metal-eco`), writes the
 change's views (`make eco-views`) and its masks compare (`make eco-masks`),
