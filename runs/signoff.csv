@@ -31,3 +31,37 @@ ztc_1200,setup_slack_ns,0.035047
 ztc_1200,synth_cells,55736
 ztc_1200,timed_endpoints,84014
 ztc_1200,wire_length_um,593377
+ztc_w,bench_credit_starved_pct,30.571
+ztc_w,bench_tile_interval_cycles,8
+ztc_w,cell_area_um2,10902.3
+ztc_w,core_area_um2,31851
+ztc_w,die_area_um2,33454.8
+ztc_w,die_aspect,1.5855
+ztc_w,excepted_endpoints,1212
+ztc_w,exceptions,14
+ztc_w,hold_slack_ns,0.009887
+ztc_w,logic_power_mw,26.5603
+ztc_w,max_delays_ns,1
+ztc_w,period_ns,1
+ztc_w,power_mw,79.3655
+ztc_w,setup_slack_ns,0.191388
+ztc_w,synth_cells,55608
+ztc_w,timed_endpoints,84018
+ztc_w,wire_length_um,637018
+ztc_w_1200,bench_credit_starved_pct,30.571
+ztc_w_1200,bench_tile_interval_cycles,8
+ztc_w_1200,cell_area_um2,10902.3
+ztc_w_1200,core_area_um2,31851
+ztc_w_1200,die_area_um2,33454.8
+ztc_w_1200,die_aspect,1.5855
+ztc_w_1200,excepted_endpoints,1212
+ztc_w_1200,exceptions,14
+ztc_w_1200,hold_slack_ns,0.009887
+ztc_w_1200,logic_power_mw,31.7539
+ztc_w_1200,max_delays_ns,0.833
+ztc_w_1200,period_ns,0.833
+ztc_w_1200,power_mw,91.5503
+ztc_w_1200,setup_slack_ns,0.024388
+ztc_w_1200,synth_cells,55608
+ztc_w_1200,timed_endpoints,84018
+ztc_w_1200,wire_length_um,637018
