@@ -358,8 +358,8 @@ bit 5 SPECIAL included (interface, Level ztc_w). A test of "revision 0x01 or
 later" must read the block identifier in bits 31:8 first, since ztc_w counts
 its own metal changes in bits 7:0 from 0x00.
 
-Clocks, port timing, power and drop, from run ztc_w-signoff-1 at SS unless
-stated. The insertion is that of ztc within 11 ps, since core_clk enters at
+Clocks, port timing, power and drop, from run signoff-14 (the release build)
+at SS unless stated. The insertion is that of ztc within 11 ps, since core_clk enters at
 the middle of the east edge about as far from the core's centre as it does
 from the north in ztc; ring_clk, whose node now sits beside its pins, comes
 33 ps earlier.
@@ -373,10 +373,10 @@ ring_clk mean at the port registers,   141 / 78 ps          108 / 63 ps
 SS / FF
 port-register skew, core_clk           21.4 ps              26.6 ps (limit
                                                             41.65 at 833 ps)
-workload power at TT, 1.2 / 1.0 GHz    91.89 / 79.65 mW     91.55 / 79.36 mW
+workload power at TT, 1.2 / 1.0 GHz    91.89 / 79.65 mW     91.55 / 79.37 mW
 static drop VDD, VSS at 1.2 GHz        1.54%, 1.43%         1.30%, 1.44%
 static drop VDD, VSS at 1.0 GHz        1.32%, 1.23%         1.12%, 1.24%
-routed cells                           65,288               65,365
+routed cells                           65,288               65,409
 =====================================  ===================  ===================
 
 The chip's share of the 3% drop is set at 1.2 GHz as for ztc (Power). With

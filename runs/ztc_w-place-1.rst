@@ -126,6 +126,12 @@ in purple in the gap, spares in blue.
 Hold repair after routing
 -------------------------
 
+The figures below are those of the stage's first version, which aimed at
+exactly 10 ps on the routed database's constraints. Its final version
+(commit 310063c) reads the constraints again on the extraction and aims at
+10.1 ps; in the release build it found 259 ends and added 296 cells, for
+65,409 routed cells (``runs/release-1.5.rst``).
+
 The sign-off's extraction of the routed layout (``signoff run
 signoff/ztc_w_1200.toml -D stage=base --only parasitics``, 10 minutes) found
 217 ends under the 10 ps aim at FF and none at SS. The stage buffered those

@@ -64,25 +64,30 @@ and the packer (red) in the channel beside the banks.
 
 | target | specification or goal | ztc, release 1.4: ztc_1200 / ztc | ztc_w_1200 (1.2 GHz) | ztc_w (1.0 GHz) |
 |---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS (31 at --release) / PASS (31) | all but record (29 of 30; no row yet) | all but record (29 of 30; no row yet) |
+| verdict | SIGNOFF PASS | PASS (30) / PASS (30) | PASS (30) | PASS (30) |
 | die, height over width | at most 33,480 um2, 1.5 to 1.7 | 33,478 um2, 0.63 | 33,455 um2, 1.5855 | the same layout |
 | pins | bus west, others east, pin table order | south and north | 570 west, 137 east, none out of order | the same layout |
-| ID | 0x5A7C0200 | 0x5A7C0101 | 0x5A7C0200 (bench, netlists, reset X check) | the same |
+| ID | 0x5A7C0200 | 0x5A7C0101 | 0x5A7C0200 (bench, netlists, reset X checks) | the same |
 | setup at SS, func / shift | not negative | +35.0 / +131.1 ps; +202.0 / +298.1 ps | +24.4 / +262.3 ps | +191.4 / +429.3 ps |
-| hold at FF, TT, SS | not negative; 10 ps aim at FF | +6.57, +14.3, +24.0 ps | +6.8, +14.2, +20.1 ps | the same layout |
+| hold at FF, TT, SS | not negative; 10 ps aim at FF | +6.57, +14.3, +24.0 ps | +9.89, +15.28, +20.12 ps | the same layout |
 | port register skew, clock slew at TT | 5% of the period, 60 ps | 21.4 / 51.5 ps | 26.6 / 46.5 ps | 26.6 / 46.5 ps |
-| routed cells | at most 66,000 | 65,288 | 65,365 | the same layout |
-| hold cells in the flow | at most 4,000 | 2,409 | 2,390 | the same layout |
-| workload power at TT (outside the macros) | at most 100.8 (37.2) / 84 (31) mW | 91.89 (32.15) / 79.65 (26.89) mW | 91.55 (31.75) mW | 79.36 (26.56) mW |
+| routed cells | at most 66,000 | 65,288 | 65,409 | the same layout |
+| hold cells in the flow, after routing | at most 4,000 in the flow | 2,409 | 2,390, 296 | the same layout |
+| workload power at TT (outside the macros) | at most 100.8 (37.2) / 84 (31) mW | 91.89 (32.15) / 79.65 (26.89) mW | 91.55 (31.75) mW | 79.37 (26.56) mW |
 | static IR drop, VDD / VSS | at most 3% per rail | 1.54 / 1.43%; 1.32 / 1.23% | 1.30 / 1.44% | 1.12 / 1.24% |
 | SLVT share | at most 35% | 1.6% | 2.2% | the same layout |
+| spares | 880 in 40 islands, every logic cell within 25 um | 880, 22.7 um | 880, 20.1 um | the same layout |
 | tile interval, credit starved | 8 cycles, at least 20% | 8.000, 30.571% | 8.000, 30.571% | the same |
-| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 99.9%, 99.5%; 30 of 30, 20 of 20 | 99.9%, 99.5%; 100%, 100% | the same |
+| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 99.9%, 99.5%; 30 of 30, 20 of 20 | 99.9%, 99.5%; all caught | the same |
+| planted faults | every one caught | 4 of 4 (base) | 4 of 4 | 4 of 4 |
 
-ztc_w's figures are from run ztc_w-signoff-1 (`runs/ztc_w-signoff-1.rst`), the
-first whole sign-off of both grades, on the layout whose hold repair after
-routing was the stage's first version; its hold at FF, +6.8 ps, is under the
-10 ps aim, which the stage's final version mends. ztc's are from signoff-13.
+ztc_w's figures are from run signoff-14, `make signoff` on a clean clone of
+26cb4b8 with the locked limits beside it, which also rebuilt release 1.3's
+layout (DEF md5 1b69937a) and signed off revision 0x01 at both grades on it
+(`runs/release-1.5.rst`); ztc's are from signoff-13. ztc_w's hold at FF,
++9.89 ps, is 0.11 ps under the 10 ps aim (What is closed and open). The
+first whole sign-off of ztc_w, with the hold stage's first version, is
+`runs/ztc_w-signoff-1.rst`.
 
 ## Release 1.4
 
@@ -362,9 +367,13 @@ Closed:
 
 Open:
 
-- ztc_w's figures in this README are from its first whole sign-off, which
-  ran the hold stage's first version; the release build with the final
-  version is recorded in `runs/` when it ends.
+- Release 1.5's release run is not complete: `make signoff` passed at every
+  level on a clean clone (signoff-14), but the sign-off's `--release` runs
+  are recorded in `runs/release-1.5.rst` only as far as they had ended.
+- ztc_w's hold at FF is +9.89 ps at `u_input.staging[5][230]`, 0.11 ps under
+  the 10 ps aim; the hold repair after routing read every end at 10.1 ps or
+  more on the same extraction, so its timer and the sign-off's differ there
+  by more than the 0.1 ps that the stage allows for.
 - ztc_w's clock tree has 67 ps of skew at the tree against ztc's 54 ps, and a
   tree bound of 20 ps gave more hold cells, not fewer (`runs/ztc_w-place-1.rst`);
   the tree was not traced further.
