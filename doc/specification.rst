@@ -1333,12 +1333,15 @@ that miss the 10 ps margin. The flow's usual repair after global routing put
 
 After routing, a hold repair on the sign-off's extraction brings the ends at
 FF to the 10 ps aim. It reads the sign-off's SS and FF parasitics of the
-routed layout and buffers only the ends under the aim at either corner, one
-delay cell in front of each, grown from HB1xp67 up to HB4xp67 before a second
-goes in. A cell that costs its end the setup is taken back. The stage then
-legalizes the new cells alone, routes again only the nets whose pins changed,
-and stops if an end stays under the aim. The sign-off reads the repaired
-layout.
+routed layout and the constraints again on them, and buffers only the ends
+under the aim at either corner, one delay cell in front of each, grown from
+HB1xp67 up to HB4xp67 before a second goes in. Its own timer aims at 10.1 ps,
+since it and the sign-off's differed by up to 0.1 ps at the same end. A cell
+that costs its end the setup is taken back. The stage then legalizes the new
+cells alone, routes again only the nets whose pins changed, and stops if an
+end stays under the aim. The sign-off reads the repaired layout. In the
+release build it added 296 cells at 259 ends, and the sign-off read +9.89 ps
+at FF, so one end differed by more than the allowance (``runs/release-1.5.rst``).
 
 Cell budget
 -----------
