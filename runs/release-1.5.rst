@@ -1,5 +1,5 @@
 Release 1.5 build (release-1.5)
-==============================
+===============================
 
 One clean clone of commit 26cb4b8 with a copy of the locked limits beside it,
 no pending list and an empty build folder ran ``make signoff`` (run
@@ -48,24 +48,23 @@ ztc_w against ztc
 From signoff-14; ztc's from signoff-13 (release 1.4), whose layout this run
 rebuilt byte for byte.
 
-=============================  ========================  ==================  ==================
-figure                         ztc_1200 / ztc (1.4)      ztc_w_1200          ztc_w
-=============================  ========================  ==================  ==================
-verdict                        PASS (30) / PASS (30)     PASS (30)           PASS (30)
-die, height over width         33,478 um2, 0.630         33,455 um2, 1.5855  the same layout
-ID                             0x5A7C0101                0x5A7C0200          the same
-setup at SS, func / shift      +35.0 / +131.1 ps;        +24.4 / +262.3 ps   +191.4 / +429.3 ps
-                               +202.0 / +298.1 ps
-hold at FF / TT / SS           +6.57 / +14.3 / +24.0 ps  +9.89 / +15.28 / +20.12 ps
-routed cells                   65,288                    65,409              the same layout
-port register skew, slew TT    21.35 / 51.46 ps          26.6 / 46.5 ps      the same layout
-workload power at TT           91.89 / 79.65 mW          91.55 mW            79.37 mW
-of which outside the macros    32.15 / 26.89 mW          31.75 mW            26.56 mW
-static IR drop, VDD / VSS      1.54/1.43, 1.32/1.23%     1.30 / 1.44%        1.12 / 1.24%
-SLVT share                     1.6%                      2.2%                the same layout
-tile interval, credit starved  8, 30.571%                8, 30.571%          the same
-coverage, mutants              99.9 / 99.5%, 100%        99.9 / 99.5%, 100%  the same
-=============================  ========================  ==================  ==================
+=============================  ==================================  ==========================  ==================
+figure                         ztc_1200 / ztc (1.4)                ztc_w_1200                  ztc_w
+=============================  ==================================  ==========================  ==================
+verdict                        PASS (30) / PASS (30)               PASS (30)                   PASS (30)
+die, height over width         33,478 um2, 0.630                   33,455 um2, 1.5855          the same layout
+ID                             0x5A7C0101                          0x5A7C0200                  the same
+setup at SS, func / shift      +35.0 / +131.1; +202.0 / +298.1 ps  +24.4 / +262.3 ps           +191.4 / +429.3 ps
+hold at FF / TT / SS           +6.57 / +14.3 / +24.0 ps            +9.89 / +15.28 / +20.12 ps  the same layout
+routed cells                   65,288                              65,409                      the same layout
+port register skew, slew TT    21.35 / 51.46 ps                    26.6 / 46.5 ps              the same layout
+workload power at TT           91.89 / 79.65 mW                    91.55 mW                    79.37 mW
+of which outside the macros    32.15 / 26.89 mW                    31.75 mW                    26.56 mW
+static IR drop, VDD / VSS      1.54/1.43, 1.32/1.23%               1.30 / 1.44%                1.12 / 1.24%
+SLVT share                     1.6%                                2.2%                        the same layout
+tile interval, credit starved  8, 30.571%                          8, 30.571%                  the same
+coverage, mutants              99.9 / 99.5%, 100%                  99.9 / 99.5%, 100%          the same
+=============================  ==================================  ==========================  ==================
 
 Hold at FF is +9.89 ps at ``u_input.staging[5][230]``, 0.11 ps under the
 10 ps aim, although the hold repair read every end at 10.1 ps or more on the

@@ -19,21 +19,20 @@ either name to compare with, as expected before the first run with
 ``--record``. The configurations listed no planted fault yet; they list ztc's
 four from commit 26cb4b8 on.
 
-=================================  ==============  ==============
-figure                             ztc_w (1.0 GHz) ztc_w_1200
-=================================  ==============  ==============
-setup at SS, func / shift          +191.4 / +429.3 +24.4 / +262.3
-hold at SS / TT / FF               +20.1 / +14.2 / +6.8 ps
-routed cells                       65,365
-workload power at TT (outside      79.36 (26.56)   91.55 (31.75)
-the macros), mW
-static IR drop                     1.24%           1.44%
-port-register skew, clock slew TT  26.6 ps, 46.5 ps
-core_clk mean arrival SS / FF      267.5 / 159.4 ps
-coverage, mutants                  99.9% of lines, 99.5% of branches; 100% and 100%
-tile interval, credit starved      8.000, 30.571%
-die, aspect                        33,455 um2, 1.5855
-=================================  ==============  ==============
+=========================================  =======================  =================
+figure                                     ztc_w (1.0 GHz)          ztc_w_1200
+=========================================  =======================  =================
+setup at SS, func / shift                  +191.4 / +429.3 ps       +24.4 / +262.3 ps
+hold at SS / TT / FF                       +20.1 / +14.2 / +6.8 ps  the same layout
+routed cells                               65,365                   the same layout
+workload power at TT (outside the macros)  79.36 (26.56) mW         91.55 (31.75) mW
+static IR drop, VDD / VSS                  1.12 / 1.24%             1.30 / 1.44%
+port-register skew, clock slew at TT       26.6 ps, 46.5 ps         the same layout
+core_clk mean arrival SS / FF              267.5 / 159.4 ps         the same layout
+coverage, mutants                          99.9% / 99.5%, 100%      the same
+tile interval, credit starved              8.000, 30.571%           the same
+die, aspect                                33,455 um2, 1.5855       the same layout
+=========================================  =======================  =================
 
 Hold at FF came to +6.8 ps on the sign-off's timing, under the 10 ps aim,
 although the stage had read every end at 10.03 ps or more. The stage's first
