@@ -72,12 +72,37 @@ same extraction; at this end the two timers differ by more than the 0.1 ps
 that the stage allows for. The sign-off's hold check, which asks for no
 negative slack, passes.
 
-Not run in this session
------------------------
+Release bars
+------------
 
-``make views`` and the sign-off's ``--release`` runs of ztc_w's two
-configurations were started on the same clone when ``make signoff`` ended,
-and the ``--release`` run of revision 0x01's 1.0 GHz configuration ran beside
-the build. Their verdicts are added to this record when they end; revision
-0x01's 1.2 GHz configuration was not run with ``--release``, since two
-sign-offs beside the build and the machine's memory left no room for it.
+``make views`` on the same clone after ``make signoff`` (exit 0): ztc's and
+ztc_w's LEF and Liberty views equal the committed ones byte for byte.
+
+The sign-off's ``--release`` runs on the same clone, each in its own folder:
+
+* ``eco/rev-01/ztc.toml`` (revision 0x01 at 1.0 GHz), run with ``-j 2``
+  beside the build from 16:57: ``SIGNOFF FAIL ztc: 30 passed; failed: rtl``.
+  The rtl check found 2,206 registers of the RTL and of the final netlist
+  with no partner and 436 registers whose next states differ, the first two
+  named ``u_control.u_ring_node.ring_out_data[5]`` and
+  ``u_control.u_to_ring.held_data[5]``, which carry SPECIAL's snapshot bit,
+  with SPECIAL's two spare flops among the unpaired. The same configuration's
+  run in ``make signoff`` on the same clone passed rtl (6 of 6), and release
+  1.4's ``--release`` passed on the same layout (changed DEF md5 ac46bb58 both
+  times). The ``--release`` run's rtl check wrote an optimised read of the RTL
+  (``read_slang-optimised``) that the other run did not. The cause was not
+  traced, and the run was not repeated.
+* ``eco/rev-01/ztc_1200.toml``: not run; a first start beside the build's
+  two sign-offs brought the machine within 2.4 GB of its memory and was
+  stopped, and no room was left for it later.
+* ``signoff/ztc_w.toml`` and ``signoff/ztc_w_1200.toml``, side by side with
+  ``-j 4`` from 18:48: still running when this record was written at 19:50,
+  with every check that had ended passing in both (lock, rebuilt 3 of 3,
+  placement, structure, design, grid, lvs, equiv, crossings, rtl, coverage,
+  electrical, slack, power, ir, bench, clocks, sdc, constrained, exceptions,
+  gatesim 24 of 24).
+
+Release 1.5 is therefore not complete: ``make signoff`` and ``make views``
+pass, and the release bars of ztc_w's configurations and of revision 0x01's
+two are still to be run to the end, the failed rtl check of the latter
+first.
