@@ -96,13 +96,12 @@ The sign-off's ``--release`` runs on the same clone, each in its own folder:
   two sign-offs brought the machine within 2.4 GB of its memory and was
   stopped, and no room was left for it later.
 * ``signoff/ztc_w.toml`` and ``signoff/ztc_w_1200.toml``, side by side with
-  ``-j 4`` from 18:48: still running when this record was written at 19:50,
-  with every check that had ended passing in both (lock, rebuilt 3 of 3,
-  placement, structure, design, grid, lvs, equiv, crossings, rtl, coverage,
-  electrical, slack, power, ir, bench, clocks, sdc, constrained, exceptions,
-  gatesim 24 of 24).
+  ``-j 4`` from 18:48 to 20:03: both pass every release bar, record 19 of 19
+  against the rows that ``make signoff`` wrote, faults 4 of 4::
 
-Release 1.5 is therefore not complete: ``make signoff`` and ``make views``
-pass, and the release bars of ztc_w's configurations and of revision 0x01's
-two are still to be run to the end, the failed rtl check of the latter
-first.
+      SIGNOFF PASS ztc_w: 31 passed; not applicable: frozen, antenna, levels
+      SIGNOFF PASS ztc_w_1200: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.5 is therefore not complete: ``make signoff``, ``make views`` and
+ztc_w's release bars pass, and revision 0x01's two configurations are still
+to pass theirs on this build, the failed rtl check first.

@@ -103,4 +103,4 @@ ztc_w-place-1c,16d3242,route and hold repair after routing (ztc_w trial c),23.5,
 ztc_w-signoff-1,e7ec9ae,sign-off (whole; both grades of ztc_w; main checkout),24.4,0,6.8,0,0,10900,65365,"29 passed in each, record failed for want of a row (no --record); hold +6.8 ps at FF from the hold stage's first version; power 79.36 / 91.55 mW, IR 1.24 / 1.44%"
 ci-7,26cb4b8,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 26cb4b8: 28 passed, 0 failed, ci time 998 s (16.6 min) with ztc_w's eight steps in a second line beside ztc's twenty and the release build of the same commit running beside it; ztc_w's early sign-off PARTIAL with 5 passed, its floorplan check and flow check PASS with their self-tests, equivalence of its placed netlist exit 0"
 signoff-14,26cb4b8,sign-off (whole; every level; clean clone; make signoff),24.4,0,9.89,0,0,10902,65409,"clean clone of 26cb4b8: base DEF 1b69937a checked, revision 0x01 ztc and ztc_1200 SIGNOFF PASS (30), ztc_w and ztc_w_1200 SIGNOFF PASS (30) with faults 4 of 4, own checks of both levels pass, runs/signoff.csv rewritten with ztc_w rows; ztc_w figures; 191 min"
-release-1.5,26cb4b8,release (make signoff + make views + --release; incomplete),24.4,0,9.89,0,0,10902,65409,"make signoff PASS at every level (signoff-14), make views equal to the committed views of both levels; --release of eco/rev-01/ztc.toml FAIL on rtl (2,206 unpaired registers around SPECIAL's spare flops; passed in make signoff and in release 1.4), of eco/rev-01/ztc_1200.toml not run, of ztc_w and ztc_w_1200 still running at 19:50 with every ended check passing"
+release-1.5,26cb4b8,release (make signoff + make views + --release; incomplete),24.4,0,9.89,0,0,10902,65409,"make signoff PASS at every level (signoff-14), make views equal to the committed views of both levels; --release of eco/rev-01/ztc.toml FAIL on rtl (2,206 unpaired registers around SPECIAL's spare flops; passed in make signoff and in release 1.4), of eco/rev-01/ztc_1200.toml not run, of ztc_w and ztc_w_1200 SIGNOFF PASS (31 each, record 19 of 19, faults 4 of 4)"

@@ -29,8 +29,10 @@ blue blocks on their grid.
 ![Routed layout of ztc_w, release 1.5](runs/ztc_w-layout.png)
 
 Release 1.5 is not yet released: its build of commit 26cb4b8 passed `make
-signoff` at every level, and its release bars are open (What is closed and
-open). It adds level `ztc_w`: release 1.4's function laid out afresh in an
+signoff` at every level and both of ztc_w's configurations passed the release
+bars (`SIGNOFF PASS ztc_w: 31 passed`, `SIGNOFF PASS ztc_w_1200: 31
+passed`), and revision 0x01's release bars on that build are open (What is
+closed and open). It adds level `ztc_w`: release 1.4's function laid out afresh in an
 upright outline, 145.26 x 230.31 um, with the 570 ROP and L2 pins on the west
 edge in the L2 slice's order from north to south and the 137 clock, reset,
 ring and scan pins on the east edge (specification, Derivative ztc_w;
@@ -371,9 +373,9 @@ Open:
 
 - Release 1.5's release run is not complete: `make signoff` passed at every
   level on a clean clone of 26cb4b8 (signoff-14) and `make views` matched the
-  committed views, but the sign-off's `--release` runs of ztc_w's two
-  configurations had not ended when this was written, revision 0x01's
-  1.2 GHz configuration was not run with `--release`, and its 1.0 GHz
+  committed views, and both of ztc_w's configurations passed `--release`
+  (31 each), but revision 0x01's 1.2 GHz configuration was not run with
+  `--release`, and its 1.0 GHz
   configuration failed `--release` on the rtl check (2,206 unpaired
   registers around SPECIAL's two spare flops), which its run in `make
   signoff` on the same clone and release 1.4's `--release` on the same
