@@ -55,9 +55,10 @@ ROP link
 ========
 
 A row transfers at a rising core_clk edge at which ``rop_valid`` and
-``rop_ready`` are both high. The ROP sends the rows of a tile in order 0 to 7
-and holds ``rop_tile`` for all eight. The block takes the tile index with the
-row that completes the tile (row 7). Gaps between rows are allowed.
+``rop_ready`` are both high. The ROP may withdraw a row that has not
+transferred. The ROP sends the rows of a tile in order 0 to 7 and holds
+``rop_tile`` for all eight. The block takes the tile index with the row that
+completes the tile (row 7). Gaps between rows are allowed.
 
 The input frames tiles with an expected-row counter that starts at 0, also after
 a core reset:
@@ -91,8 +92,9 @@ A sector is sent in a cycle in which ``l2_valid`` is high, and ``l2_addr``,
 ``l2_valid`` low these three are not defined, and the L2 ignores them. The L2
 has no ready and takes every beat. It returns one credit for each cycle in which
 it holds ``l2_credit`` high, and never more credits than beats it has
-received. The block starts with 16 credits. Which cycles are frozen follows from
-the ports alone, by the formula in the specification, Credit and freeze.
+received. It may return a beat's credit in that beat's own cycle. The block
+starts with 16 credits. Which cycles are frozen follows from the ports alone,
+by the formula in the specification, Credit and freeze.
 
 ``l2_count`` is the tile's sector count (1 to 8) on each beat of a tile, and 1 on
 each metadata sector. Addresses and sector contents are given in the
@@ -186,9 +188,11 @@ STATUS holds these bits:
 
 Writes to read-only registers and to read-only bits are ignored. TILES,
 RAW_TILES and SECTORS are 32-bit and wrap. CORE_READY, FRAMING, IDLE, TILES,
-RAW_TILES and SECTORS are snapshots from the core, at most 64 ring cycles old.
-RAW_TILES counts a raw tile when the coder decides it, 53 active cycles after
-its launch, and SECTORS counts beats on ``l2_valid``.
+RAW_TILES and SECTORS are snapshots from the core, at most 64 ring cycles old,
+except from a core reset until 64 ring cycles after the core holds its
+configuration again, when all but CORE_READY may still show values from before
+the reset. RAW_TILES counts a raw tile when the coder decides it, 53 active
+cycles after its launch, and SECTORS counts beats on ``l2_valid``.
 
 A COMMAND write with bit 0 or bit 1 set issues a command. Its pending bits read
 back until the core acknowledges, so software waits for COMMAND to read 0 and
@@ -377,8 +381,8 @@ A core reset in mid-transfer has these outcomes at the ports:
   TILES, RAW_TILES, SECTORS and FRAMING read 0 once their snapshots refresh. A
   command pending in the core is dropped, its pending bits clear and DROPPED is
   set, and so is a command written while the ring side sees the core in reset.
-  Configuration written during the core reset reaches the core when it
-  fetches its configuration after release.
+  The response to that write reads 0. Configuration written during the core
+  reset reaches the core when it fetches its configuration after release.
 
 A ring reset in mid-transfer has these outcomes:
 
@@ -390,7 +394,8 @@ A ring reset in mid-transfer has these outcomes:
   ``ring_rst_n`` rises as the first, the master is quiet in the first three and
   can send from the fourth. The configuration registers read back the
   core's values within 64 ring cycles of release, and the snapshot registers
-  read 0 until their next snapshot. COMMAND reads 0 after the reset, and a
+  read 0 until their next snapshot, which arrives within 64 ring cycles of
+  release. COMMAND reads 0 after the reset, and a
   command that the core was running completes. A COMMAND written after the
   reset while the core still runs that command is dropped. It never runs,
   COMMAND reads its pending bits until the core's refusal arrives and 0 after

@@ -170,10 +170,13 @@ Staging and launch
 
 Rows come into a one-tile staging buffer (8 rows of 256 bits), with or without
 gaps. A tile launches at the first phase-0 cycle after its eighth row is in
-the staging, and at most one tile launches per slot. The fitter reads its three
-operands from the staging in phase 7 of the slot before the launch. In the
-launch slot, row r is on the row bus in phase r, both to lane r and to the raw
-bank given by the parity of the slot count.
+the staging, and at most one tile launches per slot. A row that transfers in
+active cycle t is in the staging from active cycle t + 2, so a tile launches at
+the first phase-0 cycle at least three active cycles after its row 7
+transferred. The fitter reads its three operands from the staging in phase 7
+of the slot before the launch. In the launch slot, row r is on the row bus in
+phase r, both to lane r and to the raw bank given by the parity of the slot
+count.
 
 The next tile's row r can be taken from phase r of the launch slot on, because
 it cannot arrive earlier. In tile traffic ``rop_ready`` therefore drops only
@@ -443,9 +446,10 @@ until it acknowledges. A command runs in these steps:
 
 The drain takes at most 87 active cycles after the command reaches the core,
 because the last tile accepted launches within 10 cycles of it and that tile's
-output flops are empty 77 cycles after its launch. A flush then takes about 263
-active cycles and a clear 257, so a command is
-acknowledged within 640 active core cycles of reaching the core.
+output flops are empty 77 cycles after its launch. A flush then sends its 64
+sectors four active cycles apart, the last on ``l2_valid`` at most 261 active
+cycles after the drain's last cycle, and ends within 263. A clear takes 257, so
+a command is acknowledged within 640 active core cycles of reaching the core.
 
 
 Configuration and status
@@ -611,7 +615,8 @@ Core reset alone
   with ``rop_ready`` high again within 40 ring cycles of the fall of
   ``core_rst_n``. About 11 go to each side seeing the other's reset level and
   the watch clearing, 5 to the fetch, 1 to the pending bits and 20 to the five
-  configuration messages.
+  configuration messages. A longer reset ends with ``rop_ready`` high within
+  40 ring cycles of the rise of ``core_rst_n``.
 * The L2 slice resets its end of the link with the core (the integration notes,
   L2 link).
 
@@ -657,7 +662,11 @@ When both sides are usable again, a core that holds its configuration copies it
 to the ring side, and a core without one sends the fetch request. A core with no
 configuration therefore asks again each time the ring side leaves reset, and a
 ring side leaving reset gets the core's copy only while the core holds one. A
-transfer of the configuration itself is never reported as dropped.
+transfer of the configuration itself is never reported as dropped. A core reset
+within 64 ring cycles of a ring reset's release can cut the copy. The registers
+that the copy had not reached keep 0, unless written after the release, and the
+core fetches them so. Software writes the configuration again after such a pair
+of resets.
 
 
 Crossings
@@ -715,7 +724,11 @@ a command waits behind pending configuration. The write therefore leaves by the
 end of cycle 2 + 5 x 4 = 22 and reaches the core by the end of cycle 23. This
 holds while neither side is in reset and no other configuration register is
 written meanwhile, since a later write to a register of lower index crosses
-first. A command written after configuration reaches the core after it.
+first. Each write to another configuration register meanwhile adds at most four
+ring cycles. A command written after configuration reaches the core after it.
+By the same count and under the same conditions, a command reaches the core by
+the end of ring cycle 7 + 4k, where k is the number of configuration messages
+pending ahead of it (up to five, the answers to a fetch included).
 
 
 Clocking
