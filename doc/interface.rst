@@ -352,7 +352,7 @@ a read follows a write to one register      The read returns the written value a
 a STATUS write of 1 to DROPPED meets a new  The new drop wins, and DROPPED stays set.
 drop in the same ring cycle
 a snapshot register is read around an       The order is free. The value read is at most 64
-event in the core                           ring cycles old.
+event in the core                           ring cycles old, except as Registers says.
 a sector is sent in the cycle a credit is   Both count, as the formula of the specification,
 returned                                    Credit and freeze states.
 a credit arrives in a frozen cycle          It counts. ``l2_credit`` is sampled at every edge.
@@ -393,7 +393,8 @@ A ring reset in mid-transfer has these outcomes:
   a message sent inside the window may be lost. Counting the ring cycle in which
   ``ring_rst_n`` rises as the first, the master is quiet in the first three and
   can send from the fourth. The configuration registers read back the
-  core's values within 64 ring cycles of release, and the snapshot registers
+  core's values within 64 ring cycles of release, unless a core reset cuts the
+  copy (specification, Handshakes across a one-sided reset), and the snapshot registers
   read 0 until their next snapshot, which arrives within 64 ring cycles of
   release. COMMAND reads 0 after the reset, and a
   command that the core was running completes. A COMMAND written after the

@@ -484,7 +484,8 @@ acknowledge. The ring side clears its pending bits on every acknowledge and
 sets DROPPED when bit 2 is set.
 
 When the core has nothing else to send, it sends snapshots of STATUS, TILES,
-RAW_TILES and SECTORS in turn, so a snapshot is at most 64 ring cycles old. An
+RAW_TILES and SECTORS in turn, so a snapshot is at most 64 ring cycles old,
+except just after a core reset (interface, Registers). An
 acknowledge goes first, then a configuration copy, then a fetch request.
 
 * The STATUS snapshot carries CORE_READY (bit 0, the core holds all five
@@ -629,7 +630,8 @@ Ring reset alone
   refused and dropped, with DROPPED set.
 * After release the core copies its configuration back to the ring side, in
   index order from CONTROL to META_HI. Reads of the configuration registers
-  return the core's values no later than 64 ring cycles after release. A
+  return the core's values no later than 64 ring cycles after release, unless
+  a core reset cuts the copy (Handshakes across a one-sided reset). A
   configuration register written after release keeps the written value, and
   a returning copy does not overwrite it.
 * The snapshot registers read 0 until their next snapshot arrives.
