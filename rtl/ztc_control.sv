@@ -41,6 +41,8 @@ module ztc_control (
   logic        ring_peer_in_reset;
   logic        ring_rx_blind;
   logic        ring_tx_hold;
+  logic        ring_reset_held_n;
+  logic        ring_link_rst_n;
 
   logic        to_core_valid;
   logic [39:0] to_core_data;
@@ -52,6 +54,18 @@ module ztc_control (
   logic        to_ring_ready;
   logic        at_ring_valid;
   logic [39:0] at_ring_data;
+
+  // RING RESET OF THE CROSSINGS
+  // The ring reset asserts between ring_clk edges, so each flop that read it
+  // could take it at a different edge. The crossings' ring side takes it
+  // through one flop instead, so the request toggle, the held word and the
+  // reset level all see it at the same edge. The release stays the
+  // synchronizer's, which the ring master's quiet window depends on.
+  always_ff @(posedge ring_clk) begin
+    ring_reset_held_n <= ring_rst_n;
+  end
+
+  assign ring_link_rst_n = ring_rst_n || ring_reset_held_n;
 
   // RESET STATE OF EACH SIDE
   ztc_reset_watch u_core_watch (
@@ -69,7 +83,7 @@ module ztc_control (
 
   ztc_reset_watch u_ring_watch (
     .clk           (ring_clk),
-    .rst_n         (ring_rst_n),
+    .rst_n         (ring_link_rst_n),
     .peer_down     (core_down),
     .peer_watch    (core_watch),
     .down          (ring_down),
@@ -83,7 +97,7 @@ module ztc_control (
   // CROSSINGS
   ztc_cdc_channel u_to_core (
     .tx_clk           (ring_clk),
-    .tx_rst_n         (ring_rst_n),
+    .tx_rst_n         (ring_link_rst_n),
     .tx_peer_in_reset (ring_peer_in_reset),
     .tx_hold          (ring_tx_hold),
     .tx_valid         (to_core_valid),

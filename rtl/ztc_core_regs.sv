@@ -49,6 +49,7 @@ module ztc_core_regs (
   logic [5:1]  push;                  // registers to copy back to the ring
   logic        fetch;
   logic        ack_done;
+  logic        ack_lost;              // the running command came from a ring side since reset
   logic        ack_reject;
   logic [1:0]  snapshot;              // round-robin pointer
   logic        framing;
@@ -110,12 +111,15 @@ module ztc_core_regs (
   // COMMANDS
   // A command that arrives while one runs can only come from a ring side that
   // lost its pending bits in a reset, so it is refused and reported as dropped.
+  // The acknowledge of a command that runs through a ring reset is never sent,
+  // because the ring side would take it for a command written after the reset.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       cmd_flush  <= 1'b0;
       cmd_clear  <= 1'b0;
       ack_done   <= 1'b0;
       ack_reject <= 1'b0;
+      ack_lost   <= 1'b0;
     end else begin
       if (cmd_done) begin
         cmd_flush <= 1'b0;
@@ -125,9 +129,15 @@ module ztc_core_regs (
         cmd_clear <= rx_value[1];
       end
 
+      if (cmd_done) begin
+        ack_lost <= 1'b0;
+      end else if (ring_gone && intake_stop) begin
+        ack_lost <= 1'b1;
+      end
+
       if (ring_gone) begin
         ack_done <= 1'b0;
-      end else if (cmd_done) begin
+      end else if (cmd_done && !ack_lost) begin
         ack_done <= 1'b1;
       end else if (launch_message && grant_ack && ack_done) begin
         ack_done <= 1'b0;

@@ -265,17 +265,19 @@ module ztc_input (
     end
 
     // READY
-    // The flop predicts room for a row taken at the end of the next cycle, which lands in the staging one
-    // active cycle later. Its index is at most the expected count plus a row still in the edge flop, and
-    // the staged tile must have sent that row by then. Once the staged count may reach 8, the row is row 0
-    // of a new tile, which is only safe when the completing tile launches right away (phase 6 now).
+    // The flop predicts room for a row taken in the next cycle, which lands in the staging at the expected
+    // count that the rows before it leave. In an active cycle these are the row in the edge flop and a row
+    // that transfers now, and in a frozen cycle the row held in the edge flop. The staged tile must have
+    // sent that row by then. Once the count reaches 8, the row is row 0 of a new tile, which is only safe
+    // when the completing tile launches right away (phase 6 now).
 
     logic [2:0] expected_settled;
     logic       staged_settled;
     logic [2:0] sent_settled;
     logic [2:0] phase_settled;
-    logic       row_in_flight;
-    logic [3:0] worst_index;
+    logic       row_ahead;
+    logic [2:0] row_ahead_index;
+    logic [3:0] landing_index;
     logic [3:0] sent_by_write;
     logic       room;
 
@@ -283,8 +285,20 @@ module ztc_input (
     assign staged_settled   = freeze ? staged : staged_next;
     assign sent_settled     = freeze ? sent : sent_next;
     assign phase_settled    = freeze ? phase : phase + 3'd1;
-    assign row_in_flight    = freeze ? edge_valid : rop_ready;
-    assign worst_index      = {1'b0, expected_settled} + {3'd0, row_in_flight};
+    assign row_ahead        = freeze ? edge_valid : (rop_valid && rop_ready);
+    assign row_ahead_index  = freeze ? edge_row : rop_row;
+
+    always_comb begin
+        if (!row_ahead) begin
+            landing_index = {1'b0, expected_settled};
+        end else if (row_ahead_index == expected_settled) begin
+            landing_index = {1'b0, expected_settled} + 4'd1;
+        end else if (row_ahead_index == 3'd0) begin
+            landing_index = 4'd1;
+        end else begin
+            landing_index = {1'b0, expected_settled};
+        end
+    end
 
     always_comb begin
         if (!staged_settled) begin
@@ -302,8 +316,8 @@ module ztc_input (
         end
     end
 
-    assign room = worst_index[3] ? ((phase_settled == 3'd6) && (sent_by_write == 4'd8))
-                                 : (worst_index < sent_by_write);
+    assign room = landing_index[3] ? ((phase_settled == 3'd6) && (sent_by_write == 4'd8))
+                                 : (landing_index < sent_by_write);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

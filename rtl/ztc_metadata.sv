@@ -143,7 +143,10 @@ module ztc_metadata (
   // One core cycle, also when the done cycle is stretched by a freeze.
   assign cmd_done = (state == DONE) && !freeze;
 
-  always_ff @(posedge gated_clk) begin
+  // IDLE
+  // On the free clock, so that a freeze after the last sector does not hide
+  // the empty link.
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
