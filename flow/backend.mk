@@ -88,13 +88,14 @@ ECO_RTL      = $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 # 1.3's runs. A patch that no longer applies stops here.
 ECO_RUNS = $(wildcard $(ECO_DIR)/runs.txt)
 
-$(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(ECO_RUNS)
-	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $@
-	mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
-	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
-	cp tb/ztc_tb.sv $(ECO_BUILD)/tb/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
-	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/tb.patch
+# $(1) the revision's folder, $(2) its build folder
+define patched_copy
+	rm -rf $(2)/rtl $(2)/tb $(2)/patched
+	mkdir -p $(2)/rtl $(2)/tb
+	cp $(RTL_FILES) $(2)/rtl/
+	cp tb/ztc_tb.sv $(2)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(2) < $(1)/rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(2) < $(1)/tb.patch
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); b = sys.argv[1]; \
 	  d["files"] = [b + "/rtl/*.sv"]; d["bench"]["files"] = [b + "/tb/ztc_tb.sv" if f == "tb/ztc_tb.sv" else f for f in d["bench"]["files"]]; \
 	  runs = [l.strip() for f in sys.argv[2:] for l in open(f) if l.strip() and not l.startswith("#")]; \
@@ -103,8 +104,12 @@ $(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch
 	  unknown and sys.exit("runs.txt takes out runs that release 1.3 does not have: " + " ".join(unknown)); \
 	  d["bench"]["plusargs"] = [a for a in d["bench"]["plusargs"] if a not in gone] \
 	    + ["+test=" + r for r in runs if not r.startswith("-")]; \
-	  json.dump(d, open(b + "/design.json", "w"), indent=2)' $(ECO_BUILD) $(ECO_RUNS)
-	touch $@
+	  json.dump(d, open(b + "/design.json", "w"), indent=2)' $(2) $(wildcard $(1)/runs.txt)
+	touch $(2)/patched
+endef
+
+$(ECO_BUILD)/patched: $(RTL_FILES) tb/ztc_tb.sv design.json $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(ECO_RUNS)
+	$(call patched_copy,$(ECO_DIR),$(ECO_BUILD))
 
 .PHONY: eco-rtl eco-synth flow-metal-eco eco-signoff eco
 eco-rtl: $(ECO_BUILD)/patched
@@ -249,7 +254,7 @@ endif
 .PHONY: signoff-base signoff-checks signoff-ir signoff-grades
 signoff-base: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SIGNOFF_CONFIGS)
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_MAIN=1 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-grades || status=1; \
 	exit $$status
@@ -439,15 +444,11 @@ eco-signoff-record:
 	done; \
 	exit $$status
 
-signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory eco-base-check
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory flow-metal-eco
+# SIGN-OFF OF EVERY DELIVERED LEVEL
+# ztc's revision 0x02, then ztc_w, one level after the other, since each signs
+# off its two grades side by side.
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory eco-masks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-record || status=1; \
-	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory rev-02-signoff || status=1; \
 	$(MAKE) --no-print-directory ztc_w-signoff || status=1; \
 	exit $$status

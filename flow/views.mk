@@ -30,7 +30,13 @@ VIEWS = $(addprefix $(VIEWS_DIR)/,ztc.lef ztc_pins.csv ztc.v ztc_ss.spef ztc_ff.
   ztc_func_1000.sdc ztc_shift_1000.sdc ztc_func_1000_read.txt ztc_shift_1000_read.txt risks.txt)
 
 .PHONY: views views-update
+# At the top, make views builds the views of every delivered level; a level,
+# another views folder or VIEWS_MAIN=1 builds those of one layout.
+ifeq ($(LEVEL)$(VIEWS_MAIN)$(filter-out file,$(origin VIEWS_DIR)),)
+views: rev-02-views ztc_w-views
+else
 views: $(VIEWS)
+endif
 
 # ABSTRACT AND PIN ORDER
 $(VIEWS_DIR)/ztc.lef $(VIEWS_DIR)/ztc_pins.csv &: $(VIEWS_DB) flow/views/abstract.tcl $(VIEWS_PIN_ORDER)
