@@ -57,10 +57,11 @@ module ztc_control (
 
   // RING RESET OF THE CROSSINGS
   // The ring reset asserts between ring_clk edges, so each flop that read it
-  // could take it at a different edge. The crossings' ring side takes it
-  // through one flop instead, so the request toggle, the held word and the
-  // reset level all see it at the same edge. The release stays the
-  // synchronizer's, which the ring master's quiet window depends on.
+  // could take it at a different edge. The register file and the crossings'
+  // ring side take it through one flop instead, so the registers, the request
+  // toggle, the held word and the reset level all see it at the same edge. The
+  // release stays the synchronizer's, which the ring master's quiet window
+  // depends on.
   always_ff @(posedge ring_clk) begin
     ring_reset_held_n <= ring_rst_n;
   end
@@ -127,6 +128,7 @@ module ztc_control (
   ztc_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .rst_n          (ring_rst_n),
+    .regs_rst_n     (ring_link_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

@@ -2,6 +2,7 @@
 module ztc_ring_node (
   input  logic        ring_clk,
   input  logic        rst_n,
+  input  logic        regs_rst_n,     // the register file's, as the crossings take it
 
   // RING
   input  logic        ring_in_valid,
@@ -50,7 +51,7 @@ module ztc_ring_node (
 
   ztc_ring_regs u_regs (
     .clk       (ring_clk),
-    .rst_n     (rst_n),
+    .rst_n     (regs_rst_n),
     .access    (for_us),
     .write     (kind == 2'd0),
     .index     (index),
