@@ -31,8 +31,10 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # UNIT BENCHES
+# On main's RTL, or as LEVEL-unit on a level's patched copy with its ID
+UNIT_RTL = $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 unit:
-	bash tb/unit/run.sh
+	UNIT_RTL=$(UNIT_RTL) UNIT_BUILD=$(BUILD)/unit UNIT_ID=$(RESET_ID) bash tb/unit/run.sh
 
 # SIGN-OFF GROUPS
 bench:

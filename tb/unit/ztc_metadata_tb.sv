@@ -148,6 +148,7 @@ module ztc_metadata_tb;
     beats.push_back(b);
   endfunction
   logic [3:0] shadow [4096];
+  int         tile_sectors = 0;       // sectors of each tile, random when 0
 
   longint active;
   logic   intake_stop;
@@ -197,7 +198,7 @@ module ztc_metadata_tb;
         t.tile = 12'($urandom);
         if ($urandom_range(0, 3) == 0 && tiles.size() > 0) t.tile = {tiles[$].tile[11:4], 4'($urandom)};
         t.code = 4'($urandom_range(1, 7));
-        t.count = $urandom_range(1, 8);
+        t.count = (tile_sectors != 0) ? tile_sectors : $urandom_range(1, 8);
         t.addr = {$urandom, 3'($urandom)};
         t.written = 0;
         tiles.push_back(t);
@@ -338,6 +339,68 @@ module ztc_metadata_tb;
     intake_stop = 1'b0;
   endtask
 
+  // IDLE UNDER A FREEZE
+  // Two tiles of eight sectors spend all 16 credits with none returned, so the
+  // cycle in which the last sector is on l2_valid is the first of a freeze
+  // that lasts until credits return. The link is empty from the next cycle
+  // and idle must follow one cycle later, frozen or not.
+  task automatic idle_under_freeze();
+    int beats;
+    int idle_rise;
+
+    credit_pct   = 0;
+    tile_sectors = 8;
+    for (int i = 0; i < 2; i++) begin
+      int launched_before;
+      launched_before = launches;
+      waiting_delay = 1;
+      while (launches == launched_before) @(posedge clk);
+    end
+
+    beats = 0;
+    for (int c = 0; beats < 16; c++) begin
+      @(negedge clk);
+      beats += int'(l2_valid);
+      if (c == 2000) begin
+        $display("BENCH FAIL only %0d of 16 sectors sent", beats);
+        errors++;
+        break;
+      end
+    end
+    if (!freeze[12]) begin
+      $display("BENCH FAIL last sector not in a frozen cycle");
+      errors++;
+    end
+
+    idle_rise = -1;
+    for (int c = 1; c <= 200; c++) begin
+      @(negedge clk);
+      if (!freeze[12] || l2_valid) begin
+        $display("BENCH FAIL freeze ended or a sector was sent in cycle %0d after the last sector's beat", c);
+        errors++;
+        break;
+      end
+      if (!link_empty) begin
+        $display("BENCH FAIL link not empty in cycle %0d after the last sector's beat", c);
+        errors++;
+      end
+      if (idle && idle_rise < 0) idle_rise = c;
+      if (!idle && c >= 2) begin
+        if (c <= 5 || c % 50 == 0) begin
+          $display("BENCH FAIL idle 0 in cycle %0d after the last sector's beat, link empty, freeze held", c);
+        end
+        errors++;
+      end
+    end
+    if (idle_rise > 0) begin
+      $display("idle high from cycle %0d after the last sector's beat (bound 2), freeze held", idle_rise);
+    end
+
+    credit_pct   = 60;
+    tile_sectors = 0;
+    repeat (200) @(posedge clk);
+  endtask
+
   // SEQUENCE
   int seed;
 
@@ -362,6 +425,17 @@ module ztc_metadata_tb;
     if (!idle) begin
       $display("BENCH FAIL not idle after reset");
       errors++;
+    end
+
+    if ($test$plusargs("idle_freeze")) begin
+      idle_under_freeze();
+      if (beats.size() != 0) begin
+        $display("BENCH FAIL %0d tile sectors left", beats.size());
+        errors++;
+      end
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
     end
 
     // The SRAM is not reset: clear first

@@ -4,6 +4,7 @@
 module ztc_ring_tb;
 
   localparam logic [7:0] ID_VALUE   = 8'h00;
+  logic [31:0] block_id;
   localparam logic [7:0] CONTROL    = 8'h01;
   localparam logic [7:0] SURFACE_LO = 8'h02;
   localparam logic [7:0] SURFACE_HI = 8'h03;
@@ -91,11 +92,15 @@ module ztc_ring_tb;
   endtask
 
   // COMMAND EXECUTION MODEL
-  // A command runs for command_cycles core cycles, then cmd_done pulses.
-  int command_cycles = 20;
-  int command_age = 0;
-  int flushes_run = 0;
-  int clears_run = 0;
+  // A command runs for command_cycles core cycles, then cmd_done pulses. A test
+  // can hold the running command and end it at an edge of its choice.
+  int   command_cycles = 20;
+  int   command_age = 0;
+  int   flushes_run = 0;
+  int   clears_run = 0;
+  int   done_pulses = 0;
+  logic done_hold = 1'b0;
+  logic done_now = 1'b0;
 
   always @(posedge core_clk) begin
     cmd_done <= 1'b0;
@@ -107,9 +112,11 @@ module ztc_ring_tb;
         flushes_run <= flushes_run + int'(cmd_flush);
         clears_run  <= clears_run + int'(cmd_clear);
       end
-      if (command_age + 1 >= command_cycles) begin
+      if (done_now || (!done_hold && command_age + 1 >= command_cycles)) begin
         cmd_done    <= 1'b1;
         command_age <= 0;
+        done_pulses <= done_pulses + 1;
+        done_now     = 1'b0;
       end
     end
   end
@@ -300,6 +307,125 @@ module ztc_ring_tb;
     core_steady = 1'b0;
   endtask
 
+  // COMMAND WRITTEN AFTER A RING RESET
+  // A flush runs across a ring reset of four ring cycles, and COMMAND is
+  // written with a flush again in the first ring cycle in which the master may
+  // send. The running flush ends done_delay core cycles after the reset pin
+  // rises, before or after the new command reaches the core. COMMAND and
+  // STATUS are then read in turn. COMMAND must read the new bits until the new
+  // command has run whole, or until its refusal, which sets DROPPED in the
+  // same ring cycle and leaves it unrun.
+  int   commands_run_whole = 0;
+  int   commands_refused = 0;
+  logic done_at_read [160];
+  logic started_at_read [160];
+
+  task automatic command_after_ring_reset(input int done_delay);
+    logic [31:0] value;
+    int          flushes_before;
+    int          pulses_before;
+    logic        read_zero_unrun;
+    logic        refused;
+    logic        ran_whole;
+    int          waited;
+    int          errors_before;
+
+    phase = $sformatf("command after a ring reset, running flush ends %0d core cycles after the release",
+                      done_delay);
+    errors_before  = errors;
+    done_hold      = 1'b1;
+    command_cycles = 400;
+    ring_write(COMMAND, 32'h0000_0001, 32'd1);
+    waited = 0;
+    while (!cmd_flush && waited < 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!cmd_flush) begin
+      fail("flush did not reach the core");
+    end
+    flushes_before = flushes_run;
+    pulses_before  = done_pulses;
+
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b1;
+    fork
+      begin
+        repeat (done_delay) @(posedge core_clk);
+        @(negedge core_clk);
+        done_hold = 1'b0;
+        done_now  = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge ring_clk);
+
+    // The write is followed by reads of COMMAND and STATUS in consecutive ring
+    // cycles. The done count taken when a read is sent is that of its access
+    // or older, and an acknowledge takes longer than that to reach the ring.
+    responses.delete();
+    ring_send(2'd0, 6'd0, COMMAND, 32'h0000_0001);
+    for (int i = 0; i < 160; i++) begin
+      done_at_read[i]    = (done_pulses - pulses_before >= 2);
+      started_at_read[i] = (flushes_run != flushes_before);
+      ring_send(2'd1, 6'd0, (i % 2 == 0) ? COMMAND : STATUS, 32'd0);
+    end
+    ring_quiet();
+    repeat (3) @(posedge ring_clk);
+    if (responses.size() != 161) begin
+      fail($sformatf("%0d responses to a write and 160 reads", responses.size()));
+    end else begin
+      value = responses.pop_front();
+      if (value !== 32'd1) begin
+        fail($sformatf("COMMAND write read back %h", value));
+      end
+    end
+
+    read_zero_unrun = 1'b0;
+    refused         = 1'b0;
+    ran_whole       = 1'b0;
+    for (int i = 0; i < 160 && i < responses.size(); i++) begin
+      value = responses[i];
+      if (i % 2 == 0) begin
+        if (value == 32'd0 && !refused && !ran_whole && !read_zero_unrun) begin
+          if (done_at_read[i]) begin
+            ran_whole = 1'b1;
+          end else begin
+            read_zero_unrun = 1'b1;
+          end
+        end else if (value != 32'd0 && (refused || ran_whole || read_zero_unrun)) begin
+          fail($sformatf("COMMAND read %h in read %0d, after it read 0 or DROPPED was set", value, i));
+          break;
+        end
+      end else if (value[1] && !refused) begin
+        if (ran_whole) begin
+          fail($sformatf("DROPPED set in read %0d, after the command ran", i));
+          break;
+        end
+        refused = 1'b1;
+      end else if (!value[1] && read_zero_unrun && !refused) begin
+        fail($sformatf("COMMAND read 0 and DROPPED 0 in reads %0d and %0d, while the new command %0s",
+                       i - 1, i, started_at_read[i - 1] ? "had not run whole" : "had not started"));
+        break;
+      end
+    end
+    if (errors != errors_before) begin
+      $display("  the new command %0s", (flushes_run == flushes_before) ?
+               "never ran (the running flush ended after it reached the core)" : "ran later");
+    end else if (!refused && !ran_whole) begin
+      fail("COMMAND written after the ring reset neither refused nor run whole in 160 ring cycles");
+    end else if (flushes_run != flushes_before + int'(ran_whole)) begin
+      fail($sformatf("%0d flushes ran after the ring reset, expected %0d", flushes_run - flushes_before,
+                     int'(ran_whole)));
+    end
+    if (refused) commands_refused++;
+    if (ran_whole) commands_run_whole++;
+    ring_access(1'b1, STATUS, 32'h0000_0002, value);
+    command_cycles = 20;
+  endtask
+
   // TESTS
   initial begin
     logic [31:0] value;
@@ -312,7 +438,29 @@ module ztc_ring_tb;
     repeat (4) @(posedge ring_clk);
     wait_configured(100);
     check_core_config(1'b0, 35'd0, 35'd0);
-    check_read(ID_VALUE, 32'h5A7C_0100);
+
+    if ($test$plusargs("command_after_ring_reset")) begin
+      for (int delay = 0; delay <= 300; delay++) begin
+        command_after_ring_reset(delay);
+      end
+      $display("commands written after a ring reset: %0d run whole, %0d refused", commands_run_whole,
+               commands_refused);
+      if (commands_run_whole == 0 || commands_refused == 0) begin
+        fail("the two orders were not both seen");
+      end
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors", errors);
+      end
+      $finish;
+    end
+
+    // A level's patched copy reads its own ID (+id=HEX)
+    if (!$value$plusargs("id=%h", block_id)) begin
+      block_id = 32'h5A7C_0100;
+    end
+    check_read(ID_VALUE, block_id);
     check_read(CONTROL, 32'd0);
     check_read(COMMAND, 32'd0);
     check_read(8'h3F, 32'd0);
@@ -321,7 +469,7 @@ module ztc_ring_tb;
 
     // Writes, read-only registers and unused indices
     phase = "writes";
-    ring_write(ID_VALUE, 32'hFFFF_FFFF, 32'h5A7C_0100);
+    ring_write(ID_VALUE, 32'hFFFF_FFFF, block_id);
     ring_write(8'h20, 32'hFFFF_FFFF, 32'd0);
     ring_write(TILES, 32'h1234_5678, 32'd0);
     ring_write(CONTROL, 32'hFFFF_FFFF, 32'd1);
@@ -509,7 +657,7 @@ module ztc_ring_tb;
 
   // WATCHDOG
   initial begin
-    #200us;
+    #1ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
