@@ -61,9 +61,9 @@ include flow/ztc_w.mk
 # The steps of ztc_w run in a second line beside ztc's, once revision 0x02's
 # patched copy, which both read, is made, so that the two flows share the
 # cores. Each line counts its own steps, and every step of both counts.
-CI_STEPS ?= model-test unit rev-02-rtl bench bench-4state rev-02-bench rev-02-bench-4state coverage mutants synth equiv-synth \
+CI_STEPS ?= model-test unit rev-02-rtl rev-02-unit bench bench-4state rev-02-bench rev-02-bench-4state coverage mutants synth equiv-synth \
   equiv-fault check-reset-x check-reset-x-selftest flow-ci flow-def equiv-flow flow-early check-scan check-scan-selftest
-CI_ZTC_W_STEPS ?= ztc_w-bench ztc_w-bench-4state ztc_w-synth ztc_w-check-reset-x ztc_w-flow-ci ztc_w-flow-def \
+CI_ZTC_W_STEPS ?= ztc_w-unit ztc_w-bench ztc_w-bench-4state ztc_w-synth ztc_w-check-reset-x ztc_w-flow-ci ztc_w-flow-def \
   ztc_w-equiv-flow ztc_w-flow-early
 CI_ZTC_W_AFTER ?= rev-02-rtl
 CI_LOG = $(BUILD)/ci
