@@ -406,10 +406,6 @@ For software:
   denormal went through the coder since the last clear or core reset; a clear
   clears it before COMMAND reads 0. It is a snapshot, at most 64 ring cycles
   old, like FRAMING.
-* After a ring reset, write COMMAND only once IDLE reads 1 (interface, Metal
-  revision 0x01): until then an acknowledge of an earlier command can be taken
-  for a new one, which makes COMMAND read 0 early in either revision, and
-  SPECIAL then reads wrongly for a few reads.
 
 For the chip:
 

@@ -240,18 +240,6 @@ index   name        access      reset       fields in revision 0x01
   it reads 0 until the next snapshot brings the core's value back.
 * A read of STATUS returns the value after the access, as for the other bits: a
   snapshot or an acknowledge that arrives in the cycle of the read is seen.
-* After a ring reset, software waits for IDLE to read 1 before it writes
-  COMMAND. The ring side lost its pending bits in the reset, so until then the
-  acknowledge of a command that the core was running can arrive after a new
-  command is written, and the ring side takes it for the new command's: COMMAND
-  reads 0 early, in revision 0x00 as well. In revision 0x01 SPECIAL then clears
-  at that acknowledge when the new command is a clear. If the core runs the new
-  clear, snapshots sent while it runs bring SPECIAL back, so it can read 1 after
-  COMMAND has read 0 (11 to 21 reads in one probe); if the core refuses the
-  clear, SPECIAL reads 0 until the next snapshot (about 9 reads). A snapshot
-  that shows IDLE is sent after any acknowledge that was waiting, so once IDLE
-  reads 1 no acknowledge of an earlier command is on its way.
-
 In revision 0x01 the table of Where requests meet gains these rows:
 
 ==========================================  ==================================================
@@ -271,33 +259,59 @@ acknowledge                                 access.
 ==========================================  ==================================================
 
 
+Revision 0x02
+-------------
+
+Revision 0x02 (release 1.6) is revision 0x01 laid out again from its RTL, with
+every field, register and port as in revision 0x01 and ID 0x5A7C0102. It
+follows this document in four cases where the earlier revisions of both levels
+do not:
+
+=====================================  ===============================================
+case                                   earlier revisions
+=====================================  ===============================================
+a partly received tile waits for its   ``rop_ready`` is low in every other cycle, so a
+row 7                                  row 7 can wait a cycle and its tile can launch
+                                       one slot later
+every cycle is frozen after the last   IDLE reads 0 until the L2 returns a credit
+sector left (no credit)
+a COMMAND written after a ring reset   the acknowledge of the command that the core
+while the core ran a command           was running clears the new command's pending
+                                       bits, so COMMAND can read 0 before the new
+                                       command has run or been refused
+a ring reset taken at the edge where   the core can take a word made of two messages,
+the ring side sends a message          and copies it back to the ring side
+=====================================  ===============================================
+
 Level ztc_w
 -----------
 
 ``ztc_w`` is the block laid out again in an upright outline for a second chip
 (the specification, Derivative ztc_w). Its ports, their timing, the ring
-messages and the registers are those of revision 0x01 above, STATUS bit 5
+messages and the registers are those of revision 0x02 below, STATUS bit 5
 SPECIAL included, and only the ID differs. Its pins stand on the west edge
 (the ROP and L2 links) and the east edge (clocks, resets, ring and scan).
 
 ======  ==========  ==========  ==========  ===================================================
 index   name        access      reset       fields in ztc_w
 ======  ==========  ==========  ==========  ===================================================
-0x00    ID          R           0x5A7C0200  bits 31:8 block identifier 0x5A7C02, bits 7:0
-                                            metal revision of ztc_w, 0x00 as laid out
+0x00    ID          R           0x5A7C0201  bits 31:8 block identifier 0x5A7C02, bits 7:0
+                                            revision of ztc_w, 0x01
 ======  ==========  ==========  ==========  ===================================================
 
-A metal change of ztc_w counts bits 7:0 on from 0x00, and one of ztc counts on
-from 0x01, so no ID belongs to both levels. Software tells from the ID what
-STATUS bit 5 holds:
+Each level counts its own revisions in bits 7:0, so no ID belongs to both
+levels. Software tells from the ID what STATUS bit 5 holds and whether the
+four cases of Revision 0x02 behave as this document says:
 
-===============  ==========================  ==========================
-ID               level and revision          STATUS bit 5
-===============  ==========================  ==========================
-0x5A7C0100       ztc, revision 0x00          reserved, reads 0
-0x5A7C0101       ztc, revision 0x01          SPECIAL
-0x5A7C02xx       ztc_w, every revision       SPECIAL
-===============  ==========================  ==========================
+===============  ==========================  ==========================  ==========================
+ID               level and revision          STATUS bit 5                the four cases
+===============  ==========================  ==========================  ==========================
+0x5A7C0100       ztc, revision 0x00          reserved, reads 0           as Revision 0x02 lists
+0x5A7C0101       ztc, revision 0x01          SPECIAL                     as Revision 0x02 lists
+0x5A7C0102       ztc, revision 0x02          SPECIAL                     as this document says
+0x5A7C0200       ztc_w, revision 0x00        SPECIAL                     as Revision 0x02 lists
+0x5A7C0201       ztc_w, revision 0x01        SPECIAL                     as this document says
+===============  ==========================  ==========================  ==========================
 
 In ztc_w SPECIAL's two flops are scan flops on the chains, so its chains are
 not those of ztc. The scan ports and their use are the same.
@@ -397,9 +411,13 @@ A ring reset in mid-transfer has these outcomes:
   copy (specification, Handshakes across a one-sided reset), and the snapshot registers
   read 0 until their next snapshot, which arrives within 64 ring cycles of
   release. COMMAND reads 0 after the reset, and a
-  command that the core was running completes. A COMMAND written after the
-  reset while the core still runs that command is dropped. It never runs,
-  COMMAND reads its pending bits until the core's refusal arrives and 0 after
-  it, and DROPPED is set.
+  command that the core was running completes without an acknowledge. A
+  COMMAND written after the reset while the core still runs that command is
+  dropped. It never runs, COMMAND reads its pending bits until the core's
+  refusal arrives and 0 after it, and DROPPED is set in the same ring cycle. A
+  COMMAND that reaches the core after that command has completed runs, and its
+  pending bits read back until its own acknowledge.
+* A configuration write or command that the ring side is sending to the core
+  when the reset is taken reaches the core whole or not at all.
 * ROP and L2 links. Nothing changes. The core keeps its configuration and its
   work, and tiles flow on.

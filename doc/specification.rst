@@ -568,6 +568,23 @@ captures the held word. SPECIAL's two flops are spares and stay off the scan
 chains, so they are tested by function only; the chains and their patterns are
 those of revision 0x00.
 
+Revision 0x02
+-------------
+
+Release 1.6 lays ztc out again from its RTL as revision 0x02 (ID 0x5A7C0102),
+with revision 0x01's function. SPECIAL's core bit and ring copy are RTL, so
+their flops are scan flops on the chains, as in ztc_w. The outline, the pins
+and their order, the floorplan, the spare islands and the flow's settings are
+release 1.3's, and the hold repair after routing of ztc_w (Derivative ztc_w,
+Timing repair) follows the router. Bits 7:0 of ID come from the tie pairs of
+Metal revision, set to 0x02 by the RTL.
+
+make builds the sources in a copy in ``build/rev-02``: main's RTL and bench
+with the patches of ``rev-02/``, which add SPECIAL, the ID and the bench's
+``special`` run. Main's RTL keeps revision 0x00's function and ID, which the
+locked testbench checks. Release 1.4's metal change is not rebuilt, since
+main's RTL no longer gives release 1.3's layout.
+
 
 Resets
 ======
@@ -595,6 +612,18 @@ assertion close to edge 1, and acts again from edge 3 after the pin rises
 (edge 4). A flop that samples the assertion at an edge has a whole 10 ns cycle
 to resolve, so ``ring_out_valid`` is settled long before the next node samples
 it.
+
+The register file and the crossings' ring side (the ring's reset watch and the
+sender of the channel to the core) take the ring reset through one more
+ring_clk flop, which resamples the assertion and passes the release at once.
+The registers, the request toggle, each bit of the held word and the ring
+side's reset level otherwise sample one asynchronous event on paths of their
+own and could take it at different edges, and the core could take a word made
+of two messages or of a register half reset. Behind the one flop they all
+take the assertion at edge 2, or at edge 3 when that flop resolves late. A
+message launched before then crosses whole, and none is launched from then
+on. The ring node's input and output edges take the reset as the rest of the
+ring logic does.
 
 No port accepts a transfer while the logic behind it is in reset. ``rop_ready``
 is low during a core reset, ``l2_credit`` is ignored during a core reset,
@@ -626,8 +655,9 @@ Ring reset alone
 
 * The ring node resets, register file and ring output included.
 * The core keeps its configuration and its work. A command that it runs
-  completes, and a COMMAND written after the release while it still runs is
-  refused and dropped, with DROPPED set.
+  completes without an acknowledge. A COMMAND written after the release that
+  reaches the core while that command still runs is refused and dropped, with
+  DROPPED set, and one that reaches it later runs and is acknowledged.
 * After release the core copies its configuration back to the ring side, in
   index order from CONTROL to META_HI. Reads of the configuration registers
   return the core's values no later than 64 ring cycles after release, unless
@@ -658,7 +688,9 @@ few core cycles can fall between two ring edges.
   still pending there cross after the release.
 * Acknowledges and configuration copies waiting in the core when it sees a
   ring reset are discarded, since the ring side has lost the state they refer
-  to.
+  to. A command that the core is running then completes without an
+  acknowledge, so the ring side never takes it for a command written after the
+  reset.
 
 When both sides are usable again, a core that holds its configuration copies it
 to the ring side, and a core without one sends the fetch request. A core with no
@@ -860,8 +892,10 @@ Each stage and region gets its own clock gate, an ICGx1_ASAP7_75t_L behind a
 wrapper, enabled by (not freeze) or (in reset) and with SE tied to ``scan_en``.
 Each lane has a second gate for its shift store, enabled only in phase r of an
 unfrozen cycle. The store holds data alone and needs no reset, so this gate
-stays closed in reset. The link-edge flops, the credit counter and the freeze
-copies run on the ungated clock.
+stays closed in reset. The link-edge flops, the credit counter, the freeze
+copies and the IDLE flop of the metadata sequencer run on the ungated clock.
+The IDLE flop must see the link empty after the last sector, in a freeze
+that the spent credit starts.
 
 A register group of 16 bits or more that loads together under one condition
 has a load gate of its own in place of a load-enable multiplexer per flop. The
@@ -1174,8 +1208,7 @@ and scan pins on the east edge.
 
 The module and the cell of the views keep the name ``ztc``. ztc_w's views
 stand in ``views/ztc_w/``, and a chip loads one library or the other. Level
-ztc, releases 1.0 to 1.4 and metal revision 0x01 stay as they are, and make
-still rebuilds them, with the base routed DEF at md5 1b69937a. ztc_w's
+ztc and its releases stay as they are. ztc_w's
 settings and stage scripts are files of its level, which make passes to the
 shared flow through level variables whose defaults are ztc's files.
 ``make ztc_w-TARGET`` runs any target for ztc_w in ``build/ztc_w``.
@@ -1183,15 +1216,16 @@ shared flow through level variables whose defaults are ztc's files.
 Function and scan
 -----------------
 
-ztc_w has release 1.4's function, STATUS bit 5 SPECIAL included (Metal
-revision 0x01), and ID 0x5A7C0200. Bits 31:8 are its block identifier,
-0x5A7C02. Bits 7:0 come from the eight tie pairs of Metal revision and count
-ztc_w's metal changes from 0x00, the value of this layout. The interface,
-Level ztc_w, gives the software view.
+ztc_w has revision 0x02's function, STATUS bit 5 SPECIAL included (Metal
+revision 0x01, Revision 0x02), and ID 0x5A7C0201. Bits 31:8 are its block
+identifier, 0x5A7C02. Bits 7:0 come from the eight tie pairs of Metal
+revision and count ztc_w's revisions from 0x00, the value of release 1.5's
+layout; release 1.6 is 0x01. The interface, Level ztc_w, gives the software
+view.
 
-make builds the sources in a copy in ``build/ztc_w``: main's RTL and bench,
-revision 0x01's patches on them, then ztc_w's RTL and bench patches for the
-ID. A patch that no longer applies stops the build.
+make builds the sources in a copy in ``build/ztc_w``: revision 0x02's copy,
+then ztc_w's RTL and bench patches for the ID. A patch that no longer applies
+stops the build.
 
 SPECIAL's two flops are flops of the RTL here, so they are swapped for scan
 flops and stitched like any other into the 16 chains on core_clk and chain 16
