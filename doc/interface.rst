@@ -240,6 +240,7 @@ index   name        access      reset       fields in revision 0x01
   it reads 0 until the next snapshot brings the core's value back.
 * A read of STATUS returns the value after the access, as for the other bits: a
   snapshot or an acknowledge that arrives in the cycle of the read is seen.
+
 In revision 0x01 the table of Where requests meet gains these rows:
 
 ==========================================  ==================================================
