@@ -58,7 +58,9 @@ level-checks:
 # SIGN-OFF OF A LEVEL
 # The layout through the hold repair, its views, its own checks, and both
 # grades' configurations side by side with --record. LEVEL_GRADES names the
-# configurations without their .toml; each records under its own name.
+# configurations without their .toml; each records under its own name. The
+# sign-off runs without this make's flags, since the level's variables on
+# them would reach the builds of its planted faults (make LEVEL-rtl).
 .PHONY: level-signoff level-grades
 level-signoff:
 	$(MAKE) --no-print-directory flow-hold
@@ -72,7 +74,7 @@ level-grades:
 	@mkdir -p $(BUILD)/signoff; status=0; pids=""; \
 	for config in $(LEVEL_GRADES); do \
 	  grade=$$(basename $$config); \
-	  $(SIGNOFF) run $$config.toml --record --out $(BUILD)/signoff/$$grade -j 4 \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF) run $$config.toml --record --out $(BUILD)/signoff/$$grade -j 4 \
 	    > $(BUILD)/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
