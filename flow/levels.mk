@@ -59,8 +59,10 @@ level-checks:
 # The layout through the hold repair, its views, its own checks, and both
 # grades' configurations side by side with --record. LEVEL_GRADES names the
 # configurations without their .toml; each records under its own name. The
-# sign-off runs without this make's flags, since the level's variables on
-# them would reach the builds of its planted faults (make LEVEL-rtl).
+# sign-off runs without this make's flags and without the level's variables,
+# which would otherwise reach the builds of its planted faults (make
+# LEVEL-rtl) through the environment.
+LEVEL_VARIABLES = $(sort $(foreach word,$(REV_02_VARS) $(ZTC_W_VARS),$(if $(findstring =,$(word)),$(firstword $(subst =, ,$(word))))))
 .PHONY: level-signoff level-grades
 level-signoff:
 	$(MAKE) --no-print-directory flow-hold
@@ -74,7 +76,7 @@ level-grades:
 	@mkdir -p $(BUILD)/signoff; status=0; pids=""; \
 	for config in $(LEVEL_GRADES); do \
 	  grade=$$(basename $$config); \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF) run $$config.toml --record --out $(BUILD)/signoff/$$grade -j 4 \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(LEVEL_VARIABLES)) $(SIGNOFF) run $$config.toml --record --out $(BUILD)/signoff/$$grade -j 4 \
 	    > $(BUILD)/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
