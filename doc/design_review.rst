@@ -17,7 +17,9 @@ release 1.3, metal revision 0x01), read against the requirements, the
 specification, the RTL and the ECO stage before that work began. D1 to D5
 come from a review of the plan for release 1.5 (level ztc_w, the block laid
 out again in an upright outline for a second chip), read against the
-specification, the limits and the flow.
+specification, the limits and the flow. P1 to P4 are defects of the RTL seen
+at the ports of every released level, each against a rule of the interface or
+the specification, mended in release 1.6.
 
 Bench runs are named by their ``+test=`` argument, model tests by their pytest
 names in ``model/test_model.py``, unit testbenches by their files in
@@ -549,3 +551,40 @@ rule that the RTL does not meet.
        floorplan check's one point over 54%.
      - The die_area_um2 and die_aspect goals in ztc_w's sign-off
        configurations; the floorplan check of ztc_w.
+   * - P1
+     - Rows 0 to 6 of a tile transfer and the ROP pauses before row 7. The
+       ready flop counts a row in every cycle with ``rop_ready`` high, so
+       ``rop_ready`` drops in every other cycle until row 7 comes, against
+       Staging and launch.
+     - serious
+     - The flop predicts where the next row lands from the row that really
+       transfers (specification, Staging and launch).
+     - ``ztc_input_tb`` (both runs) and its run on the RTL without the mend.
+   * - P2
+     - The 16th sector spends the last credit and the core stays frozen with
+       nothing in flight. The IDLE flop on the frozen clock keeps 0 until a
+       credit returns.
+     - serious
+     - The IDLE flop runs on the free clock (specification, Clock gates).
+     - ``ztc_metadata_tb +idle_freeze`` and its run on the RTL without the
+       mend.
+   * - P3
+     - A flush runs through a ring reset and COMMAND is written again after
+       the release. The first flush's acknowledge clears the new command's
+       pending bits before it has run or been refused.
+     - serious
+     - A command that runs through a ring reset sends no acknowledge
+       (specification, Handshakes across a one-sided reset).
+     - ``ztc_ring_tb +command_after_ring_reset`` (both ring periods) and its
+       run on the RTL without the mend.
+   * - P4
+     - The ring reset falls just before the edge at which the ring side
+       launches a configuration message. The request, the held word's bits
+       and the reset level take the assertion at different edges, and the
+       core takes a word made of two messages.
+     - serious
+     - The register file and the crossings' ring side take the ring reset
+       through one resample flop, with the release unchanged (specification,
+       Resets).
+     - ``ztc_reset_edge_tb`` (with and without ``+at_write``) and its runs
+       on the RTL without each part of the mend.

@@ -308,12 +308,10 @@ SRAM banks        2        x1y1, x7y1
 
 The ring node's island is x3y4, and its two flops are on ring_clk; every
 other spare flop is on core_clk. ID bits 7:0 read
-the metal revision, 0x00 in release 1.3's layout and 0x01 in release 1.4,
-and a metal change that fixes the block also moves the revision (interface,
-Registers). Release 1.4 took 19 cells from islands x3y2, x3y3 and x3y4
-(``runs/rev-01-1.rst``); the other 37 islands are whole, and a logic cell
-near the three lies up to 31.5 um from a whole island (``make check-spares``
-with the change's list of taken spares). Such a change is made
+the revision, 0x02 in release 1.6's layout of ztc, and a metal change that
+fixes the block also moves the revision (interface, Registers). In release
+1.6 every island is whole, and every logic cell lies within 22.7 um of one
+(20.1 um in ztc_w). Such a change is made
 by the block's owner with ``make flow-metal-eco`` on the released routed
 database, and comes back as a new GDS, netlist and SPEF with the base layers,
 the pins and the outline unchanged, and with the clock nets' wires as
@@ -331,7 +329,7 @@ specification, Derivative ztc_w). It is a second library of the same cell,
 other, never both, since the two abstracts share the cell's name.
 
 =================  ==============================  ==============================
-item               ztc (release 1.4)               ztc_w
+item               ztc (release 1.6)               ztc_w (release 1.6)
 =================  ==============================  ==============================
 die                230.472 x 145.26 um, 33,478     145.26 x 230.31 um, 33,455 um2
                    um2
@@ -339,10 +337,10 @@ bus pins           570 on the south edge, M5 and   570 on the west edge, M4 and
                    M7, west to east                M6, north to south
 other pins         137 on the north edge, M5 and   137 on the east edge, M6, and
                    M7                              core_clk and ring_clk on M4
-ID                 0x5A7C0101                      0x5A7C0200
-function           revision 0x01, STATUS bit 5     the same
+ID                 0x5A7C0102                      0x5A7C0201
+function           revision 0x02, STATUS bit 5     the same
                    SPECIAL
-scan chains        17; SPECIAL's flops off them    17; SPECIAL's flops on them
+scan chains        17; SPECIAL's flops on them     17; SPECIAL's flops on them
 =================  ==============================  ==============================
 
 The bus order is the L2 slice's, the same sequence as ztc's south edge with
@@ -353,10 +351,10 @@ committed source. The M4 pins on the east edge stand in the 36.6 um gap
 between the two SRAM pairs, so the chip's clock wires may come in on M4 only
 there; every other east pin is on M6, over the banks.
 
-Software reads ID 0x5A7C0200 and finds ztc revision 0x01's registers, STATUS
-bit 5 SPECIAL included (interface, Level ztc_w). A test of "revision 0x01 or
-later" must read the block identifier in bits 31:8 first, since ztc_w counts
-its own metal changes in bits 7:0 from 0x00.
+Software reads ID 0x5A7C0201 and finds ztc revision 0x02's registers, STATUS
+bit 5 SPECIAL included (interface, Level ztc_w). A test of a revision must
+read the block identifier in bits 31:8 first, since ztc_w counts its own
+revisions in bits 7:0 from 0x00.
 
 Clocks, port timing, power and drop, from run signoff-14 (the release build)
 at SS unless stated. The insertion is that of ztc within 11 ps, since core_clk enters at
@@ -387,6 +385,44 @@ the smaller share of each rail, 1.46% on VDD and 1.56% on VSS.
 For test, ztc_w's chains have their own lengths and order and take
 SPECIAL's two flops, so its patterns are made from its own netlist. The scan
 ports, their timing and the shift mode are ztc's.
+
+
+Release 1.6 against 1.4 and 1.5
+===============================
+
+Release 1.6 lays out both levels again with four mends at the ports
+(interface, Revision 0x02): ztc as revision 0x02 (ID 0x5A7C0102) and ztc_w as
+its revision 0x01 (ID 0x5A7C0201). The pins, their order, the outlines and
+the LEF abstracts are those of release 1.4 and release 1.5, byte for byte,
+so each drops into the same place.
+
+For software:
+
+* ``rop_ready`` stays high while a partly received tile waits for its row 7.
+* IDLE reads 1 once the last sector has left, also while the L2 holds its
+  credits and the core is frozen, so software that waits for IDLE no longer
+  waits on the L2.
+* After a ring reset, COMMAND reads a newly written command's pending bits
+  until that command's own refusal, with DROPPED set in the same ring cycle,
+  or its own acknowledge after it has run. Software needs no wait after a
+  ring reset before it writes COMMAND.
+* A configuration write or command that the ring side is sending when a ring
+  reset is taken reaches the core whole or not at all.
+
+For the chip:
+
+* Every mask layer changes, since both levels are laid out again. The GDS,
+  the routed netlist and its SPEF are new; the Liberty views are rebuilt in
+  ``rev-02/views/`` and ``views/ztc_w/``.
+* ztc's cell count is 65,501 (release 1.4: 65,288), with the hold repair
+  after routing of ztc_w. The figures of each grade are in the README.
+* The register file's reset now asserts one ring edge later than the ring
+  node's output, and the crossings' ring side with it; ``ring_out_valid``
+  still falls at the first ring edge of a ring reset.
+
+For test, SPECIAL's two flops are now on ztc's scan chains, so its chains
+and patterns change from release 1.4's. The scan ports, their timing and the
+shift mode are the same.
 
 
 Release 1.4 against 1.3

@@ -168,8 +168,8 @@ index   name        access      reset       fields
 others              R           0           read 0, writes ignored
 ======  ==========  ==========  ==========  ===================================================
 
-ID bits 31:8 are fixed. Bits 7:0 are the metal revision, which reads 0x00 in
-this release. Each of its bits is driven by one of a tie-high and a tie-low
+ID bits 31:8 are fixed. Bits 7:0 are the revision, 0x00 in main's RTL and the
+values that Level ztc_w lists in each released layout. Each of its bits is driven by one of a tie-high and a tie-low
 cell that stand side by side, so only a metal-only change of these cells
 changes it, and a chip with such a change can be told apart by a ring read.
 

@@ -463,7 +463,8 @@ a tile boundary (see Addresses). A write to COMMAND crosses as a request that
 the core acknowledges, and COMMAND reads back the pending bits until then.
 
 ID holds no flops. Its bits 31:8 are constants of the read logic, and bits 7:0
-are the metal revision, 0x00 in this release. Each revision bit has a tie-high
+are the revision, 0x00 in main's RTL and 0x02 in release 1.6's layout of ztc
+(Revision 0x02). Each revision bit has a tie-high
 and a tie-low cell side by side (``u_metal_rev`` in the ring register file),
 and a metal connection picks the one that drives the bit. Synthesis keeps both
 cells of every pair and reads the bit from the chosen cell's output, so a later
