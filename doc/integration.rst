@@ -63,6 +63,11 @@ ring_clk   FF      54 / 86            78
 
 The port registers of core_clk lie within 21 ps of their mean arrival at SS,
 against the 5% of the period that the grade allows (41.65 ps at 1.2 GHz).
+Release 1.6's layout of ztc has means of 255 ps (SS) and 155 ps (FF) on
+core_clk and 112 and 66 ps on ring_clk, with the port registers within 20.7
+ps of theirs (run signoff-15). Its early and late insertion were not timed
+again, so the Liberty views of the release, which carry them, stand over the
+table.
 The Liberty views give each reset pin a recovery check against its clock. The
 block's own bound from the reset pins to the reset synchronizers, one core
 period of the grade (the specification, Clocking), is met inside the block
@@ -356,25 +361,25 @@ bit 5 SPECIAL included (interface, Level ztc_w). A test of a revision must
 read the block identifier in bits 31:8 first, since ztc_w counts its own
 revisions in bits 7:0 from 0x00.
 
-Clocks, port timing, power and drop, from run signoff-14 (the release build)
-at SS unless stated. The insertion is that of ztc within 11 ps, since core_clk enters at
-the middle of the east edge about as far from the core's centre as it does
-from the north in ztc; ring_clk, whose node now sits beside its pins, comes
-33 ps earlier.
+Clocks, port timing, power and drop of release 1.6, from run signoff-15 (the
+release build), at SS unless stated. core_clk enters at the middle of the
+east edge about as far from the core's centre as it does from the north in
+ztc, and its insertion is 26 ps longer than ztc's; ring_clk's is 10 ps
+longer.
 
 =====================================  ===================  ===================
-figure                                 ztc (signoff-11)     ztc_w
+figure                                 ztc (revision 0x02)  ztc_w
 =====================================  ===================  ===================
-core_clk mean at the port registers,   257 / 154 ps         267 / 159 ps
+core_clk mean at the port registers,   255 / 155 ps         281 / 163 ps
 SS / FF
-ring_clk mean at the port registers,   141 / 78 ps          108 / 63 ps
+ring_clk mean at the port registers,   112 / 66 ps          122 / 69 ps
 SS / FF
-port-register skew, core_clk           21.4 ps              26.6 ps (limit
+port-register skew, core_clk           20.7 ps              22.6 ps (limit
                                                             41.65 at 833 ps)
-workload power at TT, 1.2 / 1.0 GHz    91.89 / 79.65 mW     91.55 / 79.37 mW
+workload power at TT, 1.2 / 1.0 GHz    91.80 / 79.90 mW     91.69 / 79.79 mW
 static drop VDD, VSS at 1.2 GHz        1.54%, 1.43%         1.30%, 1.44%
 static drop VDD, VSS at 1.0 GHz        1.32%, 1.23%         1.12%, 1.24%
-routed cells                           65,288               65,409
+routed cells                           65,501               65,626
 =====================================  ===================  ===================
 
 The chip's share of the 3% drop is set at 1.2 GHz as for ztc (Power). With

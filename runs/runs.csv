@@ -104,3 +104,8 @@ ztc_w-signoff-1,e7ec9ae,sign-off (whole; both grades of ztc_w; main checkout),24
 ci-7,26cb4b8,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 26cb4b8: 28 passed, 0 failed, ci time 998 s (16.6 min) with ztc_w's eight steps in a second line beside ztc's twenty and the release build of the same commit running beside it; ztc_w's early sign-off PARTIAL with 5 passed, its floorplan check and flow check PASS with their self-tests, equivalence of its placed netlist exit 0"
 signoff-14,26cb4b8,sign-off (whole; every level; clean clone; make signoff),24.4,0,9.89,0,0,10902,65409,"clean clone of 26cb4b8: base DEF 1b69937a checked, revision 0x01 ztc and ztc_1200 SIGNOFF PASS (30), ztc_w and ztc_w_1200 SIGNOFF PASS (30) with faults 4 of 4, own checks of both levels pass, runs/signoff.csv rewritten with ztc_w rows; ztc_w figures; 191 min"
 release-1.5,26cb4b8,release (make signoff + make views + --release; incomplete),24.4,0,9.89,0,0,10902,65409,"make signoff PASS at every level (signoff-14), make views equal to the committed views of both levels; --release of eco/rev-01/ztc.toml FAIL on rtl (2,206 unpaired registers around SPECIAL's spare flops; passed in make signoff and in release 1.4), of eco/rev-01/ztc_1200.toml not run, of ztc_w and ztc_w_1200 SIGNOFF PASS (31 each, record 19 of 19, faults 4 of 4)"
+mends-1,34845dc,unit benches (four port defects),,,,,,,,"each of the four tests fails on the RTL of 99494d0 and passes on the mended RTL; run.sh takes each mend back in a sed copy and expects its test to fail; every unit bench passes on main's RTL and on revision 0x02's copy"
+ci-8,c52e134,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of c52e134: 30 passed, 0 failed, ci time 985 s, with the release clone's two flows running beside it"
+signoff-15/rev-02,de9fe98,sign-off (whole; revision 0x02 of ztc; clean clone; make signoff),19.7,0,10.08,6,0,10921,65501,"ztc and ztc_1200 SIGNOFF PASS (30), faults 4 of 4; hold repair after routing 51 ends, 51 cells; setup +186.7 ps at 1.0 GHz; power 91.80 / 79.90 mW; IR 1.54 / 1.43% and 1.32 / 1.23%; routed DEF ee2898c4, after the hold repair 9ab33bdd, as in the main checkout"
+signoff-15/ztc_w,de9fe98,sign-off (whole; ztc_w revision 0x01; clean clone; make signoff),9.5,0,10.08,13,0,10947,65626,"ztc_w and ztc_w_1200 SIGNOFF PASS (30), faults 4 of 4; hold repair after routing 95 ends, 95 cells; setup +176.5 ps at 1.0 GHz; power 91.69 / 79.79 mW; IR 1.30 / 1.44% and 1.12 / 1.24%; routed DEF ffbc63b8, after the hold repair 3e5f882f, as in the main checkout"
+release-1.6,de9fe98,release (make signoff on a clean clone; --release not run),9.5,0,10.08,13,0,10947,65626,"make signoff exit 0 in 77 minutes after the flows of c52e134 (flow inputs unchanged); all four configurations SIGNOFF PASS (30); the first make signoff on the clone failed on faults only, mended by e020399 and de9fe98"

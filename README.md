@@ -12,86 +12,103 @@ daisy-chained register ring on its own 100 MHz clock. A second level,
 `ztc_w`, is the same block laid out in an upright outline for a chip whose L2
 slice lies to the block's west.
 
-![Routed layout of ztc, release 1.3 (run signoff-11)](runs/layout.png)
+![Routed layout of ztc, revision 0x02 (release 1.6)](runs/rev-02-layout.png)
 
-The picture is the routed layout of release 1.3 (run signoff-11), which
-release 1.4 keeps in its base layers; the change of release 1.4 is 19 spare
-cells of islands x3y2, x3y3 and x3y4 joined in metal. Cells are
-coloured by unit: raw banks in the west column, residual banks in the east
-column, the metadata SRAM north-centre, the four FIFO macros in two pairs in
-the south, the eight lanes across the north half in two highlight colours,
-input and fitter south-west, packer and formatter south-east, the ring node
-and crossings beside the metadata SRAM, and the 40 spare islands as small
-blue blocks on their grid.
+The picture is the routed layout of ztc's revision 0x02, release 1.6. Cells
+are coloured by unit: raw banks in the west column, residual banks in the
+east column, the metadata SRAM north-centre, the four FIFO macros in two
+pairs in the south, the eight lanes across the north half in two highlight
+colours, input and fitter south-west, packer and formatter south-east, the
+ring node and crossings beside the metadata SRAM, and the 40 spare islands as
+small blue blocks on their grid.
+
+## Release 1.6
+
+**Release 1.6's build is commit de9fe98**: `make signoff` on a clean clone
+of it signed off both delivered levels at both grades (run signoff-15); later
+commits add records and documents. It mends four defects seen at the ports,
+in every level (`runs/mends-1.rst`):
+
+* `rop_ready` no longer drops in every other cycle while a partly received
+  tile waits for its row 7; the ready flop predicts where the next row lands
+  from the row that really transfers.
+* IDLE reads 1 once the last sector has left, also when the spent credit
+  freezes the core; its flop runs on the free clock.
+* A command that runs through a ring reset completes without an acknowledge,
+  so COMMAND reads a command written after the reset until that command's own
+  refusal or acknowledge (interface, Resets on the links).
+* The ring register file and the crossings' ring side take the ring reset
+  through one resample flop, so a message launched at the edge where the reset
+  is taken reaches the core whole or not at all (specification, Resets).
+
+The mends are in main's RTL, so every level carries them, and each has a unit
+test that fails on the RTL before it and runs in CI on main's RTL and on each
+level's patched copy. Each delivered level is laid out once more:
+
+* ztc, revision 0x02 (ID 0x5A7C0102; interface, Revision 0x02): revision
+  0x01's function, STATUS bit 5 SPECIAL included, laid out again from its RTL
+  (`rev-02/rtl.patch` and `rev-02/tb.patch` on main) on release 1.3's
+  outline, pins and flow settings, with the hold repair after routing that
+  ztc_w uses. Its LEF abstract is release 1.3's file byte for byte; its
+  Liberty views are in `rev-02/views/`; SPECIAL's two flops are now on the
+  scan chains. Configurations `rev-02/ztc.toml` (1.0 GHz) and
+  `rev-02/ztc_1200.toml` (1.2 GHz).
+* ztc_w, its revision 0x01 (ID 0x5A7C0201): laid out again from revision
+  0x02's copy with its own ID patch, its LEF equal to release 1.5's.
+
+Release 1.4's metal change needs release 1.3's layout, which main's RTL no
+longer gives, so its scripts, patches and configurations (`eco/rev-01/`,
+`flow/metal_eco.tcl` and the `eco-*` targets) stay in the tree outside `make
+signoff` and CI, and build at commit b3acae7. Main's RTL keeps revision
+0x00's ID and function for the locked testbench.
+
+| target | specification or goal | ztc_1200, revision 0x02 (1.2 GHz) | ztc, revision 0x02 (1.0 GHz) | ztc_w_1200, revision 0x01 | ztc_w, revision 0x01 |
+|---|---|---|---|---|---|
+| verdict (`make signoff`) | SIGNOFF PASS | PASS (30) | PASS (30) | PASS (30) | PASS (30) |
+| ID, function | a new revision of each level | 0x5A7C0102, SPECIAL, four mends | the same layout | 0x5A7C0201, the same function | the same layout |
+| pins and outline | LEF equal to the level's earlier file | equal to releases 1.0 to 1.4 | the same layout | equal to release 1.5 | the same layout |
+| setup at SS, func / shift | not negative | +19.7 / +297.6 ps | +186.7 / +464.6 ps | +9.5 / +299.6 ps | +176.5 / +466.6 ps |
+| hold at FF, TT, SS | not negative; 10 ps aim at FF | +10.08, +15.96, +18.66 ps | the same layout | +10.08, +15.31, +16.45 ps | the same layout |
+| port register skew, clock slew at TT | 5% of the period, 60 ps | 20.7 / 54.1 ps | the same layout | 22.6 / 48.9 ps | the same layout |
+| routed cells | at most 66,000 | 65,501 | the same layout | 65,626 | the same layout |
+| hold cells in the flow, after routing | at most 4,000 in the flow | 2,674, 51 | the same layout | 2,704, 95 | the same layout |
+| workload power at TT (outside the macros) | at most 100.8 (37.2) / 84 (31) mW | 91.80 (32.02) mW | 79.90 (27.10) mW | 91.69 (31.90) mW | 79.79 (26.99) mW |
+| static IR drop, VDD / VSS | at most 3% per rail | 1.54 / 1.43% | 1.32 / 1.23% | 1.30 / 1.44% | 1.12 / 1.24% |
+| SLVT share | at most 35% | 2.1% | the same layout | 3.3% | the same layout |
+| spares | 880 in 40 islands, every logic cell within 25 um | 880, 22.7 um | the same layout | 880, 20.1 um | the same layout |
+| tile interval, credit starved | 8 cycles, at least 20% | 8.000, 30.571% | the same | 8.000, 30.571% | the same |
+| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 99.9%, 99.5%; 30 of 30, 20 of 20 | the same | 99.9%, 99.5%; 30 of 30, 20 of 20 | the same |
+| planted faults | every one caught | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 |
+
+Figures are from run signoff-15, `make signoff` on a clean clone of de9fe98
+with the locked limits beside it (`runs/release-1.6.rst`); the routed DEF
+files of both levels were the same in the main checkout. At 833 ps the worst
+setup path of revision 0x02 is in the fitter's chain, and the ready flop's
+new input cone from `rop_row` is the worst at TT and FF (+118.4 and +166.4
+ps); in ztc_w that cone is the worst at SS too, +9.5 ps at 833 ps. The
+sign-off's release bars (`--release`) were not run on release 1.6.
+
 
 ## Release 1.5
 
-![Routed layout of ztc_w, release 1.5](runs/ztc_w-layout.png)
+![Routed layout of ztc_w, release 1.6](runs/ztc_w-layout.png)
 
-Release 1.5 is not yet released: its build of commit 26cb4b8 passed `make
-signoff` at every level and both of ztc_w's configurations passed the release
-bars (`SIGNOFF PASS ztc_w: 31 passed`, `SIGNOFF PASS ztc_w_1200: 31
-passed`), and revision 0x01's release bars on that build are open (What is
-closed and open). It adds level `ztc_w`: release 1.4's function laid out afresh in an
+Release 1.5 added level `ztc_w`, release 1.4's function laid out afresh in an
 upright outline, 145.26 x 230.31 um, with the 570 ROP and L2 pins on the west
 edge in the L2 slice's order from north to south and the 137 clock, reset,
 ring and scan pins on the east edge (specification, Derivative ztc_w;
-integration notes, ztc_w against ztc). It reads ID 0x5A7C0200 and carries
-STATUS bit 5 SPECIAL. One layout is signed off at 1.2 GHz
-(`signoff/ztc_w_1200.toml`) and at 1.0 GHz (`signoff/ztc_w.toml`), with the
-locked limits of ztc_w and ztc's goals of each grade. Level ztc, its releases
-and revision 0x01 are unchanged: make still rebuilds release 1.3's layout
-with DEF md5 1b69937a and signs off revision 0x01 on it.
-
-In the picture the raw banks stand in the north-east and the residual banks
-in the south-east, with the ring node (purple) in the gap between them behind
-the east pins; the metadata SRAM stands west of the gap, the FIFO pairs in
-the south-west, and the lanes (green and yellow) in two columns of four, with
-the input (cyan) down the west band, the fitter (magenta) north of the lanes
-and the packer (red) in the channel beside the banks.
-
-* Sources: `ztc_w/rtl.patch` and `ztc_w/tb.patch` go on top of revision
-  0x01's patches in a copy (`make ztc_w-rtl`); main's RTL and bench are
-  release 1.3's. The twelve bench runs pass on ztc_w's RTL in the two-state
-  and four-state simulators, and on both netlists.
-* Layout: ztc_w's floorplan, pins, placement hook and repair hooks are files
-  of its own under `flow/ztc_w/`, which make passes to the shared flow
-  (`make ztc_w-TARGET` runs any target for ztc_w in `build/ztc_w`). The
-  floorplan check holds it to its own pin edges, order, aspect and SRAM
-  orientations, with a self-test of twelve planted faults.
-* Cells: the flow's hold repair after the tree and after global routing
-  buffers only ends that miss the margin, and a hold repair after routing
-  on the sign-off's extraction buffers only the ends under the 10 ps aim at
-  FF (runs/ztc_w-place-1.rst).
-* The core reset synchronizer stands beside its pin; 880 spares in 40
-  islands; the ID's bits 7:0 on tie pairs, reading 0x00.
-
-| target | specification or goal | ztc, release 1.4: ztc_1200 / ztc | ztc_w_1200 (1.2 GHz) | ztc_w (1.0 GHz) |
-|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS (30) / PASS (30) | PASS (30) | PASS (30) |
-| die, height over width | at most 33,480 um2, 1.5 to 1.7 | 33,478 um2, 0.63 | 33,455 um2, 1.5855 | the same layout |
-| pins | bus west, others east, pin table order | south and north | 570 west, 137 east, none out of order | the same layout |
-| ID | 0x5A7C0200 | 0x5A7C0101 | 0x5A7C0200 (bench, netlists, reset X checks) | the same |
-| setup at SS, func / shift | not negative | +35.0 / +131.1 ps; +202.0 / +298.1 ps | +24.4 / +262.3 ps | +191.4 / +429.3 ps |
-| hold at FF, TT, SS | not negative; 10 ps aim at FF | +6.57, +14.3, +24.0 ps | +9.89, +15.28, +20.12 ps | the same layout |
-| port register skew, clock slew at TT | 5% of the period, 60 ps | 21.4 / 51.5 ps | 26.6 / 46.5 ps | 26.6 / 46.5 ps |
-| routed cells | at most 66,000 | 65,288 | 65,409 | the same layout |
-| hold cells in the flow, after routing | at most 4,000 in the flow | 2,409 | 2,390, 296 | the same layout |
-| workload power at TT (outside the macros) | at most 100.8 (37.2) / 84 (31) mW | 91.89 (32.15) / 79.65 (26.89) mW | 91.55 (31.75) mW | 79.37 (26.56) mW |
-| static IR drop, VDD / VSS | at most 3% per rail | 1.54 / 1.43%; 1.32 / 1.23% | 1.30 / 1.44% | 1.12 / 1.24% |
-| SLVT share | at most 35% | 1.6% | 2.2% | the same layout |
-| spares | 880 in 40 islands, every logic cell within 25 um | 880, 22.7 um | 880, 20.1 um | the same layout |
-| tile interval, credit starved | 8 cycles, at least 20% | 8.000, 30.571% | 8.000, 30.571% | the same |
-| coverage, mutants | 90% of lines and branches; 85% and 70% caught | 99.9%, 99.5%; 30 of 30, 20 of 20 | 99.9%, 99.5%; all caught | the same |
-| planted faults | every one caught | 4 of 4 (base) | 4 of 4 | 4 of 4 |
-
-ztc_w's figures are from run signoff-14, `make signoff` on a clean clone of
-26cb4b8 with the locked limits beside it, which also rebuilt release 1.3's
-layout (DEF md5 1b69937a) and signed off revision 0x01 at both grades on it
-(`runs/release-1.5.rst`); ztc's are from signoff-13. ztc_w's hold at FF,
-+9.89 ps, is 0.11 ps under the 10 ps aim (What is closed and open). The
-first whole sign-off of ztc_w, with the hold stage's first version, is
-`runs/ztc_w-signoff-1.rst`.
+integration notes, ztc_w against ztc). Its build of commit 26cb4b8 passed
+`make signoff` at every level and the release bars of both of ztc_w's
+configurations (run signoff-14, `runs/release-1.5.rst`), but revision 0x01's
+release bars on that build were not completed, and release 1.6 replaces it:
+ztc_w is now laid out as its revision 0x01 with the port mends. The picture
+above is release 1.6's ztc_w. ztc_w's floorplan, pins, placement hook and
+repair hooks are files of its own under `flow/ztc_w/`, and its floorplan
+check holds it to its own pin edges, order, aspect and SRAM orientations,
+with a self-test of twelve planted faults. Release 1.5's figures, from
+signoff-14: setup +24.4 / +262.3 ps at 833 ps, hold +9.89 ps at FF, 65,409
+routed cells, 91.55 / 79.37 mW (`runs/ztc_w-signoff-1.rst`,
+`runs/release-1.5.rst`).
 
 ## Release 1.4
 
@@ -318,36 +335,37 @@ did on a clean clone of that commit.
 
 ## Views
 
-`make views` writes the hand-off views of the base layout from its routed
-database into `build/views/`, and `make eco-views` those of release 1.4 from
-the changed database into `build/eco/rev-01/views/`; `make signoff` builds
-the latter before the sign-off, which checks the committed LEF and Liberty
-files against them. The integration notes (`doc/integration.rst`) say how the
-chip uses each, where the spare islands stand, the insertion, port timing and
-drop at each grade, and what changed for software, the chip and test from
-release 1.3.
+`make views` writes the hand-off views of each delivered level from its
+routed database after the hold repair: revision 0x02's into
+`build/rev-02/views/` (`make rev-02-views`) and ztc_w's into
+`build/ztc_w/views/` (`make ztc_w-views`). `make signoff` builds them before
+the sign-off, which checks the committed LEF and Liberty files against them.
+The integration notes (`doc/integration.rst`) say how the chip uses each,
+where the spare islands stand, the insertion, port timing and drop at each
+grade, and what changed for software, the chip and test.
 
-| view | file | committed | release 1.4 (views-5) |
+| view | file | committed, ztc / ztc_w | release 1.6 |
 |---|---|---|---|
-| GDS | `build/flow/results/asap7/ztc/eco-rev-01/6_final.gds` | no | DRC and LVS pass; M1 to M7 and V1 to V6 differ from release 1.3's (`make eco-masks`) |
-| LEF abstract | `ztc.lef` | `views/ztc.lef` | release 1.3's file byte for byte, and so 1.2's, 1.1's and 1.0's |
-| Liberty, SS (0.63 V, 100 C) | `ztc_ss.lib` | `eco/rev-01/views/ztc_ss.lib` | ports within 0.6 ps of release 1.3's view and within 0.64 ps of the block, but the hold of 52 `rop_data` and `rop_row` ports, up to 11.1 ps more cautious (traced in views-trace-1) |
-| Liberty, FF (0.77 V, 0 C) | `ztc_ff.lib` | `eco/rev-01/views/ztc_ff.lib` | within 0.3 ps of 1.3's and 0.38 ps of the block; the same 52 ports up to 6.3 ps |
-| netlist | `ztc.v` | no | the changed netlist, spares included |
+| GDS | `build/LEVEL/flow/results/asap7/ztc/hold/6_final.gds` | no | DRC and LVS pass in the sign-off |
+| LEF abstract | `ztc.lef` | `views/ztc.lef` / `views/ztc_w/ztc.lef` | each equal byte for byte to its level's earlier file (ztc's to releases 1.0 to 1.4, ztc_w's to 1.5) |
+| Liberty, SS (0.63 V, 100 C) and FF (0.77 V, 0 C) | `ztc_ss.lib`, `ztc_ff.lib` | `rev-02/views/` / `views/ztc_w/` | rebuilt from the new layouts |
+| netlist | `ztc.v` | no | the routed netlist, spares included |
 | SPEF | `ztc_ss.spef`, `ztc_ff.spef` | no | one extraction (the kit has one RC model) |
-| SDC by mode and grade | `ztc_func.sdc`, `ztc_shift.sdc` (1.2 GHz), `ztc_func_1000.sdc`, `ztc_shift_1000.sdc` (1.0 GHz) | no | each read clean by the open timer; as release 1.3's |
-| pin-order table | `ztc_pins.csv` | from `flow/pin_order.csv` | every pin in its committed order |
+| SDC by mode and grade | `ztc_func.sdc`, `ztc_shift.sdc` (1.2 GHz), `ztc_func_1000.sdc`, `ztc_shift_1000.sdc` (1.0 GHz) | no | each read clean by the open timer |
+| pin-order table | `ztc_pins.csv` | from `flow/pin_order.csv` / `flow/ztc_w/pin_order.csv` | every pin in its committed order |
 
-`make views` also writes ztc_w's views into `build/ztc_w/views/`, the same
-set of files from ztc_w's routed layout after its hold repair
-(`make ztc_w-views`); its LEF (cell `ztc`, 145.26 x 230.31 um) and Liberty
-views are committed under `views/ztc_w/` and checked by its configurations,
-and its pin table comes from `flow/ztc_w/pin_order.csv`. ztc's views are
-unchanged byte for byte.
+`make views VIEWS_MAIN=1` writes the views of a layout of main's RTL into
+`build/views/`, which no release uses.
 
 ## What is closed and open
 
 Closed:
+
+- Release 1.6: the four port defects mended in main's RTL, each with a unit
+  test seen to fail on the RTL before its mend, run in CI on main's RTL and
+  on both levels' patched copies (`runs/mends-1.rst`); ztc's revision 0x02 and
+  ztc_w's revision 0x01 laid out again and signed off at both grades
+  (`runs/release-1.6.rst`).
 
 - Release 1.5's level ztc_w: specification (Derivative ztc_w), interface
   (Level ztc_w), review rows D1 to D5, integration notes (ztc_w against
@@ -358,7 +376,7 @@ Closed:
 
 - Specification, interface, review table (R1 to R25, G1 to G5 and E1 to E4, each with its test or run) and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the vectors it writes (`model/`, `tests/cases/`).
-- RTL of every unit and the top with unit benches (`rtl/`, `tb/unit/`), frozen at 73a64bc and changed twice after the freeze, for the load gates of release 1.1 and the metal revision of release 1.2 (`runs/freeze.rst`); release 1.4's change is a patch in `eco/rev-01/`, not a change of `rtl/`.
+- RTL of every unit and the top with unit benches (`rtl/`, `tb/unit/`), frozen at 73a64bc and changed after the freeze for the load gates of release 1.1, the metal revision of release 1.2 (`runs/freeze.rst`) and the four port mends of release 1.6 (`runs/mends-1.rst`); SPECIAL and the IDs of the levels are patches (`rev-02/`, `ztc_w/`), not changes of `rtl/`.
 - Top-level testbench, locked as released, twelve runs in the two-state and the four-state simulator, with checks at the macro models; every drawn mutant caught; coverage 99.9% of lines and 99.5% of branches; both in CI. Release 1.4's bench patch adds the run `special` and keeps every run of release 1.3 (`wide16` inside `corners`), with the same results on the patched RTL; CI runs it in both simulators.
 - Four project faults (late freeze, credit counter at 17, one-flop synchronizers, a lane taking the neighbouring tile), each caught.
 - Constraints for both modes at both grades from one period variable, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL.
@@ -367,40 +385,34 @@ Closed:
 - Release 1.3's 1.2 GHz grade: one layout signed off at 833 ps and at 1.0 GHz (`runs/grade-1.rst`, `runs/signoff-11.rst`).
 - Release 1.4, metal revision 0x01 in metal alone, signed off at both grades with the base layers frozen (`runs/rev-01-1.rst`, `runs/signoff-13.rst`, `runs/release-1.4.rst`). The ECO stage holds every wire that the change does not touch and keeps and checks the clock rule's spacing, with a self-test (`runs/eco-spacing-1.rst`); the change's own checks (spares with the change's taken list and a self-test, drop-in against release 1.3, scan shift, reset X with the new ID, Vt mix, the spacing self-test) run in `make signoff`.
 - The views' extra hold at 52 ROP ports and ring_clk's later insertion in release 1.3 are traced (`runs/views-trace-1.rst`); neither asks more of the chip.
-- The post-route hold repair on release 1.3's own layout: 429 buffers, 65,717 routed cells, both grades signed off with +9.98 ps at FF (`runs/hold-trial-1.rst`). Not released, since release 1.4 adds no base cell.
+- The post-route hold repair on release 1.3's own layout: 429 buffers, 65,717 routed cells, both grades signed off with +9.98 ps at FF (`runs/hold-trial-1.rst`). Release 1.6's layouts of both levels run the same stage.
 
 Open:
 
-- Release 1.5's release run is not complete: `make signoff` passed at every
-  level on a clean clone of 26cb4b8 (signoff-14) and `make views` matched the
-  committed views, and both of ztc_w's configurations passed `--release`
-  (31 each), but revision 0x01's 1.2 GHz configuration was not run with
-  `--release`, and its 1.0 GHz
-  configuration failed `--release` on the rtl check (2,206 unpaired
-  registers around SPECIAL's two spare flops), which its run in `make
-  signoff` on the same clone and release 1.4's `--release` on the same
-  layout passed; not traced (`runs/release-1.5.rst`).
-- ztc_w's hold at FF is +9.89 ps at `u_input.staging[5][230]`, 0.11 ps under
-  the 10 ps aim; the hold repair after routing read every end at 10.1 ps or
-  more on the same extraction, so its timer and the sign-off's differ there
-  by more than the 0.1 ps that the stage allows for.
-- ztc_w's clock tree has 67 ps of skew at the tree against ztc's 54 ps, and a
-  tree bound of 20 ps gave more hold cells, not fewer (`runs/ztc_w-place-1.rst`);
-  the tree was not traced further.
-- Global routing of ztc_w leaves 32 tracks of overflow on 26 edges at the
-  south-east corner of lanes 5 and 7, beside the metadata SRAM; detailed
-  routing clears it.
-
+- ztc_w's setup at 833 ps holds +9.5 ps, on the path from `rop_row` into
+  the ready flop, whose cone the first port mend widened; the input budget is
+  450 ps of the period.
+- After global routing, 6 tracks of overflow remain in revision 0x02 and 13
+  in ztc_w; detailed routing clears them.
+- Setup at 833 ps holds +19.7 ps in revision 0x02, on the fitter's chain
+  (release 1.3: +35.0 ps on the lanes' adds). The ready flop's new input cone
+  from `rop_row` is the worst path at TT and FF (+118.4 and +166.4 ps at 833
+  ps).
+- The four port tests are unit tests. They hold the configuration and the
+  intake enable steady in the `rop_ready` test, use flushes only in the
+  command test and read IDLE at the metadata unit, not over the ring; the
+  ring reset test sets the flops' sampling by hand in zero-delay simulation,
+  at one clock ratio (`runs/mends-1.rst`).
+- Release 1.4's metal change builds only at commit b3acae7, and the failure of
+  its 1.0 GHz configuration's release run in release 1.5's build (the rtl
+  check, 2,206 unpaired registers around SPECIAL's spare flops) was not
+  traced (`runs/release-1.5.rst`).
 - The kit's extraction rules hold one RC model, so the SS and FF SPEF files are one extraction and not a maximum and a minimum RC (views-1).
 - The open timer cannot time shift-mode setup on the hand-off netlist, since its clock-gate model passes no edge with `scan_en` high; the SDC read check therefore runs no setup check, and shift is signed off by the sign-off alone.
-- Hold at FF is +6.57 ps in release 1.4 (+6.8 in release 1.3), under the repair's 10 ps aim, and the paths into the SRAMs rest on views that are typical only; on the sign-off's extraction 32 ends of release 1.3 sit under 10 ps at FF (23 scan links, six ROP input bits, two lane registers, one SRAM input; `runs/signoff-11.rst`). A hold repair after routing on the sign-off's extraction of this layout reached the aim with 429 hold buffers, leaving 65,717 routed cells under the 66,000 goal, and both grades signed off on it with +9.98 ps at FF and unchanged setup (`runs/hold-trial-1.rst`). It changes base layers, so it waits for the next base-layer build. The 562 buffers quoted before were trial t1's, on a layout of 66,017 cells (`runs/grade-1.rst`).
-- Setup at 833 ps holds +35.0 ps; the worst paths are the lanes' adds, then release 1.4's snapshot term at +41.6 ps. A fix in a lane's adder cone at 1.2 GHz cannot be made from the spares in most lanes (specification, Spare cells).
-- After a ring reset, an acknowledge of the command that the core was running can be taken for a command written before IDLE reads 1: COMMAND then reads 0 early (revision 0x00 too), and in revision 0x01 SPECIAL can read 1 after COMMAND reads 0, or 0 for about 9 reads after a refused clear. Found by a probe, not by the bench; the interface tells software to wait for IDLE (interface, Metal revision 0x01), and no bench run covers the window.
-- SPECIAL's two flops are spares off the scan chains, tested by function only; the spares' own faults are not tested.
-- Three islands gave cells to release 1.4; 1,649 logic cells near them now lie more than 25 um (at most 31.5 um) from an island that gave nothing (`make check-spares` with the taken list prints it).
-- The project's own equivalence run on the changed netlist ended undecided (no relation found between the registers), so the sign-off's rtl and equiv checks alone prove it against the patched RTL (`runs/rev-01-1.rst`).
-- The ECO stage now holds every net that a change does not touch, so a change with no room stops with router violations instead of moving a neighbour; a long change across the lanes was not tried.
-- In shift mode core_rst_n reaches its synchronizer through 19 repair buffers (446.7 ps) round the metadata SRAM; a trial with the synchronizer's first flops in the ring node's region cut it to 3 buffers, so the next base-layer build should move the cell and keep the pin (`runs/reset-path-1.rst`).
+- The paths into the SRAMs rest on views that are typical only.
+- The spares' own faults are not tested; SPECIAL's two flops are on the scan chains in both levels of release 1.6.
+- The ECO stage holds every net that a change does not touch, so a change with no room stops with router violations instead of moving a neighbour; a long change across the lanes was not tried.
+- In shift mode core_rst_n reaches its synchronizer through a chain of repair buffers round the metadata SRAM (19 buffers, 446.7 ps in release 1.3); a trial with the synchronizer's first flops in the ring node's region cut it to 3 buffers (`runs/reset-path-1.rst`). Release 1.6 keeps release 1.3's floorplan and settings, so the cell was not moved.
 - No proof ties the RTL of release 1.2 to the frozen RTL; the unchanged port and macro behaviour rests on the locked testbench, its macro checks, the gate-level runs and the equivalence of the new RTL to release 1.1's netlist (`runs/freeze.rst`).
 - The spares check reads the routed DEF only; it does not judge whether an island's cells are enough for a given fix.
 - The views were not tried in a chip's own floorplan, router or timing.
@@ -411,44 +423,42 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the unit benches, the sign-off's lock, design,
-bench, coverage and mutation checks, the bench in the four-state simulator,
-the patched bench of release 1.4 in both simulators (`make eco-bench`,
-`make eco-bench-4state`), synthesis and the layout flow through placement
-with its checks and their self-tests, equivalence of the synthesized and
-placed netlists to the RTL, the sign-off's early check on the placed layout,
-and the scan and reset checks.
+It runs the model's tests, the unit benches on main's RTL and on both levels'
+patched copies (`make unit`, `make rev-02-unit`, `make ztc_w-unit`), the
+sign-off's lock, design, bench, coverage and mutation checks on main's RTL
+and the locked bench, the bench in the four-state simulator, revision 0x02's
+patched bench in both simulators (`make rev-02-bench`, `make
+rev-02-bench-4state`), synthesis and the layout flow through placement with
+its checks and their self-tests, equivalence of the synthesized and placed
+netlists to the RTL, the sign-off's early check on the placed layout, and the
+scan and reset checks. ztc_w's patched bench in both simulators, its
+synthesis, its flow through placement with the floorplan check, its early
+sign-off and the equivalence of its placed netlist run in a second line
+beside these.
 
-`make signoff` signs off every level: after release 1.4's steps below it
-runs `make ztc_w-signoff`, which builds ztc_w's layout through its hold
-repair after routing (`make ztc_w-flow-hold`), its views, its own checks
-(`make ztc_w-level-checks`) and both of its grades side by side with
-`--record`. CI runs ztc_w's patched bench in both simulators, its synthesis,
-its flow through placement with the floorplan check, its early sign-off and
-the equivalence of its placed netlist in a second line beside ztc's steps.
+`make signoff` signs off every delivered level, revision 0x02 of ztc and
+then ztc_w (`make rev-02-signoff`, `make ztc_w-signoff`). For each it builds
+the layout through the hold repair after routing (`make LEVEL-flow-hold`),
+its views, its own checks (`make LEVEL-level-checks`: flow and floorplan,
+routed Vt mix, spares, scan shift, reset X, equivalence of the routed
+netlist, each with its self-test) and both grades side by side with
+`--record`. `make LEVEL-TARGET` runs any target on a level's copy in
+`build/LEVEL`, for LEVEL `rev-02` or `ztc_w`. Both of ztc's configurations
+record under the names ztc and ztc_1200, as release 1.4's did. `make
+timing-plan` gives the grade's timing wall of a routed or placed database.
+Build a release from a clean clone of its commit: the layout repeats byte for
+byte whatever else the machine runs (`runs/repeat-1.rst`; release 1.6's
+routed DEF files were the same in the main checkout and the clean clone), but
+a build reads the scripts of its checkout as it goes.
 
-Release 1.4's part of `make signoff` rebuilds release 1.3's routed layout and
-stops unless its DEF is that release's (`make eco-base-check`), synthesizes
-the patched RTL, makes the change (`make flow-metal-eco`), writes the
-change's views (`make eco-views`) and its masks compare (`make eco-masks`),
-runs the change's own checks (`make eco-checks`), signs off both grades side
-by side with `--record` and times every path of the change at both grades
-(`make eco-paths`), in about an hour. `make eco-dry-run` lists the spares
-that the change takes and the slack through every net it taps, before it is
-made. `make signoff-base` signs off the base layout itself, as `make signoff`
-did for release 1.3; `make views` builds the base's views. Both sign-offs
-record under the configuration names ztc and ztc_1200, so `runs/signoff.csv`
-holds release 1.4's figures, and a run of `signoff/ztc.toml` without
-`--record` finds the base's 1,208 excepted endpoints against release 1.4's
-1,212. `make
-flow-hold-trial` and `make hold-trial-signoff` rebuild the hold repair trial
-on the base. `make timing-plan` gives the grade's timing wall of a routed or
-placed database. Build a release from a clean clone of its commit: the layout
-repeats byte for byte whatever else the machine runs (`runs/repeat-1.rst`),
-and so did the change, but a build reads the scripts of its checkout as it
-goes. `CORE_PERIOD_PS=1000` synthesizes and lays out the block at 1.0 GHz
-instead, which is no longer release 1.3's layout, so `make signoff` then
-stops at the base check; the sign-off still judges both grades.
+Main's RTL keeps revision 0x00's function and ID, which the locked testbench
+checks, and `make flow-final`, `make signoff-base` and `make views
+VIEWS_MAIN=1` still lay out and sign off that RTL with `signoff/ztc.toml`
+and `signoff/ztc_1200.toml`; no release uses that layout. Release 1.4's metal
+change (`eco/rev-01/`, `make eco-*`) and the hold repair trial (`make
+flow-hold-trial`) need release 1.3's layout and build at commit b3acae7.
+`CORE_PERIOD_PS=1000` synthesizes and lays out a level at 1.0 GHz instead;
+the sign-off still judges both grades.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
