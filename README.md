@@ -120,16 +120,16 @@ Metal revision 0x01; specification, Metal revision 0x01). The base layers,
 the pins, their order, the outline and the LEF abstract are release 1.3's,
 and both grades are signed off on the changed layout.
 
-The change follows the requirements' form of an ECO. Main's RTL, testbench
-and scripts stay as they were for release 1.3, so make still rebuilds release
-1.3's routed layout, and `make signoff` stops unless that layout's DEF is
-release 1.3's byte for byte (md5 1b69937a). Everything of the change is in
+The change follows the requirements' form of an ECO. Up to commit b3acae7,
+main's RTL, testbench and scripts stayed as they were for release 1.3, so
+make rebuilt release 1.3's routed layout, and `make signoff` stopped unless
+that layout's DEF was release 1.3's byte for byte (md5 1b69937a). Everything of the change is in
 `eco/rev-01/`: the RTL patch and the bench patch, which make applies to a copy
 under `build/eco/rev-01/`, the bench runs it adds (`runs.txt`), the change
 script, its committed Liberty views and its two sign-off configurations,
 `eco/rev-01/ztc.toml` (1.0 GHz) and `eco/rev-01/ztc_1200.toml` (833 ps, the
 grade's workload and goals), each with the locked limits, `[frozen]` against
-the rebuilt base and release 1.3's goals. CI applies both patches and runs
+the rebuilt base and release 1.3's goals. CI applied both patches and ran
 the patched bench in the two-state and the four-state simulator.
 
 One clean clone of 0a79f0c with the locked limits beside it ran `make signoff`
@@ -197,8 +197,8 @@ and views-5; release 1.3's from signoff-11.
 
 **Release 1.3 is commit 1b30a6d.** To rebuild it, clone the repository, check
 out 1b30a6d, put the locked limits beside the clone as for any build, and run
-`make signoff`; on main, `make signoff-base` signs off the same layout, which
-make rebuilds byte for byte. It adds a 1.2 GHz speed grade: one
+`make signoff`; up to commit b3acae7, `make signoff-base` on main signed off
+the same layout, which make rebuilt byte for byte. It adds a 1.2 GHz speed grade: one
 layout, in release 1.2's outline with its pins in the same places (the LEF
 abstract is the same file byte for byte), that signs off with core_clk at
 833 ps (`signoff/ztc_1200.toml`) and under the locked 1.0 GHz configuration
@@ -383,7 +383,7 @@ Closed:
 - Floorplan on release 1.0's outline, pins from the committed pin table, power grid to M9, spare islands, scan swap and 17 chains stitched again by clock leaf, placement, clock trees with port registers held near their mean, routing, fill and GDS, with `make signoff-base` running the sign-off of the base and the project's own checks (flow, floorplan, routed Vt mix, spares, drop-in of the LEF, scan shift, reset X, equivalence), each own check with a self-test that plants a fault.
 - Release 1.2's base layers: spares, metal revision, repeatable build and the metal-only ECO stage (`runs/spares-1.rst`, `runs/repeat-1.rst`, `runs/eco-trial-1.rst`, `runs/eco-trial-2.rst`), kept in releases 1.3 and 1.4.
 - Release 1.3's 1.2 GHz grade: one layout signed off at 833 ps and at 1.0 GHz (`runs/grade-1.rst`, `runs/signoff-11.rst`).
-- Release 1.4, metal revision 0x01 in metal alone, signed off at both grades with the base layers frozen (`runs/rev-01-1.rst`, `runs/signoff-13.rst`, `runs/release-1.4.rst`). The ECO stage holds every wire that the change does not touch and keeps and checks the clock rule's spacing, with a self-test (`runs/eco-spacing-1.rst`); the change's own checks (spares with the change's taken list and a self-test, drop-in against release 1.3, scan shift, reset X with the new ID, Vt mix, the spacing self-test) run in `make signoff`.
+- Release 1.4, metal revision 0x01 in metal alone, signed off at both grades with the base layers frozen (`runs/rev-01-1.rst`, `runs/signoff-13.rst`, `runs/release-1.4.rst`). The ECO stage holds every wire that the change does not touch and keeps and checks the clock rule's spacing, with a self-test (`runs/eco-spacing-1.rst`); the change's own checks (spares with the change's taken list and a self-test, drop-in against release 1.3, scan shift, reset X with the new ID, Vt mix, the spacing self-test) ran in `make signoff` up to commit b3acae7.
 - The views' extra hold at 52 ROP ports and ring_clk's later insertion in release 1.3 are traced (`runs/views-trace-1.rst`); neither asks more of the chip.
 - The post-route hold repair on release 1.3's own layout: 429 buffers, 65,717 routed cells, both grades signed off with +9.98 ps at FF (`runs/hold-trial-1.rst`). Release 1.6's layouts of both levels run the same stage.
 
