@@ -1389,9 +1389,10 @@ HB1xp67 up to HB4xp67 before a second goes in. Its own timer aims at 10.1 ps,
 since it and the sign-off's differed by up to 0.1 ps at the same end. A cell
 that costs its end the setup is taken back. The stage then legalizes the new
 cells alone, routes again only the nets whose pins changed, and stops if an
-end stays under the aim. The sign-off reads the repaired layout. In the
-release build it added 296 cells at 259 ends, and the sign-off read +9.89 ps
-at FF, so one end differed by more than the allowance (``runs/release-1.5.rst``).
+end stays under the aim. The sign-off reads the repaired layout. In release
+1.6's build it added 95 cells at 95 ends of ztc_w and 51 at 51 ends of ztc's
+revision 0x02, and the sign-off read +10.08 ps at FF in both
+(``runs/release-1.6.rst``).
 
 Cell budget
 -----------
