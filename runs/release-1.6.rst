@@ -103,9 +103,28 @@ at FF): 217 more cells, hold at FF now over the 10 ps aim, and the tree's
 skew down to ztc's. Setup at 833 ps is +9.5 ps, on the ready flop's new cone
 from ``rop_row``, which enters 450 ps into the period at the west edge.
 
+Release bars
+------------
+
+After the build, the main checkout, whose layouts are the clone's byte for
+byte, ran the sign-off's release run of each configuration, two at a time
+with ``-j 4``:
+
+::
+
+    SIGNOFF PASS ztc: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ztc_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ztc_w: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ztc_w_1200: 31 passed; not applicable: frozen, antenna, levels
+
+Each compared its figures with the clone's rows of ``runs/signoff.csv``
+(record 18 of 18 for ztc's two, 19 of 19 for ztc_w's) and caught the four
+planted faults.
+
 Not run
 -------
 
-* The sign-off's release bars (``--release``) of the four configurations.
 * ``make views`` at the top (both levels' views were built by ``make
   signoff``, and compared with the committed files by the sign-off).
+* ``make signoff-base``, the sign-off of a layout of main's RTL, which no
+  release uses.

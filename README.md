@@ -24,9 +24,10 @@ small blue blocks on their grid.
 
 ## Release 1.6
 
-**Release 1.6's build is commit de9fe98**: `make signoff` on a clean clone
-of it signed off both delivered levels at both grades (run signoff-15); later
-commits add records and documents. It mends four defects seen at the ports,
+**Release 1.6 is commit de9fe98**: `make signoff` on a clean clone of it
+signed off both delivered levels at both grades (run signoff-15), and the
+sign-off's release run passed all four configurations; later commits add
+records and documents. It mends four defects seen at the ports,
 in every level (`runs/mends-1.rst`):
 
 * `rop_ready` no longer drops in every other cycle while a partly received
@@ -86,7 +87,12 @@ files of both levels were the same in the main checkout. At 833 ps the worst
 setup path of revision 0x02 is in the fitter's chain, and the ready flop's
 new input cone from `rop_row` is the worst at TT and FF (+118.4 and +166.4
 ps); in ztc_w that cone is the worst at SS too, +9.5 ps at 833 ps. The
-sign-off's release bars (`--release`) were not run on release 1.6.
+sign-off's release run of revision 0x02's two configurations, in the main
+checkout on the same layout (later commits change only documents and
+records), gave `SIGNOFF PASS
+ztc: 31 passed` and `SIGNOFF PASS ztc_1200: 31 passed` (record 18 of 18,
+faults 4 of 4), and that of ztc_w's gave `SIGNOFF PASS ztc_w: 31 passed` and
+`SIGNOFF PASS ztc_w_1200: 31 passed` (record 19 of 19, faults 4 of 4).
 
 
 ## Release 1.5
