@@ -239,27 +239,27 @@ Hand-off views
 also committed under ``views/``, and the sign-off checks that a fresh build
 gives the same files.
 
-=================================  ==============================================
-file                               contents and use
-=================================  ==============================================
-``6_final.gds`` (flow results)     layout for the chip's merge
-``ztc.lef``                        abstract for the chip's floorplan and router:
-                                   outline, pins as placed, M1 to M7 blocked,
-                                   VDD and VSS on their M8 and M9 straps
-``ztc_ss.lib``                     port timing at SS (0.63 V, 100 C), for setup
-``ztc_ff.lib``                     port timing at FF (0.77 V, 0 C), for hold
-``ztc.v``                          routed netlist for the chip's netlist and
-                                   gate-level simulation
-``ztc_ss.spef``, ``ztc_ff.spef``   parasitics of the routed wires, for flat
-                                   timing of the chip
+===================================  ==============================================
+file                                 contents and use
+===================================  ==============================================
+``6_final.gds`` (flow results)       layout for the chip's merge
+``ztc.lef``                          abstract for the chip's floorplan and router:
+                                     outline, pins as placed, M1 to M7 blocked,
+                                     VDD and VSS on their M8 and M9 straps
+``ztc_ss.lib``                       port timing at SS (0.63 V, 100 C), for setup
+``ztc_ff.lib``                       port timing at FF (0.77 V, 0 C), for hold
+``ztc.v``                            routed netlist for the chip's netlist and
+                                     gate-level simulation
+``ztc_ss.spef``, ``ztc_ff.spef``     parasitics of the routed wires, for flat
+                                     timing of the chip
 ``ztc_func.sdc``, ``ztc_shift.sdc``  the block's constraints in each mode at
-                                   1.2 GHz (core_clk 833 ps, crossing bound
-                                   833 ps), every number written out
-``ztc_func_1000.sdc``,             the same at 1.0 GHz (1,000 ps)
+                                     1.2 GHz (core_clk 833 ps, crossing bound
+                                     833 ps), every number written out
+``ztc_func_1000.sdc``,               the same at 1.0 GHz (1,000 ps)
 ``ztc_shift_1000.sdc``
-``ztc_pins.csv``                   pin-order table with positions, for the L2
-                                   owner
-=================================  ==============================================
+``ztc_pins.csv``                     pin-order table with positions, for the L2
+                                     owner
+===================================  ==============================================
 
 Each Liberty view is written in a session of its own with that corner's
 parasitics and the functional constraints without driving cells, so that no

@@ -1068,7 +1068,7 @@ floorplan)
 inverters, most of them on the QN outputs of the flops      18,131  14,048
 load-enable multiplexers and other AO32x1                   11,196  844
 clock gates                                                 24      58
-other logic, synchronizers and the nine SRAMs              12,738  19,911
+other logic, synchronizers and the nine SRAMs               12,738  19,911
 synthesized netlist                                         62,313  55,085
 ==========================================================  ======  ======
 

@@ -60,23 +60,23 @@ Both configurations passed, 37 minutes side by side::
     SIGNOFF PASS ztc: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS ztc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-=========================================== ================== ==================
-figure                                      ztc (1.0 GHz)      ztc_1200 (1.2 GHz)
-=========================================== ================== ==================
-cells added / removed / resized / moved     0 / 0 / 0 / 0      0 / 0 / 0 / 0
-nets rerouted (frozen's count)              41                 41
-base layers, pins, pin order, outline,      unchanged          unchanged
+============================================ =================== ==================
+figure                                       ztc (1.0 GHz)       ztc_1200 (1.2 GHz)
+============================================ =================== ==================
+cells added / removed / resized / moved      0 / 0 / 0 / 0       0 / 0 / 0 / 0
+nets rerouted (frozen's count)               41                  41
+base layers, pins, pin order, outline,       unchanged           unchanged
 V7 to M9
-equivalence                                 routed netlist equal to the changed RTL
-                                            synthesized (55,825 cells) and to the
-                                            changed RTL
-setup, func / shift, SS                     +202.0 / +298.4 ps +35.0 / +131.4 ps
-hold (FF)                                   +6.8 ps            +6.8 ps
-power at TT, outside the macros             79.64, 26.88 mW    91.88, 32.14 mW
-goals                                       6 of 6             8 of 8
-record (against the grade's own rows)       18 of 18           18 of 18
-DRC, router violations, LVS                 0, 0, pass         0, 0, pass
-=========================================== ================== ==================
+equivalence, routed netlist against the      equal               equal
+changed RTL synthesized (55,825 cells) and
+against the changed RTL
+setup, func / shift, SS                      +202.0 / +298.4 ps  +35.0 / +131.4 ps
+hold (FF)                                    +6.8 ps             +6.8 ps
+power at TT, outside the macros              79.64, 26.88 mW     91.88, 32.14 mW
+goals                                        6 of 6              8 of 8
+record (against the grade's own rows)        18 of 18            18 of 18
+DRC, router violations, LVS                  0, 0, pass          0, 0, pass
+============================================ =================== ==================
 
 The frozen check's 41 nets are the stage's own list: the router moved only
 the three neighbours named above, and no clock net. The worst setup and hold

@@ -61,18 +61,18 @@ the Liberty views with the routed block (each port class within 0.7 ps, 20
 ``rop_data`` hold arcs up to 11.6 ps pessimistic) and the risk figures in the
 specification hold for this release.
 
-==============================  ===============================================
-file                            view
-==============================  ===============================================
-``ztc.lef``                     abstract, committed as ``views/ztc.lef``
-``ztc_ss.lib``, ``ztc_ff.lib``  Liberty at SS and FF, committed under ``views/``
-``ztc.v``                       routed netlist
-``ztc_ss.spef``, ``ztc_ff.spef`` parasitics (one extraction, see below)
-``ztc_func.sdc``,               constraints by mode, read clean by the open
-``ztc_shift.sdc``               timer on the netlist and both SPEF files
-``ztc_pins.csv``                pin-order table with positions
-``risks.txt``                   freeze, lane and south-edge figures at SS
-==============================  ===============================================
+================================  =============================================
+file                              view
+================================  =============================================
+``ztc.lef``                       abstract, committed as ``views/ztc.lef``
+``ztc_ss.lib``, ``ztc_ff.lib``    Liberty at SS and FF, committed under ``views/``
+``ztc.v``                         routed netlist
+``ztc_ss.spef``, ``ztc_ff.spef``  parasitics (one extraction, see below)
+``ztc_func.sdc``,                 constraints by mode, read clean by the open
+``ztc_shift.sdc``                 timer on the netlist and both SPEF files
+``ztc_pins.csv``                  pin-order table with positions
+``risks.txt``                     freeze, lane and south-edge figures at SS
+================================  =============================================
 
 The GDS is ``build/flow/results/asap7/ztc/base/6_final.gds``.
 

@@ -53,22 +53,25 @@ the clone's flows running beside it.
 Revision 0x02 (ztc)
 -------------------
 
-===========================================  =========================  =========================
-figure                                       ztc_1200 (833 ps)          ztc (1.0 GHz)
-===========================================  =========================  =========================
-setup at SS, func / shift                    +19.7 / +297.6 ps          +186.7 / +464.6 ps
-worst setup path at SS                       fitter chain, s1_aligned_y to s2_lead_zeros
-setup at TT / FF (rop_row to rop_ready)      +118.4 / +166.4 ps         +285.4 / +333.4 ps
-hold at FF / TT / SS                         +10.08 / +15.96 / +18.66   the same layout
-port-register skew SS, clock slew TT         20.7 ps, 54.1 ps           the same layout
-core_clk mean arrival SS / FF                254.8 / 154.7 ps           the same layout
-routed cells, SLVT                           65,501, 2.1%               the same layout
-hold cells: tree, global route, after route  1,511, 1,163, 51           the same layout
-workload power at TT (outside the macros)    91.80 (32.02) mW           79.90 (27.10) mW
-static IR drop, VDD / VSS                    1.54 / 1.43%               1.32 / 1.23%
-coverage, mutants                            99.9% / 99.5%, 30 of 30 and 20 of 20
-spares                                       880 in 40 islands, every logic cell within 22.7 um
-===========================================  =========================  =========================
+===========================================  ============================  =========================
+figure                                       ztc_1200 (833 ps)             ztc (1.0 GHz)
+===========================================  ============================  =========================
+setup at SS, func / shift                    +19.7 / +297.6 ps             +186.7 / +464.6 ps
+worst setup path at SS                       fitter chain (below)          not in this record
+setup at TT / FF (rop_row to rop_ready)      +118.4 / +166.4 ps            +285.4 / +333.4 ps
+hold at FF / TT / SS                         +10.08 / +15.96 / +18.66      the same layout
+port-register skew SS, clock slew TT         20.7 ps, 54.1 ps              the same layout
+core_clk mean arrival SS / FF                254.8 / 154.7 ps              the same layout
+routed cells, SLVT                           65,501, 2.1%                  the same layout
+hold cells: tree, global route, after route  1,511, 1,163, 51              the same layout
+workload power at TT (outside the macros)    91.80 (32.02) mW              79.90 (27.10) mW
+static IR drop, VDD / VSS                    1.54 / 1.43%                  1.32 / 1.23%
+coverage, mutants                            99.9% / 99.5%, 30/30, 20/20   the same RTL
+spares, farthest logic cell                  880 in 40 islands, 22.7 um    the same layout
+===========================================  ============================  =========================
+
+The worst setup path at SS at 833 ps runs on the fitter chain, from
+``s1_aligned_y`` to ``s2_lead_zeros``.
 
 Against release 1.4 (65,288 cells, setup +35.0 ps at 833 ps, hold +6.57 ps
 at FF, 91.89 and 79.65 mW): 213 more cells, which are 51 from the hold
@@ -81,22 +84,22 @@ not the worst here.
 ztc_w, revision 0x01
 --------------------
 
-===========================================  =========================  =========================
-figure                                       ztc_w_1200 (833 ps)        ztc_w (1.0 GHz)
-===========================================  =========================  =========================
-setup at SS, func / shift                    +9.5 / +299.6 ps           +176.5 / +466.6 ps
-worst setup path at SS and TT                rop_row[2] to rop_ready    the same
-hold at FF / TT / SS                         +10.08 / +15.31 / +16.45   the same layout
-port-register skew SS, clock slew TT         22.6 ps, 48.9 ps           the same layout
-tree skew                                    54.4 ps (release 1.5: 67)  the same layout
-core_clk mean arrival SS / FF                281.1 / 163.3 ps           the same layout
-routed cells, SLVT                           65,626, 3.3%               the same layout
-hold cells: tree, global route, after route  1,902, 802, 95             the same layout
-workload power at TT (outside the macros)    91.69 (31.90) mW           79.79 (26.99) mW
-static IR drop, VDD / VSS                    1.30 / 1.44%               1.12 / 1.24%
-coverage, mutants                            99.9% / 99.5%, 30 of 30 and 20 of 20
-spares                                       880 in 40 islands, every logic cell within 20.1 um
-===========================================  =========================  =========================
+===========================================  ============================  =========================
+figure                                       ztc_w_1200 (833 ps)           ztc_w (1.0 GHz)
+===========================================  ============================  =========================
+setup at SS, func / shift                    +9.5 / +299.6 ps              +176.5 / +466.6 ps
+worst setup path at SS and TT                rop_row[2] to rop_ready       the same
+hold at FF / TT / SS                         +10.08 / +15.31 / +16.45      the same layout
+port-register skew SS, clock slew TT         22.6 ps, 48.9 ps              the same layout
+tree skew                                    54.4 ps (release 1.5: 67)     the same layout
+core_clk mean arrival SS / FF                281.1 / 163.3 ps              the same layout
+routed cells, SLVT                           65,626, 3.3%                  the same layout
+hold cells: tree, global route, after route  1,902, 802, 95                the same layout
+workload power at TT (outside the macros)    91.69 (31.90) mW              79.79 (26.99) mW
+static IR drop, VDD / VSS                    1.30 / 1.44%                  1.12 / 1.24%
+coverage, mutants                            99.9% / 99.5%, 30/30, 20/20   the same RTL
+spares, farthest logic cell                  880 in 40 islands, 20.1 um    the same layout
+===========================================  ============================  =========================
 
 Against release 1.5 (65,409 cells, setup +24.4 ps at 833 ps, hold +9.89 ps
 at FF): 217 more cells, hold at FF now over the 10 ps aim, and the tree's

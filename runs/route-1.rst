@@ -18,18 +18,18 @@ lane 1 meets the pin edge of raw bank 1. The SRAMs' pins are on M4, one every
 0.18 um, and their wires leave the pin edge on M4, so M4 now keeps 10% and M5
 to M7 keep 15%.
 
-========================================= ===================== =====================
-figure                                    M4-M7 at 20%          M4 10%, M5-M7 15%
-========================================= ===================== =====================
-edges over adjusted capacity, first route 130 (135 tracks)      62 (62 tracks)
-edges over adjusted capacity, after repair 83                   49
-edges short of real tracks                0                     0
-tracks used                               31.7%                 30.4%
-wire length                               835,257 um            833,838 um
-hold buffers added in the repair          2,965                 2,695
-worst setup after repair (SS)             +46.2 ps              +45.7 ps
-worst hold after repair (FF)              +10.0 ps              +10.0 ps
-========================================= ===================== =====================
+=========================================== ===================== =====================
+figure                                      M4-M7 at 20%          M4 10%, M5-M7 15%
+=========================================== ===================== =====================
+edges over adjusted capacity, first route   130 (135 tracks)      62 (62 tracks)
+edges over adjusted capacity, after repair  83                    49
+edges short of real tracks                  0                     0
+tracks used                                 31.7%                 30.4%
+wire length                                 835,257 um            833,838 um
+hold buffers added in the repair            2,965                 2,695
+worst setup after repair (SS)               +46.2 ps              +45.7 ps
+worst hold after repair (FF)                +10.0 ps              +10.0 ps
+=========================================== ===================== =====================
 
 The second setting is kept. Each of its 49 edges is one track over the
 adjusted capacity, and every one still has free tracks. Thirty-one of them

@@ -39,7 +39,7 @@ worst setup slack, shift SS          +498.1 ps    +535.3 ps
 worst hold slack                     +3.8 ps (SS) +1.6 ps (FF)
 clock latency (SS)                   240 ps       251 ps
 clock skew                           42.0 ps      49.9 ps
-skew of port registers               26.7 ps     33.5 ps
+skew of port registers               26.7 ps      33.5 ps
 clock slew at registers (TT)         58.3 ps      53.3 ps
 utilization                          70.5%        70.1%
 placed cells                         84,905       85,358
