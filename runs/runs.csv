@@ -110,3 +110,4 @@ signoff-15/rev-02,de9fe98,sign-off (whole; revision 0x02 of ztc; clean clone; ma
 signoff-15/ztc_w,de9fe98,sign-off (whole; ztc_w revision 0x01; clean clone; make signoff),9.5,0,10.08,13,0,10947,65626,"ztc_w and ztc_w_1200 SIGNOFF PASS (30), faults 4 of 4; hold repair after routing 95 ends, 95 cells; setup +176.5 ps at 1.0 GHz; power 91.69 / 79.79 mW; IR 1.30 / 1.44% and 1.12 / 1.24%; routed DEF ffbc63b8, after the hold repair 3e5f882f, as in the main checkout"
 release-1.6,de9fe98,release (make signoff on a clean clone; --release in the main checkout),9.5,0,10.08,13,0,10947,65626,"make signoff exit 0 in 77 minutes after the flows of c52e134 (flow inputs unchanged); all four configurations SIGNOFF PASS (30); the first make signoff on the clone failed on faults only, mended by e020399 and de9fe98; --release of ztc, ztc_1200, ztc_w and ztc_w_1200 SIGNOFF PASS (31 each) on the same layouts"
 ci-9,6e76810,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 6e76810: 30 passed, 0 failed, ci time 808 s"
+ci-10,80771e2,CI rehearsal,,,,,,,,"bash .ci/run with env -i and an empty HOME on a clean clone of 80771e2: 30 passed, 0 failed, ci time 867 s"
