@@ -289,7 +289,7 @@ Level ztc_w
 
 ``ztc_w`` is the block laid out again in an upright outline for a second chip
 (the specification, Derivative ztc_w). Its ports, their timing, the ring
-messages and the registers are those of revision 0x02 below, STATUS bit 5
+messages and the registers are those of Revision 0x02, STATUS bit 5
 SPECIAL included, and only the ID differs. Its pins stand on the west edge
 (the ROP and L2 links) and the east edge (clocks, resets, ring and scan).
 
@@ -413,9 +413,10 @@ A ring reset in mid-transfer has these outcomes:
   read 0 until their next snapshot, which arrives within 64 ring cycles of
   release. COMMAND reads 0 after the reset, and a
   command that the core was running completes without an acknowledge. A
-  COMMAND written after the reset while the core still runs that command is
-  dropped. It never runs, COMMAND reads its pending bits until the core's
-  refusal arrives and 0 after it, and DROPPED is set in the same ring cycle. A
+  COMMAND written after the reset that reaches the core while it still runs
+  that command is dropped. It never runs, COMMAND reads its pending bits until
+  the core's refusal arrives and 0 after it, and DROPPED is set in the same ring
+  cycle. A
   COMMAND that reaches the core after that command has completed runs, and its
   pending bits read back until its own acknowledge.
 * A configuration write or command that the ring side is sending to the core
